@@ -1,0 +1,691 @@
+Haslemere-FDB specification
+===========================
+
+The Haslemere-FDB is the forwarding database of a 640 Gb/s campus switch. It holds 16,384 MAC entries
+for the eight ingress clients of the switch and serves their source and destination lookups at line rate.
+A key is a 48-bit MAC address with its 12-bit VLAN. A CRC-16 of the key picks the home slice, the bank
+and the set, and each set has four ways.
+
+The block is built from eight identical slices placed either side of a vertical spine. Each slice serves
+one client and holds 2,048 entries in two banks of 256 sets. Two unidirectional rings join the slices
+through stations in the spine. A client sends its requests to its own slice, which serves a key in one of
+its banks when it is the key's home and otherwise sends the request on the request ring. The home slice
+answers on the response ring. A configuration unit in the spine reads and writes entries, flushes by port
+or VLAN and paces the age sweep over the same rings.
+
+The block runs at 1.0625 GHz in ASAP7 with one clock domain, and it holds about 204,000 cells (estimate)
+and 80 SRAM macros. You will find its ports, formats and the outcome of each request in the Haslemere-FDB
+interface. This guide gives the structure behind them and the physical design.
+
+Names
+-----
+
+=================== ===================================================================
+Item                Name
+=================== ===================================================================
+Top level           ``fdb_top``
+Slice               ``fdb_slice``, placed as ``u_slice0`` to ``u_slice7``
+Clock and reset     ``clk`` and ``rst_n``
+Modes               ``func`` holds ``scan_enable`` at 0, ``shift`` holds it at 1
+SRAM                Kit macro ``fakeram_256x64`` behind the wrapper ``fdb_sram_256x64``
+Queue sizing        ``QUEUE_DEPTH``, the entries of each bank queue
+=================== ===================================================================
+
+Units
+-----
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Unit
+     - Module
+     - Contents
+   * - Client port
+     - ``fdb_client_port``
+     - Request input register, hash register, outstanding count, 16-entry response queue
+       (``fdb_response_queue``) and its output register
+   * - Hash
+     - ``fdb_hash``
+     - CRC-16 of the key giving home slice, bank and set, combinational ahead of the hash register
+   * - Ring stations
+     - ``fdb_ring_station``
+     - A 96-bit station on the request ring and a 40-bit station on the response ring, each with an
+       input register, an eight-flit receive buffer, an output register, credits and reservation
+   * - Banks
+     - ``fdb_bank``
+     - Two banks, each with a transit queue, a local queue, a maintenance request, an arbiter, the
+       lookup and learn pipeline and five SRAM wrappers
+   * - Maintenance
+     - ``fdb_maint``
+     - Clear after reset, age sweep, flush walk, configuration commands and their answer flits
+   * - Response injection
+     - ``fdb_slice``
+     - Round robin onto the response ring among bank 0, bank 1 and the maintenance unit
+   * - Clock gate
+     - ``fdb_clock_gate``
+     - Wrapper of the ICG cell, test enable on ``scan_enable``
+   * - SRAM
+     - ``fdb_sram_256x64``
+     - Wrapper of one ``fakeram_256x64``
+
+Top
+~~~
+
+The top level is the spine. It holds the units below and the ties of ``slice_id``, and no other logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Unit
+     - Module
+     - Instances
+     - Contents
+   * - Client boundary
+     - ``fdb_skid_buffer``
+     - Two a client
+     - A two-entry skid buffer on the request and on the response, so that ready is registered
+   * - Spine station
+     - ``fdb_spine_station``
+     - Seven
+     - One register on the flit, valid, reservation field and returning credit of both rings
+   * - Configuration station
+     - ``fdb_ring_station``
+     - ``u_cfg_reqring``, ``u_cfg_respring``
+     - Full stations with eight-flit buffers on the link from slice 1 to slice 0
+   * - Configuration unit
+     - ``fdb_cfg_unit``
+     - ``u_cfg_unit``
+     - Packet decode, key hash, one command in flight, answer assembly
+   * - Reset pipeline
+     - ``fdb_reset_pipe``
+     - ``u_reset``
+     - Three stages, the second driving ``rst_n`` of the slices
+
+Pipeline and latency
+--------------------
+
+Each port of the block and of the slice is driven or captured by a register, and the latency is fixed
+when nothing contends. A local request passes eight registers.
+
+===== ========================================== ===================
+Order Register                                   Unit
+===== ========================================== ===================
+1     Top input skid register                    ``fdb_skid_buffer``
+2     Client port input register                 ``fdb_client_port``
+3     Hash register                              ``fdb_client_port``
+4     Local queue entry                          ``fdb_bank``
+5     SRAM input register                        ``fdb_sram_256x64``
+6     Result register                            ``fdb_bank``
+7     Response queue output register             ``fdb_client_port``
+8     Top output skid register                   ``fdb_skid_buffer``
+===== ========================================== ===================
+
+The arbiter drives the SRAM inputs straight from the queue head, and the response queue writes straight
+into its output register when it is empty. An empty queue therefore adds no cycle. The compare and select of the
+read data feed the result register directly.
+
+A remote request whose home is d hops downstream (d from 1 to 7) travels d links of the request ring and
+8 − d links of the response ring. It thus crosses each link once, the link of the configuration station
+among them. A link passes a station register and the input register of the next slice, and a slice passed
+in transit adds its output register, because a transit flit goes from the input register to the output
+register in one cycle. The configuration station has an input and an output register, one more than a
+plain station.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Registers
+     - Count
+   * - Top input skid, client port input, hash, request ring output
+     - 4
+   * - Request ring, a station and an input register for each of d hops, and an output register in each of
+       the d − 1 slices passed
+     - 3d − 1
+   * - Transit queue of the home bank, SRAM, result, response ring output
+     - 4
+   * - Response ring, 8 − d hops counted the same way
+     - 23 − 3d
+   * - Second register of the configuration station
+     - 1
+   * - Response queue output, top output skid
+     - 2
+   * - Total
+     - 33
+
+The result register is the first place of the output buffer of the bank, and an empty buffer adds no
+cycle. Both figures are independent of the slice and of d, and the latency run expects them exactly. The
+specification's limits are 13 cycles local and 36 remote. The three cycles of margin on the remote path
+may be spent only with a written reason.
+
+Rings
+-----
+
+Both rings run through the slices in the order 0, 2, 4, 6, 7, 5, 3, 1 and back to 0. The west column
+flows south, the east column flows north, and the rings cross the spine at rows 0 and 3. A link carries at
+most one flit a cycle. Seven links pass through a plain spine station. The link from slice 1 to slice 0
+passes through the configuration station, which has its own eight-flit buffers and credits, injects the
+requests of the configuration unit, ejects their answers and follows the same rules as a slice. The flit
+formats are given in the interface guide, section Ring flits.
+
+At each slice the request ring ejects client requests into the transit queue of the home bank and
+configuration flits into the maintenance unit. The response ring ejects into the response queue of the
+client port.
+
+Credits
+~~~~~~~
+
+The output register of a slice sends to the receive buffer of the next slice against credits, one for each
+place of that buffer, the input register included. A credit passes six registers before it can be spent
+again.
+
+===== ===================================================================
+Order Register on the credit loop
+===== ===================================================================
+1     Ring output register of the sender (the flit)
+2     Flit register of the spine station
+3     Ring input register of the receiver, which the flit leaves
+4     Credit output register of the receiver
+5     Credit register of the spine station
+6     Credit input register of the sender
+===== ===================================================================
+
+A credit spent in cycle t is therefore usable again in cycle t + 7, and a link with P places carries at
+most P/7 flits a cycle. Seven places would carry one flit a cycle. The receive buffer holds eight, so that
+with transit streaming at full rate a slice still holds two credits in a cycle with no transit and can
+inject into that single free slot. If you add a register to this loop, you must enlarge the buffer.
+
+Rules
+~~~~~
+
+These rules keep both rings live and fair.
+
+1. A transit flit takes the output register ahead of an injected one, and transit is never held.
+2. A transit flit needs one credit and an injection needs two, so injections alone cannot fill a ring.
+3. A slice accepts a client request only while the client has fewer than 16 requests outstanding. Each
+   response then has a place in the 16-entry response queue, which takes up to three responses a cycle
+   (two banks and the ring), and the response ring does not wait at its ejection.
+4. A station that has had a flit waiting to inject for 16 cycles is reserving. It writes its number
+   (slice s writes s + 1, the configuration station 9) into each empty reservation field that passes it
+   until it injects. A station, reserving or not, injects only in a cycle in which the passing field is
+   empty or holds its own number. After it has injected, a station clears its number from the fields that
+   come round, and it clears the field in which it injects if that field holds its number. It counts the
+   marks it made less the marks it cleared and reserves again only when that count is 0. The field moves
+   from the input register to the output register each cycle, whatever happens to the flits.
+5. A request flit whose home transit queue is full waits at the head of the receive buffer. The bank always
+   drains because of rules 2 to 4, and this wait ends.
+
+A reserving station gets no exemption from the marks of others. When one bank is busy, the stations
+upstream of it all reserve, and if reserving stations could inject over the marks of others, the upstream
+ones could take each freed credit and starve one station for ever. A station reserves again only after its
+earlier marks are cleared, so that it cannot keep marks on the ring without end.
+
+The configuration unit has one command in flight. The configuration station can therefore always eject,
+and the maintenance unit of a slice always has room for the one configuration flit that can reach it.
+
+Bank
+----
+
+Memory
+~~~~~~
+
+Each bank has five ``fdb_sram_256x64`` macros, addressed by the set. Key macro w holds way w, and the
+result macro holds the destinations of all four ways. A lookup reads all five at one set.
+
+========= ============ =========================================
+Bits      Field        Key macro of way w
+========= ============ =========================================
+[59:0]    key          VLAN in [59:48], MAC in [47:0]
+[60]      valid
+[61]      static
+[63:62]   age
+========= ============ =========================================
+
+========= =========================================================
+Bits      Result macro
+========= =========================================================
+[11:0]    Destination of way 0
+[23:12]   Destination of way 1
+[35:24]   Destination of way 2
+[47:36]   Destination of way 3
+[63:48]   0
+========= =========================================================
+
+The behavioural model of the kit gives unknown read data in a cycle that follows no read. The bank uses
+read data only in the cycle after a read.
+
+Queues and arbiter
+~~~~~~~~~~~~~~~~~~
+
+Each bank has a transit queue for requests from the ring and a local queue for the client of the slice, each of
+``QUEUE_DEPTH`` entries, and one maintenance request at a time. The arbiter takes the two queues in round
+robin and grants the maintenance request at least one cycle in eight.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+The macros have a single port, and a write takes a cycle of its own.
+
+========= ========= =====================================================================================
+Cycle     Stage     Work
+========= ========= =====================================================================================
+A         Issue     The arbiter drives the enable and the set of all five macros from the queue head.
+A + 1     Read      The four keys are compared, the hit and the victim chosen and the new words formed,
+                    all into the result register.
+A + 2     Write     If the operation changes the set, the result register drives the write. No read is
+                    issued in this cycle.
+========= ========= =====================================================================================
+
+The bank issues no read of a set while an earlier operation on that set that may write is between its read
+and its write. This interlock keeps the order of one client and keeps a key from being stored twice, and
+it limits a stream of learns to one set to one every three cycles.
+
+Results
+~~~~~~~
+
+A local result goes from the result register to the response queue of the client port, which never
+refuses it. A remote result waits in a four-entry output buffer for the response ring. The SRAM pipeline
+cannot stall, so the arbiter issues a transit read only when its result will have a place in the output
+buffer, counting the reads in flight.
+
+A maintenance operation reports to the maintenance unit, not to the output buffer. The unit holds the
+entry of a configuration read and sends the answer flits itself, one at a time, straight to the response
+ring injection of the slice, which takes them in round robin with the heads of the two output buffers.
+
+Table operations
+----------------
+
+The outcome of each operation is given in the interface guide, sections Table operations and Ordering and
+collisions. The bank reaches those outcomes as follows.
+
+An operation that may store a key compares all four ways first, in one read-modify-write. Only a learn
+that misses and a configuration write of an absent key choose a victim, and only they can answer
+``FULL``. A delete that finds no key changes nothing. Hit select takes the lowest matching way. A learn
+that hits writes only when the age or the destination changes, and a learn that hits a static entry does
+not write. Only configuration writes and deletes change a static entry. A sweep step and a flush each act
+on one set of one bank as a maintenance operation.
+
+Configuration
+-------------
+
+The configuration unit serves one packet at a time, in arrival order. For a write or a delete it hashes
+the key (``fdb_hash``) and sends one request flit to the home slice, whose maintenance unit
+passes it to the home bank. A read goes to the slice and bank that it names. A flush or a new sweep
+interval goes to all eight slices, one flit each, and the unit answers when all eight have answered. A
+slice then walks the 256 sets of both banks for a flush, or steps its sweep pointer through the sets of
+both banks once in each interval.
+
+All answers return on the response ring to the configuration station. A read is answered with four flits
+carrying 25 bits of the entry each, and the unit assembles them into the two data beats of its answer. The
+packet and answer formats are given in the interface guide, section Configuration packets.
+
+Reset and the clear
+-------------------
+
+The block has one clock domain and one reset, and a reset always covers the whole block. ``rst_n`` passes a
+three-stage pipeline. The first two stages are in ``fdb_reset_pipe``, and the third is the top's own stage or
+the input register of each slice, so that all registers of all slices and stations enter and leave
+reset at the same edge.
+
+=================================================== ==========================================================
+Edge (``rst_n`` first sampled low at edge 0)        Effect
+=================================================== ==========================================================
+0                                                   First stage low
+1                                                   Second stage low, driving ``rst_n`` of each slice
+2                                                   Third stage low, in the top and in each slice
+3                                                   The other registers take their reset value. Each ready
+                                                    and valid output is 0 after this edge.
+=================================================== ==========================================================
+
+If ``rst_n`` is sampled low at edges 0 to L − 1, a request offered in the first cycle after ``rst_n`` rises
+is sampled at edge L. It meets ready at 0 only when L is at least 4, that is, when ``rst_n`` stays low longer
+than the pipeline. With a shorter pulse the block accepts the request and the reset still on its way
+discards it, and the client waits for ever. The minimum low time of ``rst_n`` is 8 cycles.
+
+The block leaves reset three edges after ``rst_n`` is first sampled high. Each bank then writes zero to all
+five macros at one set a cycle, with no read, for 256 cycles. Client and configuration ready stay 0 until
+that clear has ended, and the ready of all clients rises in the same cycle, because all slices leave reset
+together. After reset the configuration unit discards beats until one is marked first, because the sender
+may not have been reset. A scan shift leaves the registers undefined, and a reset must follow it.
+
+Throughput
+----------
+
+The specification requires at least 1.8 requests a cycle summed over the eight clients with uniformly
+hashed keys, and at least 0.2 for each client.
+
+With uniform keys a request is local with probability 1/8. A remote request crosses all eight links once
+over the two rings, and its distance d is uniform over 1 to 7, which gives 4 hops on each ring on average.
+At 1.8 requests a cycle each ring carries 1.8 × 7/8 × 4 = 6.3 flit hops a cycle over its eight links,
+which is about 0.79 flits per link per cycle. A link carries at most one flit a cycle, and the credit loop
+allows 8/7 with eight places, so the link itself is the bound. The rings saturate at 16/7, about 2.29
+requests a cycle, with uniform keys.
+
+A client may have 16 requests outstanding. At the remote latency of 33 cycles that sustains about 0.48
+requests a cycle, more than twice the mean share of 0.225. Each of the 16 banks serves about 0.11
+requests a cycle, and a learn that writes takes one more cycle. A bank is thus busy less than a fifth of the
+time.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is a rectangle of about 116 by 174 um (3:2), with its long side on the spine. Its outline is
+fixed at RTL freeze.
+
+================================================== ==============================
+Item                                               Area
+================================================== ==============================
+Core, 116 x 174 um                                 20,184 um²
+Ten macros, 16.72 x 42 um each                     7,022 um²
+Standard cells after placement and repair          About 3,700 um² (estimate)
+Utilisation, cells and macros over the core        53%
+================================================== ==============================
+
+Utilisation counts standard cells and macros over the core, without fill or decap. The cells fill about
+28% of the 13,162 um² outside the macros.
+
+In the slice's own frame the spine edge is on the west. The five macros of bank 0 stand in a row
+along the north edge and those of bank 1 along the south edge, each macro in orientation R0 with its pins
+on its west side and a pin channel of 6 um there. A place in a row is therefore 22.72 um wide, and five
+take 113.6 um of the 116 um edge. The two rows take 84 um of the height, which leaves a middle band of
+90 um. The compare and select logic of each bank sits at the mouths of its channels, and the middle band
+holds the queues, the stations, the hash and the client port, the last three near the spine edge.
+
+All signal pins are on the spine edge, between 45 and 129 um from the south edge, on M4 and M6. The pins
+thus lie in the middle band, 3 um clear of each macro row.
+
+=============================== ====== ===========================================================
+Group, north to south           Pins   Ports
+=============================== ====== ===========================================================
+Client request                  82     ``client_req_*``
+Request ring                    204    ``reqring_in_*``, ``reqring_out_*``
+Clock                           1      ``clk``, at the centre of the edge (87 um)
+Response ring                   92     ``respring_in_*``, ``respring_out_*``
+Client response                 26     ``client_resp_*``
+Scan                            9      ``scan_enable``, ``scan_in``, ``scan_out``
+Reset and slice number          4      ``rst_n``, ``slice_id``
+=============================== ====== ===========================================================
+
+The 286 pins above the clock share 42 um on two layers, about 0.29 um a pin on each layer, which is at
+least four tracks. The 131 below have more than twice that. In each ring group the input and output pins
+alternate bit by bit (``reqring_in_flit[0]``, ``reqring_out_flit[0]``, ``reqring_in_flit[1]`` and on), so
+that the input and output registers of one bit sit together for the one-cycle transit. The exact order is
+written once, and the buses of the spine follow it.
+
+West slices are placed MY and east slices R0. The spine edge then faces the spine in both columns at the
+same pin heights, and one order serves both. Because the inputs and outputs of each ring are centred at one
+height, the southward and northward hops have the same length.
+
+Top die
+~~~~~~~
+
+The top die is 2 x 116 + 40 = 272 um wide, two slices and a 40 um spine. It is
+4 x 174 + 3 x 10 + 2 x 20 = 766 um high, four rows of slices, three channels of 10 um between them and a
+band of 20 um along the north and south edges. Slice s sits in row s/2 (rounded down, row 0 at the north),
+in the west column for even s and the east column for odd s.
+
+====== ===== ======== ============= ================================
+Slice  Row   Column   Orientation   Lower left corner (x, y in um)
+====== ===== ======== ============= ================================
+0      0     West     MY            (0, 572)
+1      0     East     R0            (156, 572)
+2      1     West     MY            (0, 388)
+3      1     East     R0            (156, 388)
+4      2     West     MY            (0, 204)
+5      2     East     R0            (156, 204)
+6      3     West     MY            (0, 20)
+7      3     East     R0            (156, 20)
+====== ===== ======== ============= ================================
+
+The bands hold the client pins and boundary registers, the pins of each client above or below its own
+column. Clients 0 to 3 enter at the north edge and clients 4 to 7 at the south, so no client wire runs
+more than two rows. The configuration and clock pins are on the north edge at the spine, and the reset and
+scan pins on the south edge at the spine. The channels between rows are 10 um wide, the specification's
+limit, and hold no cells.
+
+The spine holds the stations, the configuration unit and the reset pipeline, and it carries the vertical
+buses on M5 and M7. The station of each vertical hop sits at the row boundary, which makes each half of the
+hop about 92 um, half the row pitch of 184 um. The crossing hops at rows 0 and 3 are about 20 um a half. At the
+row 0/1 and 2/3 boundaries the spine carries at most about 560 vertical wires: two request ring hops of
+102 wires, two response ring hops of 46, two clients of 108 and the scan chains of the rows beyond. The
+40 um spine has about 830 M5 and 620 M7 tracks, and the buses take less than two fifths of them.
+
+Clock
+-----
+
+The clock of the top is a balanced tree built by script. Its root is the ``clk`` pin on the north edge at
+the centre of the spine (x = 136 um).
+
+============ ==================================================== ===========
+Level        Run                                                  Length
+============ ==================================================== ===========
+Trunk        Root to the centre of the spine, on M7               383 um
+Split        To the row 0/1 and row 2/3 boundaries                184 um
+Row          From each boundary to the centres of its two rows    92 um
+Branch       From the row centre to the west and east slice pins  20 um
+============ ==================================================== ===========
+
+Each slice clock pin is thus 679 um of wire from the root. Top registers hang on the nearest tap, with
+delay added to match the registers of the slices.
+
+Inside the slice the tree starts at the clock pin at the centre of the spine edge. The ten SRAM clock pins
+hang on a higher level of the tree so that they arrive 20 to 30 ps before the earliest register of the
+slice. The read, compare and select path, which is the worst setup path of the slice, gains that time, and
+the SRAM inputs, which need 50 ps of hold, need fewer hold buffers. The path from the queue head into the
+SRAM inputs gives up the same time.
+
+=================================================== =============================================================
+Budget at the slow corner                           Value
+=================================================== =============================================================
+Insertion, top port to each slice clock pin         300 ps or less, the eight pins within 10 ps of each other
+Insertion, slice clock pin to its registers         220 ps or less
+Insertion, top port to any register                 520 ps or less, against the specification's limit of 595 ps
+Registers, flat over all levels                     Within 40 ps of each other, the mismatch between slice pins
+                                                    included
+SRAM clock pins                                     20 to 30 ps before the earliest register of the slice
+Skew over all register and SRAM clock pins, flat    70 ps or less, against the specification's limit of 100 ps
+=================================================== =============================================================
+
+A ring hop launches deep in the tree of one slice and captures near a tap of the top or deep in the tree
+of the next slice, and the one-cycle transit and the fixed round trip leave no stage to absorb the
+difference. The 40 ps window over all registers bounds it. The clock latency of the slice at its pin is
+written once to the budget file and holds in all eight placements.
+
+Power
+-----
+
+The slice has M1 and M2 rails and M5 and M6 straps, with a grid over each macro joining the M4 supply pins
+of the SRAM to M5. Its supply pins are its M6 straps. The top has an M8 and M9 mesh. Its M8 straps lie over
+the M6 straps of the slices and join them by via stacks through M7, and the spine and the bands have their
+own rails and straps. The drop is fed from bumps on M9 at a pitch of 50 um for each rail.
+
+The static drop of each rail is shared between the levels, because their drops add.
+
+=========== =================================================
+Level       Static IR drop
+=========== =================================================
+Slice       1%
+Top         2%
+Flat        3%, the sum and the specification's limit
+=========== =================================================
+
+Each SRAM macro is taken at 1.5 mW.
+
+Constraints
+-----------
+
+The SDC is written by clock and interface, in ps and fF. Timing is checked at two corners in both modes.
+
+======== ======================== ============================================
+Corner   Conditions               Libraries
+======== ======================== ============================================
+SS       0.63 V, 100 C            Standard cells at the corner, SRAM typical
+FF       0.77 V, 0 C              Standard cells at the corner, SRAM typical
+======== ======================== ============================================
+
+The clock is 941 ps in mode ``func`` and 10 ns (100 MHz) in mode ``shift``, with 30 ps of setup and 10 ps
+of hold uncertainty. Cells and wires take 5% early and late derates, and the SRAMs 10%, because their
+library has a typical view only (0.7 V, 25 C). Any figure on an SRAM path is therefore an estimate.
+
+============================================ ======== ================================
+Top ports                                    Mode     Input and output delay
+============================================ ======== ================================
+``client<N>_*``                              func     420 ps
+``cfg_in_*``, ``cfg_out_*``                  func     470 ps
+``rst_n``, ``scan_enable``, ``scan_in``,     func     470 ps
+``scan_out``
+All ports                                    shift    2.5 ns
+============================================ ======== ================================
+
+Port delays are taken from the mean clock arrival at the registers of the block, not from the clock port.
+The client ports assume adjacent ingress pipelines, and the configuration stream comes from a CPU port
+farther away.
+
+A slice port is given 35% of the clock period inside the slice and the rest to the top. In mode ``func``
+that is 329 ps inside and 612 ps of input or output delay. The budget file lists the delays of each port at
+both corners. ``slice_id`` is static and takes an ordinary input budget, not an exception. Each timing
+exception has a written reason.
+
+LVT is the base flavour. SLVT is used only where repair needs it and stays at or below 25% of the cells.
+Hold buffers take at most 10% of the total cell area.
+
+Scan
+----
+
+Each slice has four chains and the top four more, 36 in all, each on a pair of top ports.
+The flow swaps the flops for SDFH scan flops after the floorplan and stitches the chains by location after
+global placement. SDFH has only an inverted output. Each flop inverts the shifted data, and a bit comes
+out of a chain inverted when the length of the chain is odd. The test enable of each clock gate is
+``scan_enable``, so that gated registers shift.
+
+Sizes
+-----
+
+=============== ===================== ================= ==============
+Level           Cells (estimate)      Locked ceiling    Macros
+=============== ===================== ================= ==============
+``fdb_slice``   24,000                48,000            10
+``fdb_top``     12,000                24,000            8 slices
+Whole block     204,000                                 80
+=============== ===================== ================= ==============
+
+=============== ========== ========== ============================
+Parameter       Planned    Allowed    Value
+=============== ========== ========== ============================
+``QUEUE_DEPTH`` 4          2 to 8     Set after first synthesis
+=============== ========== ========== ============================
+
+Cells are counted at the first synthesis, which uses the planned ``QUEUE_DEPTH``. ``QUEUE_DEPTH`` is then
+set, within the allowed range, to the value that brings the slice nearest its estimate.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The testbench checks each client response and configuration answer against a reference model of the
+table, written from the interface guide. Where the guide leaves the order of two requests free, the
+testbench accepts the outcome of either order. Simulations use a copy of the SRAM model of the kit, made at
+run time outside the repository, in which a write replaces the word instead of being ORed into it.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The flow control of the rings and the read-modify-write pipeline of the bank are model-checked in Murphi,
+at the smallest size at which requests collide. ``make model`` runs both outside CI.
+
+The ring model has three stations with three-place receive buffers and a one-entry home queue, and a
+station reserves after two cycles of waiting. It keeps the rules of `Rings`_ and leaves out the flit
+contents other than the home, the station registers of the credit loop and the response ring. It starts
+from an empty ring and from each fill that leaves one place free at least, with all stations reserving. It
+checks that no flit or credit is lost, that the ring stops only while a bank refuses flits, that a waiting
+station injects in bounded time and that the ring can always drain.
+
+The bank model follows one bank cycle by cycle with its queues, arbiter, interlock and tables, and with
+only the stalls and bypasses described in `Bank`_. It checks that the order of one client holds, that no
+key is stored twice, that no static entry changes but by configuration and that a delete that finds no
+key changes nothing. A counterexample of either model becomes a testbench run.
+
+Testbench
+~~~~~~~~~
+
+The self-checking testbench drives ``fdb_top`` at its ports and is written from this guide and the
+interface guide, independently of the RTL. The slice has no bench of its own and is tested where it
+stands (instance ``dut.u_slice0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it does
+   * - ``directed_table``
+     - Each client operation and outcome, among them a learn of a static key from another port and a learn
+       into a set of four static entries.
+   * - ``directed_config``
+     - Each configuration command and each kind of malformed packet, and a delete of an absent key in a
+       full set.
+   * - ``latency``
+     - One request at a time from each client to each home. Expects the latencies of `Pipeline and
+       latency`_ exactly and prints ``FIGURE idle_local_latency_cycles`` and
+       ``FIGURE idle_remote_latency_cycles``.
+   * - ``workload``
+     - All eight clients with uniformly hashed keys, half learns and half lookups. Prints
+       ``FIGURE requests_per_kcycle`` and ``FIGURE slowest_client_requests_per_kcycle`` and gives the
+       activity for power.
+   * - ``hotspot``
+     - All clients learn one key homed in slice 0. Checks that each client is served and reports the
+       slowest.
+   * - ``collide``
+     - Several clients learn and look up one key at once.
+   * - ``config_race``
+     - Configuration writes and deletes race learns of the same key.
+   * - ``config_read_load``
+     - Configuration reads during the workload.
+   * - ``reset_traffic``
+     - Holds ``rst_n`` low for exactly 8 cycles in mid-traffic and offers a request in the first cycle after.
+   * - ``reset_config``
+     - Resets the block in the middle of a configuration packet while the sender goes on, and offers a
+       packet in the first cycle after.
+
+Scripts
+~~~~~~~
+
+The project's own scripts cover what the sign-off command does not measure. A short check in CI also
+holds the placed design and the settings of the flow to the floorplan and scan targets (utilisation,
+keep-outs, pin sides, macro orientation, chains and routing layers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Passes when
+   * - Scan shift
+     - A pattern passes through each chain of the netlist in mode ``shift`` with the inversion its length
+       predicts.
+   * - Four-state reset
+     - No control output is unknown after reset, in Icarus.
+   * - Flat timing
+     - sta across both levels, with the parasitics of each slice, closes at both corners.
+   * - Skew
+     - The flat skew over all register and SRAM clock pins meets the limit of `Clock`_.
+   * - Insertion
+     - The insertion from the top clock port to each sink meets the limit of `Clock`_.
+   * - Hold-buffer share
+     - Hold buffers stay within their share of `Constraints`_.
+   * - Utilisation
+     - The slice meets the utilisation of `Floorplan`_.
+   * - SLVT share
+     - SLVT cells stay within their share of `Constraints`_.
+   * - Channel width
+     - The channels between rows keep the width of `Floorplan`_ and hold no cells.

@@ -1,0 +1,29 @@
+# Detailed placement
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 3_2_resize.odb
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# Connect the supply pins of new cells
+global_connect
+
+# Legalise
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check that every placed cell reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_stage_timing "detailed placement"
+report_design_area
+
+save_stage 3_3_detail_place.odb

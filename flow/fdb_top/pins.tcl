@@ -1,0 +1,108 @@
+# Top pins
+source $::env(FLOW_DIR)/common.tcl
+
+read_libraries
+read_db $stage_dir/2_1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+
+# Find the columns and the spine
+proc slice_box {number} {
+  set box [[$::block findInst u_slice$number] getBBox]
+  return [list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}]]
+}
+lassign [slice_box 0] west_left west_right
+lassign [slice_box 1] east_left east_right
+
+proc bus_pins {name width} {
+  set pins {}
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+    lappend pins "$name\[$bit\]"
+  }
+  return $pins
+}
+
+proc client_pins {client} {
+  return [concat client${client}_req_valid client${client}_req_ready [bus_pins client${client}_req_data 80] \
+    client${client}_resp_valid client${client}_resp_ready [bus_pins client${client}_resp_data 24]]
+}
+
+proc scan_pins {first last} {
+  set pins {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $pins
+}
+
+# Snap a position to the nearest track of a layer
+proc track_x {layer x} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set index [expr {round(($x * $::dbu - $origin) / double($step))}]
+  return [expr {double($origin + $index * $step) / $::dbu}]
+}
+
+# Spread pins along an edge, west to east, alternating between the layers
+set layers [split $::env(PIN_LAYERS)]
+set pin_depth {M5 0.192 M7 0.256}
+set placed 0
+proc place_row {pins edge left right} {
+  global layers pin_depth height tech dbu placed
+  set pitch [expr {($right - $left) / [llength $pins]}]
+  set y [expr {$edge eq "north" ? $height : 0}]
+  set index 0
+  foreach pin $pins {
+    set layer [lindex $layers [expr {$index % 2}]]
+    set x [track_x $layer [expr {$left + ($index + 0.5) * $pitch}]]
+    set size [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] \
+      -pin_size [list $size [dict get $pin_depth $layer]] -force_to_die_boundary
+    incr index
+    incr placed
+  }
+}
+suppress_message PPL 70
+
+# Place the client pins above or below their own column
+# A column holds two clients; the one whose slice lies farther from the
+# edge takes the half next to the spine.
+set west_middle [expr {($west_left + $west_right) / 2}]
+set east_middle [expr {($east_left + $east_right) / 2}]
+place_row [client_pins 0] north $west_left $west_middle
+place_row [client_pins 2] north $west_middle $west_right
+place_row [client_pins 3] north $east_left $east_middle
+place_row [client_pins 1] north $east_middle $east_right
+place_row [client_pins 6] south $west_left $west_middle
+place_row [client_pins 4] south $west_middle $west_right
+place_row [client_pins 5] south $east_left $east_middle
+place_row [client_pins 7] south $east_middle $east_right
+
+# Place the configuration, clock, reset and scan pins at the spine
+# clk takes the centre of the spine on the north edge, with the incoming
+# configuration stream west of it and the outgoing stream east of it.
+set spine_middle [expr {($west_right + $east_left) / 2}]
+set config_in [concat cfg_in_valid cfg_in_ready cfg_in_first cfg_in_last [bus_pins cfg_in_data 64]]
+set config_out [concat cfg_out_valid cfg_out_ready cfg_out_first cfg_out_last [bus_pins cfg_out_data 64]]
+place_row $config_in north $west_right $spine_middle
+place_row clk north [expr {$spine_middle - 0.1}] [expr {$spine_middle + 0.1}]
+place_row [concat $config_out rst_n scan_enable [scan_pins 0 15] [scan_pins 32 35]] north $spine_middle $east_left
+place_row [scan_pins 16 31] south $west_right $east_left
+
+# Check that every signal port has a place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "ports without a pin: [lrange $unplaced 0 20]"
+}
+puts "Placed $placed pins"
+
+save_stage 2_2_pins.odb

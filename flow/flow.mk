@@ -1,0 +1,104 @@
+# Physical flow through placement
+
+FLOW_NUM_CORES ?= 4
+FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_NUM_CORES) \
+                  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_SLICE      = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdb_slice/config.mk
+ORFS_TOP        = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fdb_top/config.mk
+SLICE_BUILD     = build/fdb_slice
+TOP_BUILD       = build/fdb_top
+SLICE_RESULTS   = $(SLICE_BUILD)/orfs/results/asap7/fdb_slice/base
+TOP_RESULTS     = $(TOP_BUILD)/orfs/results/asap7/fdb_top/base
+RTL_DIR        ?= $(CURDIR)/rtl
+RTL_SOURCES     = $(wildcard $(RTL_DIR)/*.sv)
+FLOW_COMMON     = flow/common.tcl
+SLICE_ABSTRACT_SOURCE ?= 3_3_detail_place.odb
+
+global-place-slice: $(SLICE_BUILD)/3_2_resize.odb
+
+.PHONY: synth-slice floorplan-slice global-place-slice place-slice abstract-slice synth-top floorplan-top place-top check-floorplan
+
+# Slice synthesis
+synth-slice: $(SLICE_BUILD)/synth.v
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(RTL_SOURCES) flow/fdb_slice/config.mk constraints/fdb_slice_func.sdc constraints/fdb_slice_common.sdc
+	$(ORFS_SLICE) synth
+
+$(SLICE_BUILD)/synth.v: $(SLICE_RESULTS)/1_2_yosys.v
+	cp $< $@
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
+
+# Slice floorplan, pins, power grid and scan swap
+floorplan-slice: $(SLICE_BUILD)/2_4_scan.odb
+
+$(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/synth.v flow/fdb_slice/floorplan.tcl $(FLOW_COMMON)
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/floorplan.tcl RUN_LOG_NAME_STEM=2_1_floorplan
+
+$(SLICE_BUILD)/2_2_pins.odb: $(SLICE_BUILD)/2_1_floorplan.odb flow/fdb_slice/pins.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/pins.tcl RUN_LOG_NAME_STEM=2_2_pins
+
+$(SLICE_BUILD)/2_3_pdn.odb: $(SLICE_BUILD)/2_2_pins.odb flow/fdb_slice/pdn.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/pdn.tcl RUN_LOG_NAME_STEM=2_3_pdn
+
+$(SLICE_BUILD)/2_4_scan.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/scan_swap.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_4_scan
+
+# Slice placement
+place-slice: $(SLICE_BUILD)/3_3_detail_place.odb
+
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/2_4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/global_place.tcl RUN_LOG_NAME_STEM=3_1_global_place
+
+$(SLICE_BUILD)/3_2_resize.odb: $(SLICE_BUILD)/3_1_global_place.odb flow/resize.tcl flow/placement_checks.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/resize.tcl RUN_LOG_NAME_STEM=3_2_resize
+
+$(SLICE_BUILD)/3_3_detail_place.odb: $(SLICE_BUILD)/3_2_resize.odb flow/detail_place.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/detail_place.tcl RUN_LOG_NAME_STEM=3_3_detail_place
+
+# Slice abstract and timing views, one session a corner
+SLICE_VIEWS = $(SLICE_BUILD)/fdb_slice.lef $(foreach corner,slow fast typical,$(SLICE_BUILD)/fdb_slice_$(corner).lib)
+abstract-slice: $(SLICE_VIEWS)
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE) flow/abstract.tcl constraints/fdb_slice_budget.tcl
+	for corner in slow fast typical; do \
+	  $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_$$corner \
+	    VIEW_CORNER=$$corner ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) || exit 1; \
+	done
+
+# Top synthesis, with the slice as a black box from its timing view
+synth-top: $(TOP_BUILD)/synth.v
+
+$(TOP_RESULTS)/1_2_yosys.v: $(RTL_SOURCES) $(SLICE_VIEWS) flow/fdb_top/config.mk constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
+	$(ORFS_TOP) synth
+
+$(TOP_BUILD)/synth.v: $(TOP_RESULTS)/1_2_yosys.v
+	cp $< $@
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
+
+# Top floorplan, pins, power grid and scan swap
+floorplan-top: $(TOP_BUILD)/2_4_scan.odb
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v flow/fdb_top/floorplan.tcl $(FLOW_COMMON)
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/floorplan.tcl RUN_LOG_NAME_STEM=2_1_floorplan
+
+$(TOP_BUILD)/2_2_pins.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/fdb_top/pins.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/pins.tcl RUN_LOG_NAME_STEM=2_2_pins
+
+$(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb flow/fdb_top/pdn.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/pdn.tcl RUN_LOG_NAME_STEM=2_3_pdn
+
+$(TOP_BUILD)/2_4_scan.odb: $(TOP_BUILD)/2_3_pdn.odb flow/scan_swap.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_4_scan
+
+# Top placement
+place-top: $(TOP_BUILD)/3_3_detail_place.odb
+
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/global_place.tcl RUN_LOG_NAME_STEM=3_1_global_place
+
+$(TOP_BUILD)/3_2_resize.odb: $(TOP_BUILD)/3_1_global_place.odb flow/resize.tcl flow/placement_checks.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/resize.tcl RUN_LOG_NAME_STEM=3_2_resize
+
+$(TOP_BUILD)/3_3_detail_place.odb: $(TOP_BUILD)/3_2_resize.odb flow/detail_place.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/detail_place.tcl RUN_LOG_NAME_STEM=3_3_detail_place
