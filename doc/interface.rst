@@ -122,6 +122,9 @@ Configuration delete      The way that holds the key is invalidated, static or n
 Configuration read        None. Returns the entry at the given slice, bank, set and way.
 ========================= ======================================================================================
 
+An invalidation clears only the valid bit, so a configuration read of an invalid entry shows the key,
+destination, static bit and age it held before (all zero after the clear).
+
 A key is never stored twice in a set: every operation that stores a key first compares all four ways.
 Only configuration writes and deletes change a static entry.
 
@@ -237,7 +240,7 @@ Learns on one set and a sweep step or flush of that set    Order free, per entry
                                                            after the flush visited its set.
 Requests of several clients on one bank                    Local and ring requests are taken in turns; the bank is
                                                            never held by one source for ever.
-Injections of several slices on one ring link              Transit flits go first. A slice that has waited 16 cycles
+Injections of several slices on one ring link              Transit flits go first. A slice that has waited 32 cycles
                                                            reserves slots and is served; no slice starves.
 Configuration read of an entry during traffic              Returns the entry as it stood when its set was read.
 Two configuration packets                                  Served one at a time in arrival order.
@@ -327,7 +330,7 @@ Bits        Field     Response flit (40 bits)
 
 The reservation field is 0 when empty and s + 1 when it holds slice s (9 for the configuration station).
 It moves one slot a cycle with the ring, whether the slot carries a flit or not. A station injects only in a
-cycle in which the field arriving at it is empty or holds its own number. A station that has waited 16 cycles
+cycle in which the field arriving at it is empty or holds its own number. A station that has waited 32 cycles
 to inject writes its number into every empty field that passes it until it has injected, then clears its
 number from the fields that come round, and reserves again only when all of them are cleared. Transit flits
 are never held, and injection needs two credits where transit needs one.

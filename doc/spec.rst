@@ -210,7 +210,7 @@ These rules keep both rings live and fair.
 3. A slice accepts a client request only while the client has fewer than 16 requests outstanding. Each
    response then has a place in the 16-entry response queue, which takes up to three responses a cycle
    (two banks and the ring), and the response ring does not wait at its ejection.
-4. A station that has had a flit waiting to inject for 16 cycles is reserving. It writes its number
+4. A station that has had a flit waiting to inject for 32 cycles is reserving. It writes its number
    (slice s writes s + 1, the configuration station 9) into each empty reservation field that passes it
    until it injects. A station, reserving or not, injects only in a cycle in which the passing field is
    empty or holds its own number. After it has injected, a station clears its number from the fields that
@@ -219,6 +219,12 @@ These rules keep both rings live and fair.
    from the input register to the output register each cycle, whatever happens to the flits.
 5. A request flit whose home transit queue is full waits at the head of the receive buffer. The bank always
    drains because of rules 2 to 4, and this wait ends.
+
+The wait before a station reserves is 32 cycles. With 16, the workload run reserved on every station
+about a tenth of the time, because a held station waits longer and then reserves in turn. The marks held
+the request ring near 82% occupancy and the rate between 1.77 and 1.80 requests a cycle over three seeds.
+With 32, no station reserved under uniform load and the rate was 2.19 to 2.22 (runs record
+"Reservation threshold").
 
 A reserving station gets no exemption from the marks of others. When one bank is busy, the stations
 upstream of it all reserve, and if reserving stations could inject over the marks of others, the upstream

@@ -1,17 +1,25 @@
 -- Ring flow control
 
 const
-  STATIONS: 3;
-  BUFFER: 2;
-  HOME_QUEUE: 1;
-  DRAIN_LIMIT: 2;
-  RESERVE_AFTER: 2;
-  WAIT_LIMIT: 40;
-  STALL_LIMIT: DRAIN_LIMIT + 1;
-  OBSERVED: 0;
   RESPONSE: false;
   HOTSPOT: false;
   HOT_HOME: 1;
+  RESERVER_EXEMPT: false;
+  FILLED_START: true;
+
+  STATIONS: 3;
+  HOME_QUEUE: 1;
+  DRAIN_LIMIT: 2;
+  RESERVE_AFTER: 2;
+  STALL_LIMIT: DRAIN_LIMIT + 1;
+  OBSERVED: 0;
+
+  -- Give the request ring with any homes two-entry buffers, the least that
+  -- lets a station inject, because three entries run past the time budget.
+  BUFFER: (HOTSPOT | RESPONSE ? 3 : 2);
+
+  -- Use the longest wait the checker reaches, so that any longer wait fails
+  WAIT_LIMIT: (HOTSPOT ? 43 : (RESPONSE ? 36 : 30));
 
   -- Receive buffer fills of one station (1 + 3 + 9, or + 27) and of all three
   STATION_FILLS: (BUFFER = 2 ? 13 : 40);
@@ -74,9 +82,10 @@ begin
 end;
 
 -- A foreign number holds the injection even when this station reserves itself.
+-- RESERVER_EXEMPT restores the exemption of the first plan, which starves.
 function FieldAllows(s: Station): boolean;
 begin
-  return !field[Up(s)].marked | field[Up(s)].owner = s;
+  return !field[Up(s)].marked | field[Up(s)].owner = s | RESERVER_EXEMPT & reserving[s];
 end;
 
 function Injects(s: Station): boolean;
@@ -296,7 +305,8 @@ startstate "empty ring"
 end;
 
 -- Fill every receive buffer, leave one entry free at least, and make every
--- station reserve with its home queue full.
+-- station reserve with its home queue full. Without FILLED_START every one of
+-- these is the empty ring.
 ruleset fill: RingFill; t0: boolean; t1: boolean; t2: boolean do
 startstate "filled ring, every station reserving"
 var
@@ -308,6 +318,9 @@ var
   full: boolean;
 begin
   ResetRing();
+  if !FILLED_START then
+    return;
+  end;
   target[0] := t0;
   target[1] := t1;
   target[2] := t2;

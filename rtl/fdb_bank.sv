@@ -1,7 +1,7 @@
 // Table bank
 
 module fdb_bank #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,6 @@
 module fdb_maint (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic [2:0]    slice_id,
 
   input  logic          cfg_valid,
   output logic          cfg_ready,
@@ -44,11 +43,8 @@ module fdb_maint (
 
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
-  // Answers go to the configuration unit, so the slice number is not needed.
-  logic [2:0] unused_slice_id;
   logic [9:0] unused_flit_fields;
 
-  assign unused_slice_id = slice_id;
   assign unused_flit_fields = {cfg_flit[92:87], cfg_flit[77:74]};
 
   // Decode the configuration flit

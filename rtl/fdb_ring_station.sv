@@ -71,7 +71,7 @@ module fdb_ring_station #(
   logic             clear;
   logic [MARK_WIDTH-1:0] marks;
   logic [MARK_WIDTH-1:0] marks_next;
-  logic [3:0]       wait_cycles;
+  logic [4:0]       wait_cycles;
   logic             reserving;
   logic             pending;
 
@@ -221,21 +221,24 @@ module fdb_ring_station #(
     end
   end
 
-  // Count waiting cycles and start reserving after the sixteenth
+  // Count waiting cycles and start reserving after the thirty-second
+  // At 16 cycles the uniform workload set off reservations that fed on each other (a held station waits
+  // longer and reserves in turn), which held the request ring near 82% and the rate near 1.78 requests a
+  // cycle. At 32 no station reserves under uniform load, and a starved station is still served.
   // A new reservation waits until every earlier mark has come back and been cleared.
   assign pending = inject_valid & ~inject_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_cycles <= 4'd0;
+      wait_cycles <= 5'd0;
       reserving <= 1'b0;
     end else begin
       if (!pending) begin
-        wait_cycles <= 4'd0;
-      end else if (wait_cycles != 4'd15) begin
-        wait_cycles <= wait_cycles + 4'd1;
+        wait_cycles <= 5'd0;
+      end else if (wait_cycles != 5'd31) begin
+        wait_cycles <= wait_cycles + 5'd1;
       end
-      reserving <= pending & (reserving | ((wait_cycles == 4'd15) & (marks_next == '0)));
+      reserving <= pending & (reserving | ((wait_cycles == 5'd31) & (marks_next == '0)));
     end
   end
 

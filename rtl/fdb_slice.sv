@@ -1,7 +1,7 @@
 // Table slice
 
 module fdb_slice #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -351,7 +351,6 @@ module fdb_slice #(
   fdb_maint u_maint (
     .clk          (clk),
     .rst_n        (local_rst_n),
-    .slice_id     (slice_number),
     .cfg_valid    (cfg_valid),
     .cfg_ready    (cfg_ready),
     .cfg_flit     (reqring_head_flit),

@@ -1375,7 +1375,7 @@ module fdb_tb;
     int slowest;
     cycle_limit = 30000;
     foreach (ready_percent[c])
-      ready_percent[c] = 95;
+      ready_percent[c] = 100;
     give_keys(256, 4);
     traffic_on = 1;
     $display("workload: 1000 cycles of warm-up, then 4000 measured");

@@ -47,3 +47,4 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # Scan
 export SCAN_CHAINS       = 4
 export SCAN_CHAIN_OFFSET = 0
+export SCAN_GROUPS       = stripes

@@ -48,3 +48,4 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # Scan
 export SCAN_CHAINS       = 4
 export SCAN_CHAIN_OFFSET = 32
+export SCAN_GROUPS       = quadrants

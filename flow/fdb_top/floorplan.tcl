@@ -51,9 +51,12 @@ foreach {label value} [list \
 }
 close $report
 
+# Create the die and rows
+# Rows start one row above the south edge, because pdngen cannot drop vias
+# onto a rail that lies on the die edge.
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list 0 0.27 $width $height]
 source $::env(MAKE_TRACKS)
 
 # Place the slices

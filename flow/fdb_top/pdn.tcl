@@ -39,10 +39,10 @@ foreach net {VDD VSS} {
 }
 set first_net [expr {[dict get $strap_edge VDD] < [dict get $strap_edge VSS] ? "VDD" : "VSS"}]
 set second_net [expr {$first_net eq "VDD" ? "VSS" : "VDD"}]
-set m8_offset [dict get $strap_edge $first_net]
-set m8_spacing [expr {[dict get $strap_edge $second_net] - $m8_offset - $m8_width}]
+set m8_spacing [expr {[dict get $strap_edge $second_net] - [dict get $strap_edge $first_net] - $m8_width}]
+set m8_offset [expr {[dict get $strap_edge $first_net] + $m8_width / 2}]
 set starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
-puts "Slice M8 straps: $first_net first at offset [format %.3f $m8_offset], spacing [format %.3f $m8_spacing]"
+puts "Slice M8 straps: $first_net first, centred [format %.3f $m8_offset] um above the slice, spacing [format %.3f $m8_spacing] um"
 
 # Build the grid of the spine and bands
 # M6 and M8 both run east-west, so the spine's M5 straps climb straight to

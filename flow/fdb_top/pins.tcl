@@ -84,14 +84,17 @@ place_row [client_pins 7] south $east_middle $east_right
 
 # Place the configuration, clock, reset and scan pins at the spine
 # clk takes the centre of the spine on the north edge, with the incoming
-# configuration stream west of it and the outgoing stream east of it.
+# configuration stream west of it and the outgoing stream east of it. The
+# top's own chains start next to the centre, 32 and 33 on the north edge and
+# 34 and 35 on the south edge, beside the quadrants that they walk.
 set spine_middle [expr {($west_right + $east_left) / 2}]
 set config_in [concat cfg_in_valid cfg_in_ready cfg_in_first cfg_in_last [bus_pins cfg_in_data 64]]
 set config_out [concat cfg_out_valid cfg_out_ready cfg_out_first cfg_out_last [bus_pins cfg_out_data 64]]
-place_row $config_in north $west_right $spine_middle
+place_row [concat $config_in [scan_pins 32 32]] north $west_right $spine_middle
 place_row clk north [expr {$spine_middle - 0.1}] [expr {$spine_middle + 0.1}]
-place_row [concat $config_out rst_n scan_enable [scan_pins 0 15] [scan_pins 32 35]] north $spine_middle $east_left
-place_row [scan_pins 16 31] south $west_right $east_left
+place_row [concat [scan_pins 33 33] $config_out rst_n scan_enable [scan_pins 0 15]] north $spine_middle $east_left
+place_row [concat [scan_pins 16 23] [scan_pins 34 34]] south $west_right $spine_middle
+place_row [concat [scan_pins 35 35] [scan_pins 24 31]] south $spine_middle $east_left
 
 # Check that every signal port has a place
 set unplaced {}
