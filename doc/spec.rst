@@ -609,17 +609,31 @@ Protocol models
 The flow control of the rings and the read-modify-write pipeline of the bank are model-checked in Murphi,
 at the smallest size at which requests collide. ``make model`` runs both outside CI.
 
-The ring model has three stations with three-place receive buffers and a one-entry home queue, and a
-station reserves after two cycles of waiting. It keeps the rules of `Rings`_ and leaves out the flit
-contents other than the home, the station registers of the credit loop and the response ring. It starts
-from an empty ring and from each fill that leaves one place free at least, with all stations reserving. It
-checks that no flit or credit is lost, that the ring stops only while a bank refuses flits, that a waiting
-station injects in bounded time and that the ring can always drain.
+The ring model has three stations, a one-entry home queue whose bank may refuse a flit for two cycles in
+a row, and a wait of two cycles before a station reserves. Its receive buffers hold two flits for traffic
+to every home, and three for the hot spot and the response ring, because three places with every home
+run past five minutes. It keeps the rules of `Rings`_ and leaves out the flit contents other than the
+home, the station registers of the credit loop (one reservation field a hop) and the configuration
+station, which follows the same rules. It starts from an empty ring and from each fill that leaves one
+place free at least, with every station holding a request and reserving. It checks that no flit or credit
+is lost, that a ring stops only while a bank refuses flits, and that every waiting station injects within
+a bound (30 cycles, 43 in the hot spot and 36 on the response ring at the model's sizes). That a ring can
+always drain follows from these checks, since a flit never passes its home. A variant in which a reserving
+station may inject over the marks of others must fail, and does: the station just upstream of a hot home
+never again holds two credits. The hotspot run is that case at full size.
 
-The bank model follows one bank cycle by cycle with its queues, arbiter, interlock and tables, and with
-only the stalls and bypasses described in `Bank`_. It checks that the order of one client holds, that no
-key is stored twice, that no static entry changes but by configuration and that a delete that finds no
-key changes nothing. A counterexample of either model becomes a testbench run.
+The bank model has one set of two ways, three keys, two ports and the full age, queues of two entries and a
+maintenance window of four cycles. It follows the bank cycle by cycle with its queues, arbiter, interlock
+and tables, and with only the stalls and bypasses described in `Bank`_. It checks that every answer equals
+the operation applied alone in issue order, which is one client's order, that no key is stored twice,
+that no static entry changes but by configuration and that a delete changes only the way that holds its
+key. A variant without the interlock must fail, and does: a lookup issued right after a learn of the same
+key reads the set before the learn's write and misses. The collide run and the back-to-back requests of
+one client cover that case at full size. The model also showed that the maintenance window must be longer
+than the three cycles that a write holds the port, or maintenance writes take every read slot. The
+design's window of eight meets that. The model leaves out the set comparison of the interlock (it has one
+set), four ways, the VLAN flush, the configuration read and the output buffer. The models' own guide in the
+``model`` folder gives the state counts and run times.
 
 Testbench
 ~~~~~~~~~

@@ -2,7 +2,7 @@
 
 const
   WAYS: 2;
-  KEYS: 2;
+  KEYS: 3;
   PORTS: 2;
   AGE_LIMIT: 3;
   QUEUE_DEPTH: 2;
@@ -183,13 +183,16 @@ begin
       w := MatchWay(set, request.key);
       if set[w].static then
         answer.status := STATIC;
+        answer.destination := set[w].destination;
       else
         answer.status := HIT;
+        answer.destination := request.port;
         image[w].age := 0;
         image[w].destination := request.port;
       end;
     elsif HasVictim(set) then
       answer.status := MISS;
+      answer.destination := request.port;
       Install(image[VictimWay(set)], request.key, request.port, false);
     else
       answer.status := FULL;
@@ -271,10 +274,10 @@ begin
   if a.status != b.status then
     return false;
   end;
-  if a.status = HIT & !isundefined(a.destination) then
-    return !isundefined(b.destination) & a.destination = b.destination;
+  if isundefined(a.destination) | isundefined(b.destination) then
+    return isundefined(a.destination) & isundefined(b.destination);
   end;
-  return true;
+  return a.destination = b.destination;
 end;
 
 -- The arbiter may issue a read in this cycle
@@ -373,8 +376,12 @@ begin
       end;
     end;
 
-    -- Check that only configuration touches static entries
+    -- Check that only configuration touches static entries, and that a delete
+    -- touches no entry but the one holding its key
     for w: Way do
+      if resultStage.request.operation = CONFIG_DELETE & !SameEntry(table[w], written[w]) then
+        assert table[w].valid & table[w].key = resultStage.request.key "delete changed another entry";
+      end;
       if table[w].valid & table[w].static & !SameEntry(table[w], written[w]) then
         assert IsConfiguration(resultStage.request.operation) "static entry changed";
       end;

@@ -82,7 +82,7 @@ begin
 end;
 
 -- A foreign number holds the injection even when this station reserves itself.
--- RESERVER_EXEMPT restores the exemption of the first plan, which starves.
+-- RESERVER_EXEMPT restores the exemption for a reserving station, which starves.
 function FieldAllows(s: Station): boolean;
 begin
   return !field[Up(s)].marked | field[Up(s)].owner = s | RESERVER_EXEMPT & reserving[s];
