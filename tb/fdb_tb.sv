@@ -22,6 +22,8 @@ module fdb_tb;
     bit          answered;
   } request_t;
 
+  typedef int set_list_t[$];
+
   typedef struct {
     logic [63:0] data;
     logic        first;
@@ -186,14 +188,24 @@ module fdb_tb;
   int          traffic_mode = MODE_CHECK;
   int          traffic_port_percent = 0;
   logic [11:0] traffic_port = 12'h0;
+  logic [11:0] traffic_port_mask = 12'hFFF;
   logic [59:0] client_keys[CLIENTS][$];
   int          hot_percent = 0;
   int          hot_lookup_percent = 0;
   logic [59:0] hot_key = '0;
   int          hot_requests[$];
 
-  // Most sweep steps any set took in the last window
+  // Bound on a flush answer. Each maintenance operation of a bank is granted
+  // within 8 cycles of being raised, however busy the bank is (one cycle in
+  // eight). The next walk step is raised within 2 cycles of a grant, and at most
+  // one sweep step takes the slot between two walk steps, so the walk of 256
+  // sets ends within 256 x 2 x (8 + 2) = 5120 cycles. Another 400 cycles cover
+  // the packet's flits and the eight answers on the rings.
+  localparam int FLUSH_BOUND = 5520;
+
+  // Most sweep steps any set took in the last window, and the steps of each set
   int most_steps = 0;
+  int set_steps[int];
 
   // Key placement
   int set_load[SETS];
@@ -615,7 +627,8 @@ module fdb_tb;
           end else begin
             id = issue(c, random.chance(traffic_learn_percent) ? OP_LEARN : OP_LOOKUP,
                        client_keys[c][random.below(client_keys[c].size())],
-                       random.chance(traffic_port_percent) ? traffic_port : 12'(random.next()), traffic_mode);
+                       random.chance(traffic_port_percent) ? traffic_port : 12'(random.next()) & traffic_port_mask,
+                       traffic_mode);
           end
         end
   end
@@ -800,6 +813,7 @@ module fdb_tb;
     int sets[$];
     watched_steps = -1;
     most_steps = 0;
+    set_steps.delete();
     for (int s = 0; s < SETS; s++)
       for (int way = 0; way < 4; way++)
         if (model.entries[s * 4 + way].valid && !model.entries[s * 4 + way].is_static) begin
@@ -836,6 +850,7 @@ module fdb_tb;
       end
       if (sets[i] == watched_set)
         watched_steps = steps;
+      set_steps[sets[i]] = steps;
       most_steps = steps > most_steps ? steps : most_steps;
     end
   endtask
@@ -951,6 +966,101 @@ module fdb_tb;
         client_keys[c].push_back(spread_key(limit));
     end
   endfunction
+
+  // A key in one bank of one slice, in a set with fewer than limit keys
+  function automatic logic [59:0] bank_key(int slice, int bank, int limit);
+    int set;
+    do
+      set = slice * 512 + bank * 256 + random.below(256);
+    while (set_reserved[set] || set_load[set] >= limit);
+    return key_at(set);
+  endfunction
+
+  // One unused set in each sixteenth of a bank
+  function automatic set_list_t pick_watched(int slice, int bank);
+    set_list_t sets;
+    int        offset;
+    offset = random.below(16);
+    for (int k = 0; k < 16; k++)
+      for (int j = 0; j < 16; j++) begin
+        int set;
+        set = slice * 512 + bank * 256 + k * 16 + (offset + j) % 16;
+        if (!set_reserved[set] && set_load[set] == 0) begin
+          set_reserved[set] = 1;
+          sets.push_back(set);
+          break;
+        end
+      end
+    return sets;
+  endfunction
+
+  // Read the lone dynamic key of each watched set and count its sweep steps.
+  // A removed key counts as 4 steps.
+  task automatic watched_steps(int sets[$], ref int steps[$]);
+    steps.delete();
+    foreach (sets[i]) begin
+      logic [75:0] observed;
+      entry_t      expected;
+      int          count;
+      expected = model.entries[sets[i] * 4];
+      config_read(sets[i], 0, observed);
+      count = observed[60] ? int'(observed[63:62]) - int'(expected.age) : 4 - int'(expected.age);
+      if (!expected.valid || expected.is_static || observed[59:0] != expected.key || observed[61]
+          || observed[75:64] != expected.dest || count < 0)
+        fail($sformatf("watched set %0d way 0 read %h, expected the dynamic entry %h", sets[i], observed,
+                       expected[75:0]));
+      count = count < 0 ? 0 : count;
+      steps.push_back(count);
+      for (int k = 0; k < count; k++)
+        model.sweep_step(sets[i]);
+    end
+  endtask
+
+  // The sweep goes through the sets of a bank in rising order. Some start set
+  // and some step count from fewest to most must give each watched set the
+  // steps it took; 4 stands for 4 or more.
+  function automatic void check_sweep_pace(string where, int sets[$], int steps[$], int fewest, int most);
+    int    fitting[$];
+    string pattern;
+    pattern = "";
+    foreach (sets[i])
+      pattern = {pattern, $sformatf(" %0d:%0d", sets[i] % 256, steps[i])};
+    for (int total = fewest < 0 ? 0 : fewest; total <= most; total++)
+      for (int start = 0; start < 256; start++) begin
+        bit agree;
+        agree = 1;
+        foreach (sets[i]) begin
+          int distance;
+          int count;
+          distance = (sets[i] - start) & 255;
+          count = total > distance ? (total - distance - 1) / 256 + 1 : 0;
+          if ((count > 4 ? 4 : count) != steps[i])
+            agree = 0;
+        end
+        if (agree) begin
+          fitting.push_back(total);
+          break;
+        end
+      end
+    if (fitting.size() == 0)
+      fail($sformatf("%s: sweep steps per set (set:steps)%s fit no sweep of %0d to %0d steps", where, pattern,
+                     fewest, most));
+    else
+      $display("%s: sweep steps per set (set:steps)%s fit %0d to %0d steps, %0d to %0d allowed", where, pattern,
+               fitting[0], fitting[$], fewest, most);
+  endfunction
+
+  // Wait for the answer header of a configuration packet, at most bound cycles
+  // after its last beat was taken
+  task automatic wait_config_answer(int id, int bound, string what);
+    while (config_records[id].answer_cycle < 0 && cycle <= config_records[id].start_cycle + bound)
+      @(posedge clk);
+    if (config_records[id].answer_cycle < 0)
+      fail($sformatf("%s not answered within %0d cycles", what, bound));
+    else
+      $display("cycle %0d: %s answered after %0d cycles, bound %0d", cycle, what,
+               config_records[id].answer_cycle - config_records[id].start_cycle, bound);
+  endtask
 
   task automatic wait_ready();
     while (quiet || !judged || reset_remaining > 0 || reset_request > 0)
@@ -1158,7 +1268,11 @@ module fdb_tb;
     int          set;
     int          steps;
     logic [63:0] junk;
-    cycle_limit = 40000;
+    int          watched[$];
+    int          watched_counts[$];
+    int          sweep_on;
+    int          sweep_off;
+    cycle_limit = 60000;
     config_out_percent = 40;
 
     $display("directed_config: WRITE new, overwrite and static");
@@ -1308,6 +1422,46 @@ module fdb_tb;
     config_out_percent = 40;
     sweep_sync(-1, steps);
     check_sweep_rate(0);
+
+    $display("directed_config: SWEEP pace on an idle block");
+    watched = pick_watched(2, 0);
+    foreach (watched[i])
+      send_write(key_at(watched[i]), 12'h0E0 + 12'(i), 1'b0, MODE_CHECK);
+    config_wait();
+    send_simple(COMMAND_SWEEP, 16'd8, MODE_CHECK);
+    config_wait();
+    sweep_on = config_records.size() - 1;
+    idle_cycles(3000);
+    send_simple(COMMAND_SWEEP, 16'd0, MODE_CHECK);
+    config_wait();
+    sweep_off = config_records.size() - 1;
+    // Expect a step exactly every 8 cycles while the interval holds
+    sweep_sync(-1, steps);
+    watched_counts.delete();
+    foreach (watched[i])
+      watched_counts.push_back(set_steps[watched[i]]);
+    check_sweep_pace("directed_config", watched, watched_counts,
+                     int'(config_records[sweep_off].start_cycle - config_records[sweep_on].answer_cycle) / 8,
+                     int'(config_records[sweep_off].answer_cycle - config_records[sweep_on].start_cycle) / 8 + 1);
+
+    $display("directed_config: FLUSH_PORT while the sweep runs at interval 1");
+    for (int k = 0; k < 4; k++)
+      keys[k] = spread_key(2);
+    client_do(0, OP_LEARN, keys[0], 12'h0D7);
+    client_do(5, OP_LEARN, keys[1], 12'h0D7);
+    client_do(6, OP_LEARN, keys[2], 12'h0D8);
+    send_write(keys[3], 12'h0D7, 1'b1, MODE_CHECK);
+    config_wait();
+    send_simple(COMMAND_SWEEP, 16'd1, MODE_CHECK);
+    config_wait();
+    send_simple(COMMAND_FLUSH_PORT, 16'h00D7, MODE_CHECK);
+    config_wait_sent();
+    wait_config_answer(config_records.size() - 1, FLUSH_BOUND, "FLUSH_PORT during the fastest sweep");
+    config_wait();
+    send_simple(COMMAND_SWEEP, 16'd0, MODE_CHECK);
+    config_wait();
+    for (int k = 0; k < 4; k++)
+      client_do(k + 1, OP_LOOKUP, keys[k], 12'h0);
   endtask
 
   task automatic run_latency();
@@ -1321,6 +1475,10 @@ module fdb_tb;
     remote_max = 0;
     local_min = 1000;
     local_max = 0;
+
+    // Keep Verilator from unrolling this loop. Unrolled, it copies the run once
+    // for each client and home, and the build takes several times longer.
+    /* verilator unroll_disable */
     for (int c = 0; c < CLIENTS; c++)
       for (int home = 0; home < CLIENTS; home++) begin
         key = lone_key(home);
@@ -1741,8 +1899,9 @@ module fdb_tb;
   endtask
 
   // Read entries while the traffic runs, then check each answer against the
-  // versions that its entry went through
-  task automatic reads_during_traffic(int cycles);
+  // versions that its entry went through. The reads go to the sets of the keys
+  // of the first readers clients, and now and then anywhere.
+  task automatic reads_during_traffic(int cycles, int readers = CLIENTS);
     int reads;
     int bad;
     int first;
@@ -1755,7 +1914,7 @@ module fdb_tb;
         int          choice;
         logic [59:0] key;
         choice = random.below(100);
-        key = client_keys[random.below(CLIENTS)][random.below(client_keys[0].size())];
+        key = client_keys[random.below(readers)][random.below(client_keys[0].size())];
         if (choice < 70)
           send_read(set_number(key), 0, MODE_RECORD);
         else if (choice < 85)
@@ -1788,7 +1947,10 @@ module fdb_tb;
                          set, way, config_records[id].start_cycle, config_records[id].answer_cycle, value));
       end
     end
-    $display("FIGURE config_reads_answered %0d", config_records.size() - first);
+    if (readers == CLIENTS)
+      $display("FIGURE config_reads_answered %0d", config_records.size() - first);
+    else
+      $display("%0d reads of the sets of the first %0d clients answered", config_records.size() - first, readers);
   endtask
 
   task automatic run_config_read_load();
@@ -1807,7 +1969,7 @@ module fdb_tb;
   // response queues and rings stay full
   task automatic run_backpressure();
     int at_limit[CLIENTS];
-    cycle_limit = 30000;
+    cycle_limit = 40000;
     foreach (at_limit[c])
       at_limit[c] = 0;
     for (int c = 0; c < CLIENTS; c++) begin
@@ -1830,6 +1992,35 @@ module fdb_tb;
       if (at_limit[c] == 0)
         fail($sformatf("client %0d never reached 16 outstanding", c));
     end
+    home_backup();
+  endtask
+
+  // Slice 1 answers clients 2 to 7 through slice 0 at the full rate of the
+  // response ring, while clients 0 and 1 keep bank 1 of slice 0 busy and
+  // configuration reads go to that bank. Slice 0 then injects only in reserved
+  // slots, and the results and read answers of that bank wait.
+  task automatic home_backup();
+    int first;
+    int longest;
+    foreach (ready_percent[c])
+      ready_percent[c] = 100;
+    config_out_percent = 100;
+    traffic_learn_percent = 30;
+    for (int c = 0; c < CLIENTS; c++) begin
+      client_keys[c].delete();
+      for (int k = 0; k < 32; k++)
+        client_keys[c].push_back(c < 2 ? bank_key(0, 1, 3) : bank_key(1, random.below(2), 3));
+    end
+    first = requests.size();
+    $display("backpressure: clients 0 and 1 on bank 1 of slice 0, clients 2 to 7 on slice 1, reads of bank 1");
+    reads_during_traffic(3000, 2);
+    longest = 0;
+    for (int id = first; id < requests.size(); id++)
+      if (requests[id].client == 1 && requests[id].answer_cycle - requests[id].start_cycle > longest)
+        longest = int'(requests[id].answer_cycle - requests[id].start_cycle);
+    for (int c = 0; c < CLIENTS; c++)
+      $display("client %0d: %0d requests answered in all", c, answered[c]);
+    $display("backpressure: client 1 waited at most %0d cycles for an answer from slice 0", longest);
   endtask
 
   // Flushes and a slow sweep during traffic. Each key is alone in its set and
@@ -1842,7 +2033,7 @@ module fdb_tb;
     int          flushes[$];
     int          key_ops[logic [59:0]][$];
     int          restored;
-    cycle_limit = 20000;
+    cycle_limit = 40000;
     port = 12'h3C3;
     vlan = 12'h5A5;
     foreach (ready_percent[c])
@@ -1937,6 +2128,89 @@ module fdb_tb;
              restored);
     if (restored == 0)
       fail("no flush removed an entry that was learned again");
+    saturated_flush();
+  endtask
+
+  // Flush and sweep while each client keeps one bank of its own slice busy, so
+  // that its local queue stays full and maintenance gets only its guaranteed
+  // cycles. Traffic ports never match the flushed port, so every answer is exact.
+  task automatic saturated_flush();
+    logic [11:0] port;
+    logic [59:0] victims[$];
+    set_list_t   watched[2];
+    int          steps[$];
+    int          sweep_on;
+    int          sweep_off;
+    int          flush;
+    int          fewest;
+    int          most;
+    int          earlier[CLIENTS];
+    port = 12'hE3C;
+    foreach (ready_percent[c])
+      ready_percent[c] = 100;
+    config_out_percent = 100;
+    traffic_mode = MODE_CHECK;
+    traffic_port_percent = 0;
+    traffic_port_mask = 12'h7FF;
+    traffic_learn_percent = 50;
+
+    // Place watched sets, flush victims and each client's keys
+    watched[0] = pick_watched(0, 0);
+    watched[1] = pick_watched(1, 1);
+    for (int b = 0; b < 2; b++)
+      foreach (watched[b][i])
+        send_write(key_at(watched[b][i]), 12'h0F0 + 12'(i), 1'b0, MODE_CHECK);
+    for (int c = 0; c < CLIENTS; c++) begin
+      victims.push_back(bank_key(c, c % 2, 3));
+      void'(issue(c, OP_LEARN, victims[c], port, MODE_CHECK));
+      client_keys[c].delete();
+      for (int k = 0; k < 40; k++)
+        client_keys[c].push_back(bank_key(c, c % 2, 3));
+    end
+    victims.push_back(bank_key(3, 0, 3));
+    send_write(victims[CLIENTS], port, 1'b1, MODE_CHECK);
+    config_wait();
+    wait_idle(5000);
+
+    // Saturate, then sweep for as long as the flush runs
+    $display("flush_race: each client keeps bank (client %% 2) of its own slice busy, sweep at interval 16");
+    traffic_on = 1;
+    idle_cycles(200);
+    send_simple(COMMAND_SWEEP, 16'd16, MODE_CHECK);
+    config_wait();
+    sweep_on = config_records.size() - 1;
+    foreach (earlier[c])
+      earlier[c] = accepted[c];
+    send_simple(COMMAND_FLUSH_PORT, 16'(port), MODE_CHECK);
+    config_wait_sent();
+    flush = config_records.size() - 1;
+    wait_config_answer(flush, FLUSH_BOUND, "FLUSH_PORT on busy banks");
+    if (config_records[flush].answer_cycle < 0)
+      traffic_on = 0;
+    config_wait();
+    send_simple(COMMAND_SWEEP, 16'd0, MODE_CHECK);
+    config_wait();
+    sweep_off = config_records.size() - 1;
+    traffic_on = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      $display("client %0d: %0d requests per 1000 cycles during the sweep", c, (accepted[c] - earlier[c]) * 1000
+               / int'(config_records[sweep_off].start_cycle - config_records[sweep_on].answer_cycle));
+    wait_idle(10000);
+
+    // Check the sweep pace. A sweep step holds the slot until its grant, within
+    // 8 cycles, and leaves it within 2 more. One walk step can then hold the
+    // slot as long again, and a step that falls due waits only for the
+    // operation in the slot, so steps come every 16 to 20 cycles.
+    fewest = int'(config_records[sweep_off].start_cycle - config_records[sweep_on].answer_cycle) / 20;
+    most = int'(config_records[sweep_off].answer_cycle - config_records[sweep_on].start_cycle) / 16 + 1;
+    for (int b = 0; b < 2; b++) begin
+      watched_steps(watched[b], steps);
+      check_sweep_pace($sformatf("flush_race slice %0d bank %0d", b, b), watched[b], steps, fewest, most);
+    end
+
+    // Check the flush
+    foreach (victims[i])
+      client_do(i % CLIENTS, OP_LOOKUP, victims[i], 12'h0);
   endtask
 
   task automatic run_reset_traffic();
