@@ -3,11 +3,16 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Date the built stages by their inputs' content, once per make run
+ifeq ($(MAKELEVEL),0)
+RESTAMP := $(shell python3 scripts/restamp.py 1>&2)
+endif
+
 include flow/flow.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint ci ci-bench ci-mutants ci-flow ci-early clean-signoff
+.PHONY: all bench model lint picture ci ci-function ci-physical ci-bench ci-mutants ci-flow ci-early
 
 # Build both levels through placement
 all: place-slice place-top
@@ -24,19 +29,35 @@ model:
 lint:
 	tests/lint.sh
 
-# Run what CI runs
-ci: ci-bench ci-mutants ci-flow ci-early
+# Run what CI runs: the function checks and the physical checks side by side
+ci:
+	$(MAKE) -j 2 ci-function ci-physical
+
+ci-function: ci-bench ci-mutants
+
+ci-physical: ci-flow ci-early
 
 ci-bench:
-	signoff run signoff/fdb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fdb_top.bench
-	signoff run signoff/fdb_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/fdb_slice.bench
+	signoff run signoff/fdb_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/fdb_top.bench
+	signoff run signoff/fdb_slice.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/fdb_slice.bench
 
-ci-mutants:
-	signoff run signoff/fdb_slice.toml --only mutants --out $(SIGNOFF_OUT)/fdb_slice.mutants
+ci-mutants: ci-bench
+	signoff run signoff/fdb_slice.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/fdb_slice.mutants
 
+# The slice through global placement, which stops on an unconstrained endpoint, an unmatched constraint,
+# an illegal macro or an unconnected supply, then the floorplan check and its deliberate failure
 ci-flow: global-place-slice
-	scripts/check_floorplan.sh
+	$(MAKE) check-floorplan-slice CHECK_STAGE=3_2_resize
+	tests/check_floorplan_fails.sh
 
-ci-early: global-place-slice synth-top
-	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_2_resize.odb --out $(SIGNOFF_OUT)/fdb_slice.early
-	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth.v --out $(SIGNOFF_OUT)/fdb_top.early
+# The constraints of both levels, the top's on its netlist with the slice's views from global placement
+ci-early: ci-flow
+	$(MAKE) synth-top SLICE_ABSTRACT_SOURCE=3_2_resize.odb
+	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_2_resize.odb -j 4 --out $(SIGNOFF_OUT)/fdb_slice.early
+	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth/fdb_top.v -j 4 --out $(SIGNOFF_OUT)/fdb_top.early
+
+# Draw the placed slice and top side by side into runs/layout.png
+picture: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
+	DB=$(SLICE_BUILD)/3_3_detail_place.odb OUT=build/layout_slice.csv openroad -exit -no_splash scripts/layout_dump.tcl
+	DB=$(TOP_BUILD)/3_3_detail_place.odb OUT=build/layout_top.csv openroad -exit -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py runs/layout.png 480 build/layout_slice.csv build/layout_top.csv

@@ -2,10 +2,9 @@
 
 # Inside the slice a port path gets 35% of the 941 ps period (329 ps), and the
 # top gets the other 612 ps, at the mean clock arrival of the slice registers.
-# Minimum delays are 0, so that the top, not the slice, supplies any hold
-# margin beyond its own wire and clock-to-output delay. Times are in ps.
+# Minimum delays are 0, so the top's own clock-to-output and wire delay are
+# the hold margin at every slice port. Times are in ps.
 set slice_budget_period 941
-set slice_budget_inside_share 0.35
 
 # Clock latency from the top clock port to the slice clock pin, slow corner.
 # All eight slice pins must arrive within slice_clock_pin_match of each other.

@@ -24,9 +24,10 @@ set_parasitics
 estimate_parasitics -placement
 
 # Write the views
-write_timing_model -library_name fdb_slice_$corner -cell_name $design $stage_dir/${design}_$corner.lib
-puts "Timing view written: $stage_dir/${design}_$corner.lib"
+file mkdir $stage_dir/views
+write_timing_model -library_name ${design}_$corner -cell_name $design $stage_dir/views/${design}_$corner.lib
+puts "Timing view written: $stage_dir/views/${design}_$corner.lib"
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
-  puts "Abstract written: $stage_dir/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $stage_dir/views/$design.lef
+  puts "Abstract written: $stage_dir/views/$design.lef"
 }

@@ -27,14 +27,19 @@ proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
   }
   puts -nonewline $messages
-  set unmatched [regexp -all -line -inline {^.*STA-(0363|0366|0349|0350|0351|0352)\M.*$} $messages]
+  set unmatched [regexp -all -line -inline {^.*\[WARNING STA-\d+\] .* not found\.$} $messages]
   if {[llength $unmatched]} {
     error "constraint matches nothing in $::env(SDC_FILE):\n[join $unmatched \n]"
   }
 }
 
+# Set the platform's wire RC, with the clock on M5
+# The platform gives M8 and M9 no resistance, which stops any drop analysis
+# of the top's mesh (PSM-0021), so they take the extraction rules' values.
 proc set_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
 }
 
@@ -53,22 +58,67 @@ proc save_stage {odb} {
   puts "Stage database written: $::stage_dir/$odb"
 }
 
-# Report setup slack and the worst path, and append a line to the stage log
+# Report setup slack, the worst path and the cell area of a stage
 proc report_stage_timing {stage} {
   estimate_parasitics -placement
-  set wns [sta::worst_slack_cmd max]
-  set tns [sta::total_negative_slack_cmd max]
-  set wns_ps [format %.1f [expr {[sta::time_sta_ui $wns]}]]
-  set tns_ps [format %.1f [expr {[sta::time_sta_ui $tns]}]]
+  set wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts "Timing after $stage: WNS $wns_ps ps, TNS $tns_ps ps"
   report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-  set summary ""
+  set worst ""
   if {$path ne ""} {
-    set summary "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    set worst "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }
+
+  # Count the cells, leaving out taps and macros
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set utilisation [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
+  puts "Cells after $stage: $cells, [format %.1f $cell_area] um2, utilisation [format %.1f $utilisation]%"
+
   set file [open $::stage_dir/timing_summary.txt a]
-  puts $file "$stage wns_ps=$wns_ps tns_ps=$tns_ps worst=$summary"
+  puts $file [format "%-20s wns_ps=%s tns_ps=%s cells=%d cell_area_um2=%.1f utilisation_pct=%.1f worst=%s" \
+    [string map {" " _} $stage] $wns_ps $tns_ps $cells $cell_area $utilisation $worst]
   close $file
-  return [list $wns_ps $tns_ps $summary]
+}
+
+# Keep the supply pins on one layer
+# pdngen also makes pins of every strap and rail end that touches the die
+# edge, which would put supply pins on the lower layers of the abstract.
+proc keep_supply_pins {pin_layer} {
+  set block [ord::get_db_block]
+  foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set straps {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq $pin_layer} {
+          lappend straps [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    foreach strap $straps {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin {*}$strap
+      $bpin setPlacementStatus FIRM
+    }
+    puts "$net keeps [llength $straps] pins on $pin_layer"
+  }
 }

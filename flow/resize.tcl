@@ -11,7 +11,6 @@ repair_design
 global_connect
 
 report_stage_timing "global placement"
-report_design_area
 source $::env(FLOW_DIR)/placement_checks.tcl
 
 save_stage 3_2_resize.odb

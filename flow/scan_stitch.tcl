@@ -1,6 +1,8 @@
 # Scan chains by location
 
 # Remove the logic that drove a net which now has no load
+# The driver goes before its net, because OpenSTA keeps a stale pin when the
+# net goes first.
 proc remove_dead_driver {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return

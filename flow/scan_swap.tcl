@@ -26,10 +26,12 @@ if {[llength $others]} {
 }
 
 # Replace each flop by its scan twin
+# The new flop joins the old one's fence, if it had one.
 foreach inst $flops {
   regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -42,6 +44,9 @@ foreach inst $flops {
     }
   }
   [$scan findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
 }
 puts "Swapped [llength $flops] flops for scan flops"
 

@@ -1,8 +1,4 @@
 # Floorplan and scan check
-#
-# Run from the project root:
-#   CHECK_LEVEL=fdb_slice openroad -no_init -exit scripts/check_floorplan.tcl
-# CHECK_ODB and CHECK_CONFIG name another database or settings file.
 
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "fdb_slice"}]
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/$level/3_3_detail_place.odb"}]
@@ -141,9 +137,20 @@ if {$level eq "fdb_slice"} {
   }
   check {$channels_ok} "each macro has a hard pin channel of at least 5.5 um on its west side"
 } else {
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set columns {}
+  set rows {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    dict set columns [$box xMin] [$box xMax]
+    lappend rows [list [$box yMin] [$box yMax]]
+  }
+  set rows [lsort -unique -integer -index 0 $rows]
+  for {set row 1} {$row < [llength $rows]} {incr row} {
+    set channel_bottom [lindex $rows [expr {$row - 1}] 1]
+    set channel_top [lindex $rows $row 0]
+    dict for {x1 x2} $columns {
+      lappend keepouts [list $x1 $channel_bottom $x2 $channel_top]
+    }
   }
 }
 set intruders 0
@@ -160,7 +167,7 @@ foreach inst $cells {
     }
   }
 }
-check {$intruders == 0} "no cell lies on a macro or in a keep-out ($intruders)"
+check {$intruders == 0} "no cell lies on a macro or in a channel ($intruders)"
 
 # Check the slice outline, macro rows and pins
 if {$level eq "fdb_slice"} {
@@ -244,10 +251,6 @@ if {$level eq "fdb_slice"} {
 
 # Check the top's slice placement and pins
 if {$level eq "fdb_top"} {
-  puts "Outline"
-  check {abs($die_width - 272.0) <= 8.0 && abs($die_height - 766.0) <= 20.0} \
-    "die about 272 x 766 um ([format %.3f $die_width] x [format %.3f $die_height])"
-
   puts "Slices"
   set slices {}
   foreach inst $macros {
@@ -291,6 +294,44 @@ if {$level eq "fdb_top"} {
   }
   check {$rows_ok} "slice s in row s/2, row 0 at the north"
   check {$channel_ok} "channels between rows at most 10 um"
+
+  puts "Outline"
+  set spine [um [expr {[[[dict get $slices 1] getBBox] xMin] - [[[dict get $slices 0] getBBox] xMax]}]]
+  set north_band [um [expr {[$die yMax] - [[[dict get $slices 0] getBBox] yMax]}]]
+  set south_band [um [expr {[[[dict get $slices 6] getBBox] yMin] - [$die yMin]}]]
+  check {abs($spine - 40.0) <= 0.5} "spine about 40 um wide ([format %.3f $spine])"
+  check {abs($north_band - 20.0) <= 0.5 && abs($south_band - 20.0) <= 0.5} \
+    "bands about 20 um at the north and south edges ([format %.3f $north_band], [format %.3f $south_band])"
+  puts "  note  die [format %.3f $die_width] x [format %.3f $die_height] um"
+
+  puts "Power"
+  set reached_ok 1
+  dict for {number inst} $slices {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+      set vias 0
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] || [$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]
+              || [$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} {
+            continue
+          }
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} {
+            set via [$wire getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M6"} {
+            incr vias
+          }
+        }
+      }
+      if {$vias == 0} {
+        set reached_ok 0
+        puts "        no via reaches the M6 $net straps of u_slice$number"
+      }
+    }
+  }
+  check {$reached_ok} "the top's M8 straps reach every slice's M6 straps"
 
   puts "Pins"
   set west_right [[[dict get $slices 0] getBBox] xMax]

@@ -17,6 +17,24 @@ sdc = ["constraints/fdb_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/fdb_slice_shift.sdc"]
 
+# slice port budgets: 35% of the period inside the slice, the rest to the top
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# every port during scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common.tcl
 # Link the netlist
 read_physical_libraries
 read_libraries
-read_verilog $stage_dir/synth.v
+read_verilog $stage_dir/synth/$design.v
 link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

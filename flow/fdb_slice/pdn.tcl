@@ -33,26 +33,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # Keep the supply pins on M6 alone
-# pdngen also makes pins of the rail ends that touch the die edge.
-foreach net {VDD VSS} {
-  set bterm [$block findBTerm $net]
-  set straps {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getName] eq "M6"} {
-        lappend straps [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    odb::dbBPin_destroy $bpin
-  }
-  foreach strap $straps {
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin {*}$strap
-    $bpin setPlacementStatus FIRM
-  }
-  puts "$net has [llength $straps] pins on M6"
-}
+keep_supply_pins M6
 
 # Check the grid
 foreach net {VDD VSS} {

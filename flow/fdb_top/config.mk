@@ -15,9 +15,9 @@ export SDC_FILE        = $(CURDIR)/constraints/fdb_top_func.sdc
 # The slice is a hard macro here: its source is left out and synthesis takes
 # the cell from its timing view. The SRAM view is listed only because the
 # frontend checks the other slice modules' sources too.
-export SLICE_DIR       = $(CURDIR)/build/fdb_slice
-export ADDITIONAL_LEFS = $(SLICE_DIR)/fdb_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_DIR)/fdb_slice_slow.lib \
+export SLICE_VIEW_DIR  = $(CURDIR)/build/fdb_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEW_DIR)/fdb_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/fdb_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 

@@ -1,10 +1,11 @@
 # Top floorplan
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/fdb_top/fence.tcl
 
 # Link the netlist
 read_physical_libraries
 read_libraries
-read_verilog $stage_dir/synth.v
+read_verilog $stage_dir/synth/$design.v
 link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,21 +77,91 @@ dict for {number inst} $slices {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# Keep the channels free of cells
-set stack_bottom [expr {$band * $dbu}]
-for {set row 1} {$row < 4} {incr row} {
-  set channel_top [expr {$height - $band - $row * $row_pitch + $channel}]
-  foreach {x1 x2} [list 0 $slice_width [expr {$slice_width + $spine}] $width] {
-    odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round(($channel_top - $channel) * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($channel_top * $dbu)}]
+# Fence the ring stations
+# Each station sits midway between the slice pins that it joins, which is a
+# row boundary for a hop down or up a column and the middle of the row for
+# the two crossings. Nets that reach more than one slice pin (clock, reset,
+# scan enable) do not count. The two ring stations of the configuration
+# unit share one fence.
+set spine_left [expr {round($slice_width * $dbu)}]
+set spine_right [expr {round(($slice_width + $spine) * $dbu)}]
+set stations {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*?u_station|u_cfg_reqring|u_cfg_respring)\.} [$inst getName] -> station]} {
+    dict lappend stations $station $inst
   }
+}
+# Return the one slice pin that a net reaches, through buffers and
+# inverters either way, or nothing for a net that reaches none or several
+proc slice_pin {net depth {from ""}} {
+  if {$net eq "NULL" || $depth == 0} {
+    return ""
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend found $iterm
+    } elseif {$inst ne $from && [regexp {^(BUF|INV)} [$master getName]]} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getSigType] eq "SIGNAL"} {
+          set pin [slice_pin [$other getNet] [expr {$depth - 1}] $inst]
+          if {$pin ne ""} {
+            lappend found $pin
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  return ""
+}
+
+set fences {}
+dict for {station cells} $stations {
+  set pin_y {}
+  set cell_area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    foreach iterm [$inst getITerms] {
+      set pin [slice_pin [$iterm getNet] 3]
+      if {$pin ne ""} {
+        set box [$pin getBBox]
+        dict lappend pin_y [[$pin getInst] getName] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+  }
+  set centres {}
+  dict for {slice ys} $pin_y {
+    lappend centres [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+  set centre [expr {round([tcl::mathop::+ {*}$centres] / [llength $centres])}]
+  set key [expr {round($centre / $dbu)}]
+  if {![dict exists $fences $key]} {
+    dict set fences $key [dict create centre $centre members {} area 0.0 names {}]
+  }
+  dict with fences $key {
+    lappend members {*}$cells
+    set area [expr {$area + $cell_area}]
+    lappend names $station
+  }
+}
+dict for {key fence} $fences {
+  set half [expr {round(max(5.0, 2.0 * [dict get $fence area] / ($spine)) * $dbu)}]
+  set centre [dict get $fence centre]
+  set count [create_fence "station_$key" $spine_left [expr {$centre - $half}] $spine_right [expr {$centre + $half}] \
+    [dict get $fence members]]
+  puts "Fenced $count cells of [join [dict get $fence names] {, }] at [format %.1f [expr {double($centre) / $dbu}]] um"
 }
 
 # Keep rows in the bands and the spine
 # Rows between the bands are cut back to the spine, so that no cell stands
-# in a channel or beside a slice.
-set spine_left [expr {round($slice_width * $dbu)}]
-set spine_right [expr {round(($slice_width + $spine) * $dbu)}]
+# in a channel or beside a slice. The channels get no placement blockage,
+# because the global placer then miscounts the area of every fence.
 set stack_top [expr {round(($height - $band) * $dbu)}]
 set stack_bottom [expr {round($band * $dbu)}]
 set site [[lindex [$block getRows] 0] getSite]

@@ -70,6 +70,9 @@ add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# Keep the supply pins on M9 alone
+keep_supply_pins M9
+
 # Check the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -1,5 +1,6 @@
 # Top pins
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/fdb_top/fence.tcl
 
 read_libraries
 read_db $stage_dir/2_1_floorplan.odb
@@ -95,6 +96,49 @@ place_row clk north [expr {$spine_middle - 0.1}] [expr {$spine_middle + 0.1}]
 place_row [concat [scan_pins 33 33] $config_out rst_n scan_enable [scan_pins 0 15]] north $spine_middle $east_left
 place_row [concat [scan_pins 16 23] [scan_pins 34 34]] south $west_right $spine_middle
 place_row [concat [scan_pins 35 35] [scan_pins 24 31]] south $spine_middle $east_left
+
+# Fence the client boundary registers
+# Each client's skid buffers stay in the outer part of the band beside its
+# own pins. The inner 8 um stay free for the buffers of the nets that pass
+# the band, so that the detailed placer can find them a row outside every
+# fence.
+set free_strip [expr {round(8.0 * $dbu)}]
+set stack_top [$die yMin]
+set stack_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}]
+    set stack_bottom [expr {min($stack_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+for {set client 0} {$client < 8} {incr client} {
+  set left ""
+  set right ""
+  foreach bterm [$block getBTerms] {
+    if {[string match "client${client}_*" [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set left [expr {$left eq "" ? [$box xMin] : min($left, [$box xMin])}]
+      set right [expr {$right eq "" ? [$box xMax] : max($right, [$box xMax])}]
+      set north [expr {[$box yMax] == [$die yMax]}]
+    }
+  }
+  if {$north} {
+    set y1 [expr {$stack_top + $free_strip}]
+    set y2 [$die yMax]
+  } else {
+    set y1 [$die yMin]
+    set y2 [expr {$stack_bottom - $free_strip}]
+  }
+  set pattern [format {^gen_client\\?\[%d\\?\]\.} $client]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  set members [create_fence "client_$client" $left $y1 $right $y2 $cells]
+  puts "Fenced $members cells of client $client in the [expr {$north ? "north" : "south"}] band"
+}
 
 # Check that every signal port has a place
 set unplaced {}

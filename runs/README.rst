@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 30 ps of setup uncertainty, 5%
+derates and 10% on the SRAMs, scan flops and clock gates in. Placement runs have ideal clocks and no hold
+repair, and SRAM figures rest on the kit's typical-only view, so they are estimates. Cells are standard
+cells without taps. Utilisation is standard cells and macros over the core (the top counts its eight
+slices as macros). Overflow is the placer's routing estimate at the end of global placement. Hold, DRC
+and the flat figures wait for the clock tree and routing.
+
+=========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
+Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
+=========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
+1, stub                     fdb_slice detailed place   +32.0   0      --     --        --    17,472   --
+2, RTL of 10:42             fdb_slice detailed place   +34.7   0      --     --        --    18,652   2,742 (synth)
+3, first top                fdb_top   detailed place   -1316.8 -1675  --     --        --    14,540   2,213 (synth)
+4, QUEUE_DEPTH 8            fdb_slice detailed place   +29.8   0      --     0.0069    --    23,297   4,007
+4, QUEUE_DEPTH 8            fdb_top   detailed place   +44.3   0      --     --        --    15,984   2,799
+5 to 7, fences              fdb_top   global place     -11.1   -54.9  --     --        --    19,407   3,054
+8, fences                   fdb_top   detailed place   +18.8   0      --     67.0      --    16,981   2,825
+=========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
+
+Records
+-------
+
+- ``bench-reservation-threshold.rst``: the client limit at the boundary and the wait before a station
+  reserves, which set the throughput.
+- ``slice-placement.rst``: runs 1, 2 and 4 of the slice.
+- ``top-placement.rst``: runs 3 to 8 of the top.
