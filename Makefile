@@ -44,16 +44,17 @@ ci-bench:
 ci-mutants: ci-bench
 	signoff run signoff/fdb_slice.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/fdb_slice.mutants
 
-# The slice through global placement, which stops on an unconstrained endpoint, an unmatched constraint,
-# an illegal macro or an unconnected supply, then the floorplan check and its deliberate failure
-ci-flow: global-place-slice
-	$(MAKE) check-floorplan-slice CHECK_STAGE=3_2_resize
-	tests/check_floorplan_fails.sh
+# The slice through placement: global placement stops on an unconstrained endpoint, an unmatched constraint,
+# an illegal macro or an unconnected supply. Then the floorplan check on the legal placement, and its
+# deliberate failure.
+ci-flow: place-slice
+	$(MAKE) check-floorplan-slice
+	BAD_SOURCE=$(SLICE_BUILD)/3_3_detail_place.odb tests/check_floorplan_fails.sh
 
-# The constraints of both levels, the top's on its netlist with the slice's views from global placement
+# The constraints of both levels, the top's on its netlist
 ci-early: ci-flow
-	$(MAKE) synth-top SLICE_ABSTRACT_SOURCE=3_2_resize.odb
-	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_2_resize.odb -j 4 --out $(SIGNOFF_OUT)/fdb_slice.early
+	$(MAKE) synth-top
+	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_3_detail_place.odb -j 4 --out $(SIGNOFF_OUT)/fdb_slice.early
 	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth/fdb_top.v -j 4 --out $(SIGNOFF_OUT)/fdb_top.early
 
 # Draw the placed slice and top side by side into runs/layout.png

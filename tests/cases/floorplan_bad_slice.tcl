@@ -38,6 +38,6 @@ puts "Removed one pin channel"
 
 # Write the faulty copy
 # scripts/check_floorplan.tcl must reject it, read with the faulty settings
-# of floorplan_bad_slice.mk.
+# derived by tests/check_floorplan_fails.sh.
 file mkdir build/fdb_slice/bad
 write_db build/fdb_slice/bad/3_3_detail_place.odb
