@@ -135,16 +135,16 @@ A packet is a header beat, marked by ``cfg_in_first``, and the data beats that i
 beat is marked by ``cfg_in_last``; a one-beat packet has both marks on the header. Bits [63:60] of the header
 give the command.
 
-========= ============= ======= ====================================================================================
-Command   Name          Beats   Fields
-========= ============= ======= ====================================================================================
-1         ``WRITE``     2       Header: [12] static, [11:0] destination. Beat 2: [59:0] key.
-2         ``DELETE``    2       Header: none. Beat 2: [59:0] key.
-3         ``READ``      1       Header: [15:13] slice, [12] bank, [11:4] set, [1:0] way.
-4         ``FLUSH_PORT`` 1      Header: [11:0] port.
-5         ``FLUSH_VLAN`` 1      Header: [11:0] VLAN.
-6         ``SWEEP``     1       Header: [15:0] interval in cycles between sweep steps, 0 stops the sweep.
-========= ============= ======= ====================================================================================
+========= ============== ======= ====================================================================================
+Command   Name           Beats   Fields
+========= ============== ======= ====================================================================================
+1         ``WRITE``      2       Header: [12] static, [11:0] destination. Beat 2: [59:0] key.
+2         ``DELETE``     2       Header: none. Beat 2: [59:0] key.
+3         ``READ``       1       Header: [15:13] slice, [12] bank, [11:4] set, [1:0] way.
+4         ``FLUSH_PORT`` 1       Header: [11:0] port.
+5         ``FLUSH_VLAN`` 1       Header: [11:0] VLAN.
+6         ``SWEEP``      1       Header: [15:0] interval in cycles between sweep steps, 0 stops the sweep.
+========= ============== ======= ====================================================================================
 
 Bits not named are ignored. Every packet returns exactly one response packet on ``cfg_out``, in the order
 the packets were received. The unit serves one command at a time, so ``cfg_in_ready`` is 0 from the last beat

@@ -586,11 +586,14 @@ Whole block     204,000                                 80
 =============== ========== ========== ============================
 Parameter       Planned    Allowed    Value
 =============== ========== ========== ============================
-``QUEUE_DEPTH`` 4          2 to 8     Set after first synthesis
+``QUEUE_DEPTH`` 4          2 to 8     8
 =============== ========== ========== ============================
 
 Cells are counted at the first synthesis, which uses the planned ``QUEUE_DEPTH``. ``QUEUE_DEPTH`` is then
-set, within the allowed range, to the value that brings the slice nearest its estimate.
+set, within the allowed range, to the value that brings the slice nearest its estimate. The first
+synthesis gave 18,652 cells at 4, and 8, the largest allowed value, gives 23,522 (runs 2 and 4 of the
+runs table). The top gives 14,531 cells, 21% over its estimate, mostly in the configuration station's two
+full ring stations and the sixteen boundary skid buffers.
 
 Verification
 ------------
