@@ -27,7 +27,7 @@ synth-slice: $(SLICE_BUILD)/synth/fdb_slice.v
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(RTL_SOURCES) flow/fdb_slice/config.mk constraints/fdb_slice_func.sdc constraints/fdb_slice_common.sdc
 	rm -f $(SLICE_RESULTS)/1_* $(SLICE_BUILD)/orfs/logs/asap7/*/base/1_*
-	$(ORFS_SLICE) synth
+	$(ORFS_SLICE) -j1 synth
 	python3 scripts/restamp.py record $@ $^
 
 $(SLICE_BUILD)/synth/fdb_slice.v: $(SLICE_RESULTS)/1_2_yosys.v
@@ -88,7 +88,7 @@ synth-top: $(TOP_BUILD)/synth/fdb_top.v
 
 $(TOP_RESULTS)/1_2_yosys.v: $(RTL_SOURCES) $(SLICE_VIEWS) flow/fdb_top/config.mk constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
 	rm -f $(TOP_RESULTS)/1_* $(TOP_BUILD)/orfs/logs/asap7/*/base/1_*
-	$(ORFS_TOP) synth
+	$(ORFS_TOP) -j1 synth
 	python3 scripts/restamp.py record $@ $^
 
 $(TOP_BUILD)/synth/fdb_top.v: $(TOP_RESULTS)/1_2_yosys.v
