@@ -12,7 +12,8 @@ include flow/flow.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture ci ci-function ci-physical ci-bench ci-mutants ci-flow ci-early
+.PHONY: all bench model lint picture scan-shift reset-xsim ci ci-function ci-physical ci-bench ci-mutants \
+        ci-coverage ci-reset ci-flow ci-early
 
 # Build both levels through placement
 all: place-slice place-top
@@ -29,14 +30,25 @@ model:
 lint:
 	tests/lint.sh
 
+# Shift patterns through every scan chain of both final netlists
+scan-shift: $(SLICE_BUILD)/final/fdb_slice.v $(TOP_BUILD)/final/fdb_top.v
+	tests/scan_shift.sh slice top
+	tests/check_scan_shift_fails.sh
+
+# Check in Icarus that no control output is unknown after reset
+reset-xsim:
+	tests/reset_xsim.sh
+	tests/check_reset_xsim_fails.sh
+
 # Run what CI runs: the function checks and the physical checks side by side
-# Make stops at the first failing step, so reaching the last line means that all eight passed
+# Make stops at the first failing step, so reaching the last line means that all twelve passed
 ci:
 	$(MAKE) -j 2 ci-function ci-physical
-	@echo "ci: bench top, bench slice, mutants, slice placement, floorplan check, its failure case, early slice, early top"
-	@echo "8 passed, 0 failed"
+	@echo "ci: bench top, bench slice, mutants, coverage top, coverage slice, reset simulation, its failure case,"
+	@echo "ci: slice placement, floorplan check, its failure case, early slice, early top"
+	@echo "12 passed, 0 failed"
 
-ci-function: ci-bench ci-mutants
+ci-function: ci-bench ci-mutants ci-coverage ci-reset
 
 ci-physical: ci-flow ci-early
 
@@ -46,6 +58,12 @@ ci-bench:
 
 ci-mutants: ci-bench
 	signoff run signoff/fdb_slice.toml --only mutants -j 4 --out $(SIGNOFF_OUT)/fdb_slice.mutants
+
+ci-coverage: ci-mutants
+	signoff run signoff/fdb_top.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/fdb_top.coverage
+	signoff run signoff/fdb_slice.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/fdb_slice.coverage
+
+ci-reset: ci-coverage reset-xsim
 
 # The slice through placement: global placement stops on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro or an unconnected supply. Then the floorplan check on the legal placement, and its

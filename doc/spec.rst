@@ -642,8 +642,9 @@ Testbench
 ~~~~~~~~~
 
 The self-checking testbench drives ``fdb_top`` at its ports and is written from this guide and the
-interface guide, independently of the RTL. The slice has no bench of its own and is tested where it
-stands (instance ``dut.u_slice0``).
+interface guide, independently of the RTL. The slice is tested where it stands (instance
+``dut.u_slice0``), and a second bench drives one slice alone, because in the assembled ring a receive
+buffer never holds more than its input register.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +654,9 @@ stands (instance ``dut.u_slice0``).
      - What it does
    * - ``directed_table``
      - Each client operation and outcome, among them a learn of a static key from another port and a learn
-       into a set of four static entries.
+       into a set of four static entries. It then fills the first and last set of every bank with static
+       and dynamic entries, learns a fifth key into each, flushes by VLAN and by port and looks every key
+       up.
    * - ``directed_config``
      - Each configuration command and each kind of malformed packet, and a delete of an absent key in a
        full set.
@@ -679,6 +682,23 @@ stands (instance ``dut.u_slice0``).
    * - ``reset_config``
      - Resets the block in the middle of a configuration packet while the sender goes on, and offers a
        packet in the first cycle after.
+
+The slice bench (``fdb_slice_ring_tb`` in the ``tests`` folder) plays the rest of both rings against
+one slice. It holds back or trickles the credits of the slice's outputs while it floods the ring inputs,
+so that both receive buffers fill, and marks reservation fields as other stations. It checks that transit
+flits leave once, unchanged and in order, that no flit goes without a credit and no injection without two,
+that the slice marks only empty fields and clears only its own and never injects into a slot reserved by
+another station, that every credit and mark is back after the drain, and that client, bank and
+configuration answers match the reference model. Its three runs count toward the mutant and coverage
+checks of the slice.
+
+============================ =========================================================================
+Run                          What it does
+============================ =========================================================================
+``respring_fill``, slice 3   Fills the response ring's receive buffer and makes the slice reserve
+``reqring_fill``, slice 6    Fills the request ring's receive buffer
+``respring_fill``, slice 0   As the first, with another seed, at the slice beside the configuration station
+============================ =========================================================================
 
 Scripts
 ~~~~~~~

@@ -44,3 +44,19 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# the slice alone, with its ring links held back and flooded until both receive buffers fill
+[[extra_bench]]
+top = "fdb_slice_ring_tb"
+files = ["tb/fdb_ref_model.sv", "tests/fdb_slice_ring_tb.sv"]
+plusargs = ["+test=respring_fill +slice=3", "+test=reqring_fill +slice=6", "+test=respring_fill +slice=0 +seed=2"]
+
+[[coverage.exclude]]
+module = "fdb_maint"
+text = ["default: begin"]
+reason = "fdb_slice raises cfg_valid only for a request flit whose op bit 2 is set, so the op of every flit that reaches this case is 4 to 7 and the four named items take it; no input reaches the default"
+
+[[coverage.exclude]]
+module = "fdb_maint"
+text = ["answer_status <= flit_op[2] ? 2'd0 : STATUS_ERROR;"]
+reason = "answer_now includes cfg_valid, which fdb_slice raises only for a flit whose op bit 2 is set, so flit_op[2] is 1 whenever this line runs and no input reaches the error arm"

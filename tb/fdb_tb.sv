@@ -912,6 +912,23 @@ module fdb_tb;
     return key;
   endfunction
 
+  // A random key with a given VLAN whose set number is set
+  function automatic logic [59:0] vlan_key_at(int set, logic [11:0] vlan);
+    logic [59:0] key;
+    logic [11:0] place;
+    if (!tails_ready)
+      build_tails();
+    place = 12'(set);
+    key = random_key();
+    key[59:48] = vlan;
+    key[15:0] = 16'd0;
+    key[15:0] = 16'(tail_of[key_crc(key) ^ {4'(random.next()), place[7:0], place[8], place[11:9]}]);
+    if (set_number(key) != set)
+      fail($sformatf("key %h placed in set %0d, wanted %0d", key, set_number(key), set));
+    set_load[set]++;
+    return key;
+  endfunction
+
   // A key alone in its set, with a given VLAN
   function automatic logic [59:0] lone_vlan_key(logic [11:0] vlan);
     logic [59:0] key;
@@ -1111,6 +1128,13 @@ module fdb_tb;
     int          removed;
     cycle_limit = 60000;
 
+    // Keep the first and last set of every bank for the last phase
+    for (int slice = 0; slice < CLIENTS; slice++)
+      for (int bank = 0; bank < 2; bank++) begin
+        set_reserved[slice * 512 + bank * 256] = 1;
+        set_reserved[slice * 512 + bank * 256 + 255] = 1;
+      end
+
     $display("directed_table: sweep ageing and removal at age 3");
     set = empty_set(-1);
     for (int k = 0; k < 3; k++)
@@ -1260,6 +1284,79 @@ module fdb_tb;
       client_do(k - 4, OP_LOOKUP, flush_keys[k], 12'h0);
     for (int k = 4; k < 8; k++)
       check_set(set_number(flush_keys[k]));
+
+    // Fill the first and last set of every bank with static and dynamic entries, take a victim in each,
+    // send reserved ops to stored keys, then flush by VLAN and port. A walk that skipped an edge set, or a
+    // flush or victim choice that treated a static way as dynamic, leaves a wrong entry behind.
+    $display("directed_table: full first and last sets of every bank, victims, reserved ops and flushes");
+    begin
+      logic [11:0] vlan;
+      logic [11:0] other_vlan;
+      logic [11:0] port;
+      logic [11:0] other_port;
+      logic [59:0] stored[$];
+      int          edges[$];
+      vlan = 12'h3A5;
+      other_vlan = 12'h3A6;
+      port = 12'h5A3;
+      other_port = 12'h5AC;
+      for (int slice = 0; slice < CLIENTS; slice++)
+        for (int bank = 0; bank < 2; bank++)
+          for (int last = 0; last < 2; last++)
+            if (set_load[slice * 512 + bank * 256 + last * 255] == 0)
+              edges.push_back(slice * 512 + bank * 256 + last * 255);
+      $display("directed_table: %0d of the 32 edge sets are free", edges.size());
+
+      // Fill one way of every set at a time, so that each key's way is known
+      for (int way = 0; way < 4; way++) begin
+        foreach (edges[i]) begin
+          logic [59:0] fill;
+          bit          fixed;
+          fixed = (edges[i] % 256 == 0) ? (way % 2 == 1) : (way % 2 == 0);
+          if (fixed) begin
+            fill = vlan_key_at(edges[i], vlan);
+            send_write(fill, port, 1'b1, MODE_CHECK);
+          end else begin
+            case ((i + way) % 4)
+              0: fill = vlan_key_at(edges[i], vlan);
+              1: fill = vlan_key_at(edges[i], other_vlan);
+              2: fill = vlan_key_at(edges[i], other_vlan);
+              default: fill = vlan_key_at(edges[i], vlan);
+            endcase
+            void'(issue(i % CLIENTS, OP_LEARN, fill, ((i + way) % 4 == 1 || (i + way) % 4 == 3) ? port : other_port,
+                        MODE_CHECK));
+          end
+          stored.push_back(fill);
+        end
+        wait_idle(6000);
+      end
+
+      // Learn a fifth key into each full set, then send reserved ops to stored keys
+      foreach (edges[i]) begin
+        key = vlan_key_at(edges[i], other_vlan);
+        void'(issue((i + 1) % CLIENTS, OP_LEARN, key, other_port, MODE_CHECK));
+        stored.push_back(key);
+      end
+      wait_idle(4000);
+      foreach (edges[i]) begin
+        void'(issue((i + 2) % CLIENTS, 2'd2, stored[i], 12'h0, MODE_CHECK));
+        void'(issue((i + 3) % CLIENTS, 2'd3, stored[edges.size() + i], 12'h0, MODE_CHECK));
+      end
+      wait_idle(4000);
+
+      send_simple(COMMAND_FLUSH_VLAN, {4'h0, vlan}, MODE_CHECK);
+      config_wait();
+      foreach (stored[i])
+        void'(issue((i + 4) % CLIENTS, OP_LOOKUP, stored[i], 12'h0, MODE_CHECK));
+      wait_idle(4000);
+      send_simple(COMMAND_FLUSH_PORT, {4'h0, port}, MODE_CHECK);
+      config_wait();
+      foreach (stored[i])
+        void'(issue((i + 5) % CLIENTS, OP_LOOKUP, stored[i], 12'h0, MODE_CHECK));
+      wait_idle(4000);
+      check_set(edges[0]);
+      check_set(edges[edges.size() - 1]);
+    end
   endtask
 
   task automatic run_directed_config();
