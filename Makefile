@@ -12,7 +12,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture scan-shift reset-xsim ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture scan-shift reset-xsim signoff ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early
 
 # Build both levels through placement
@@ -39,6 +39,10 @@ scan-shift: $(SLICE_BUILD)/final/fdb_slice.v $(TOP_BUILD)/final/fdb_top.v
 reset-xsim:
 	tests/reset_xsim.sh
 	tests/check_reset_xsim_fails.sh
+
+# Rebuild both levels to GDS, run the sign-off command and the project's scripts, and print their verdicts
+signoff:
+	scripts/signoff_all.sh
 
 # Run what CI runs: the function checks and the physical checks side by side
 # Make stops at the first failing step, so reaching the last line means that all twelve passed

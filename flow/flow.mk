@@ -138,3 +138,7 @@ check-floorplan-slice: $(SLICE_BUILD)/$(CHECK_STAGE).odb
 
 check-floorplan-top: $(TOP_BUILD)/$(CHECK_STAGE).odb
 	CHECK_LEVEL=fdb_top CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Clock tree, routing and hand-off of each level
+include flow/slice_backend.mk
+include flow/top_backend.mk

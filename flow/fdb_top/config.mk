@@ -21,6 +21,12 @@ export ADDITIONAL_LIBS = $(SLICE_VIEW_DIR)/fdb_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
+# Slice layout for the assembled GDS
+# The kit ships no SRAM layout, so the SRAM cells inside the slice stay
+# empty.
+export ADDITIONAL_GDS  = $(CURDIR)/build/fdb_slice/final/fdb_slice.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64
+
 # Synthesis
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT SLVT
@@ -36,9 +42,27 @@ export BAND_HEIGHT    = 20
 export CHANNEL_MAX    = 10
 export PIN_LAYERS     = M5 M7
 
+# Clock tree
+# The trunk is built by script down the spine and the tool builds only the
+# trees below its taps. SLICE_CLOCK_LATENCY is the slice's own latency from
+# its clock pin to the mean of its registers at the slow corner, which the
+# top's registers are matched to. It is 0 while the slice views come from
+# the placed slice, whose registers have an ideal clock.
+export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_L
+export CLOCK_BRANCH_CELL      = BUFx12f_ASAP7_75t_L
+export CLOCK_TAP_CELL         = BUFx4_ASAP7_75t_L
+export CLOCK_TREE_CELLS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_REPEATER_SPACING = 200
+export CLOCK_DELAY_STEP       = 25
+export CLOCK_TRIM_CELLS       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                                BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+export SLICE_CLOCK_LATENCY    = 221
+
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Clock nets route on M6 and M7, so that the trunk takes M7 down the spine.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -1,0 +1,54 @@
+# Slice flow from clock tree to hand-off views
+
+# Every backend stage runs at eight threads, so that runs repeat exactly
+SLICE_BACKEND_CORES = 8
+ORFS_SLICE_BACKEND  = $(ORFS_SLICE) NUM_CORES=$(SLICE_BACKEND_CORES)
+SLICE_FINAL         = $(SLICE_BUILD)/final
+SLICE_CORNERS       = slow fast typical
+SLICE_SDC           = constraints/fdb_slice_func.sdc constraints/fdb_slice_common.sdc constraints/fdb_slice_budget.tcl
+
+.PHONY: cts-slice repair-slice global-route-slice route-slice finish-slice views-slice
+
+# Slice clock tree and its repair
+cts-slice: $(SLICE_BUILD)/4_1_cts.odb
+repair-slice: $(SLICE_BUILD)/4_2_repair.odb
+
+$(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_3_detail_place.odb flow/fdb_slice/clock_tree.tcl $(FLOW_COMMON) flow/backend.tcl $(SLICE_SDC)
+	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	python3 scripts/restamp.py record $@ $^
+
+$(SLICE_BUILD)/4_2_repair.odb: $(SLICE_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl
+	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+	python3 scripts/restamp.py record $@ $^
+
+# Slice routing
+global-route-slice: $(SLICE_BUILD)/5_1_grt.odb
+route-slice: $(SLICE_BUILD)/5_2_route.odb
+
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_2_repair.odb flow/global_route.tcl
+	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	python3 scripts/restamp.py record $@ $^
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl
+	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	python3 scripts/restamp.py record $@ $^
+
+# Slice fill, netlist, parasitics and GDS
+SLICE_FINAL_FILES = $(SLICE_FINAL)/fdb_slice.odb $(SLICE_FINAL)/fdb_slice.def $(SLICE_FINAL)/fdb_slice.v \
+                    $(SLICE_FINAL)/fdb_slice.sdc $(SLICE_FINAL)/fdb_slice.gds \
+                    $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/fdb_slice_$(corner).spef)
+finish-slice: $(SLICE_FINAL_FILES)
+
+$(SLICE_FINAL_FILES) &: $(SLICE_BUILD)/5_2_route.odb flow/finish.tcl
+	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
+	  FINAL_DIR=$(CURDIR)/$(SLICE_FINAL) FINAL_CORNERS='$(SLICE_CORNERS)'
+	for file in $(SLICE_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
+
+# Slice hand-off views: abstract and timing views, with the netlist, SPEF and SDC beside them
+SLICE_VIEW_COPIES = $(patsubst $(SLICE_FINAL)/%,$(SLICE_BUILD)/views/%,$(filter %.v %.sdc %.spef,$(SLICE_FINAL_FILES)))
+views-slice: $(SLICE_VIEWS) $(SLICE_VIEW_COPIES)
+
+$(SLICE_VIEW_COPIES): $(SLICE_BUILD)/views/%: $(SLICE_FINAL)/%
+	mkdir -p $(dir $@)
+	cp $< $@
+	python3 scripts/restamp.py record $@ $^
