@@ -12,7 +12,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture scan-shift reset-xsim signoff ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early
 
 # Build both levels through placement
@@ -39,6 +39,23 @@ scan-shift: $(SLICE_BUILD)/final/fdb_slice.v $(TOP_BUILD)/final/fdb_top.v
 reset-xsim:
 	tests/reset_xsim.sh
 	tests/check_reset_xsim_fails.sh
+
+# Time both levels flat from the sign-off runs, both modes and corners
+flat-timing:
+	scripts/flat_timing.sh
+
+# Report skew, insertion and hold-buffer share per instance, flat
+clock-report:
+	scripts/clock_report.sh
+
+# Report slice utilisation, SLVT share, channels between slices and the flat static drop
+figures:
+	set -o pipefail; mkdir -p build/reports; \
+	timeout 1800 openroad -no_init -no_splash -exit scripts/physical_figures.tcl | tee build/reports/physical_figures.txt
+
+# Run the figure scripts on faulty inputs, each of which must fail
+check-figures-fail: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
+	tests/check_figures_fail.sh
 
 # Rebuild both levels to GDS, run the sign-off command and the project's scripts, and print their verdicts
 signoff:

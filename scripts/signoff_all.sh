@@ -42,6 +42,7 @@ step reset-xsim make reset-xsim
 step flat-timing make flat-timing
 step clock-report make clock-report
 step figures make figures
+step figures-fail make check-figures-fail
 
 echo "signoff_all: verdicts"
 cat "$verdicts"

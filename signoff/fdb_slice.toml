@@ -38,6 +38,12 @@ load_ff = 10
 [[macro]]
 name = "fakeram_256x64"
 
+# the unused bit of the client response is 0 by the interface
+[[allow]]
+what = "constant_output"
+names = ["client_resp_data[12]"]
+reason = "bit 12 of the client response is specified as 0 and carries no field"
+
 # scan flops and chains are added after synthesis
 [[inserted]]
 hold = { scan_enable = 0 }

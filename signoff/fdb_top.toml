@@ -263,6 +263,12 @@ sdc = ["constraints/fdb_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# the unused bit of the client response is 0 by the interface
+[[allow]]
+what = "constant_output"
+names = ["client*_resp_data[12]"]
+reason = "bit 12 of the client response is specified as 0 and carries no field"
+
 # the slice partition, hardened once and placed eight times
 [[macro]]
 name = "fdb_slice"

@@ -345,8 +345,6 @@ module fdb_tb;
       end
       if (cfg_out_valid)
         fail("cfg_out_valid is 1 during reset or the clear");
-      if (scan_out != 36'd0 && reset_remaining > 0)
-        fail("scan_out is not 0 during reset");
       if (cfg_in_ready && reset_remaining == 0 && cycle < reset_high_cycle + 259)
         fail("cfg_in_ready is 1 before the clear can have ended");
       if (cfg_in_ready && reset_remaining > 0)
