@@ -383,20 +383,30 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice is a rectangle of about 116 by 174 um (3:2), with its long side on the spine. Its outline is
-fixed at RTL freeze.
+The slice is a rectangle of 117.396 by 177.120 um (3:2), with its long side on the spine. The outline is
+fixed at RTL freeze (see `RTL freeze`_). It is derived from the synthesized netlist at the target
+utilisation of 53%, and the floorplan stage writes the derivation to ``floorplan_derivation.txt`` in its
+build folder.
 
 ================================================== ==============================
-Item                                               Area
+Item                                               Value
 ================================================== ==============================
-Core, 116 x 174 um                                 20,184 um²
-Ten macros, 16.72 x 42 um each                     7,022 um²
-Standard cells after placement and repair          About 3,700 um² (estimate)
-Utilisation, cells and macros over the core        53%
+Synthesized cell area                              3,474.3 um²
+Growth from the scan flop swap                     456.4 um²
+Ten macros, 16.72 x 42 um each                     7,022.4 um²
+Core needed at 53%                                 20,666.2 um²
+Width at 3:2, rounded up to the 0.054 um site      117.396 um
+Height, 1.5 times the width rounded up to 2.16 um  177.120 um
+Core area                                          20,793.2 um²
+Utilisation planned at the floorplan               52.7%
 ================================================== ==============================
 
-Utilisation counts standard cells and macros over the core, without fill or decap. The cells fill about
-28% of the 13,162 um² outside the macros.
+The width is set by the area, because five macros with their 6 um pin channels need only 113.6 um. The
+height is a multiple of 2.16 um so that the rows (0.27 um) and the M4 tracks (0.048 um) line up with the
+macros placed flush with the edges. The clock tree, the port buffers and hold repair add cells after
+placement, so the routed slice is fuller than planned (see the runs table).
+
+Utilisation counts standard cells and macros over the core, without fill or decap.
 
 In the slice's own frame the spine edge is on the west. The five macros of bank 0 stand in a row
 along the north edge and those of bank 1 along the south edge, each macro in orientation R0 with its pins
@@ -594,6 +604,15 @@ set, within the allowed range, to the value that brings the slice nearest its es
 synthesis gave 18,652 cells at 4, and 8, the largest allowed value, gives 23,522 (runs 2 and 4 of the
 runs table). The top gives 14,531 cells, 21% over its estimate, mostly in the configuration station's two
 full ring stations and the sixteen boundary skid buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit f6b5e1f, the last commit that changed the ``rtl`` folder, with
+``QUEUE_DEPTH`` at 8. The slice outline is frozen with it at 117.396 by 177.120 um, as derived in `Slice
+outline`_, and the floorplan check of CI fails on any other outline. A later change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded in the runs table with that reason.
+No run of the first full pass called for an RTL change.
 
 Verification
 ------------

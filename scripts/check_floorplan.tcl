@@ -177,6 +177,11 @@ if {$level eq "fdb_slice"} {
   set aspect [expr {$die_height / $die_width}]
   check {$aspect >= 1.4 && $aspect <= 1.6} "outline about 3:2, long side north-south ([format %.3f $die_width] x [format %.3f $die_height] um)"
 
+  # Hold the outline to the one frozen with the RTL
+  set frozen_outline {117.396 177.120}
+  check {abs($die_width - [lindex $frozen_outline 0]) < 0.0005 && abs($die_height - [lindex $frozen_outline 1]) < 0.0005} \
+    "outline is the frozen [join $frozen_outline { x }] um ([format %.3f $die_width] x [format %.3f $die_height] um)"
+
   puts "Macros"
   check {[llength $macros] == 10} "ten SRAM macros ([llength $macros])"
   set tolerance [expr {round(0.05 * $dbu)}]

@@ -32,6 +32,11 @@ place_pin -pin_name {reqring_in_flit[0]} -layer $second_layer -location [list 0 
 place_pin -pin_name {reqring_out_flit[0]} -layer $first_layer -location [list 0 $first_y] -pin_size {0.256 0.032} -force_to_die_boundary
 puts "Swapped reqring_in_flit\[0\] and reqring_out_flit\[0\]"
 
+# Widen the die by one site
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
+puts "Widened the die by one site"
+
 # Remove one pin channel
 odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
 puts "Removed one pin channel"
