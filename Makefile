@@ -94,8 +94,9 @@ ci-flow: place-slice
 	BAD_SOURCE=$(SLICE_BUILD)/3_3_detail_place.odb tests/check_floorplan_fails.sh
 
 # The constraints of both levels, the top's on its netlist
+# CI routes no slice, so the top's synthesis takes the slice views from the placed slice.
 ci-early: ci-flow
-	$(MAKE) synth-top
+	$(MAKE) synth-top SLICE_ABSTRACT_SOURCE=3_3_detail_place.odb
 	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_3_detail_place.odb -j 4 --out $(SIGNOFF_OUT)/fdb_slice.early
 	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth/fdb_top.v -j 4 --out $(SIGNOFF_OUT)/fdb_top.early
 

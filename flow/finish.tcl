@@ -2,8 +2,13 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
+# Read the routed stage, the last detailed route unless ROUTED_STAGE names another
+set routed_stage 5_2_route.odb
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
 read_corner_libraries
-read_db $stage_dir/5_2_route.odb
+read_db $stage_dir/$routed_stage
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 

@@ -17,7 +17,7 @@ TOP_RESULTS     = $(TOP_BUILD)/orfs/results/asap7/fdb_top/base
 RTL_DIR        ?= $(CURDIR)/rtl
 RTL_SOURCES     = $(wildcard $(RTL_DIR)/*.sv)
 FLOW_COMMON     = flow/common.tcl
-SLICE_ABSTRACT_SOURCE ?= 3_3_detail_place.odb
+SLICE_ABSTRACT_SOURCE ?= final/fdb_slice.odb
 
 .PHONY: synth-slice floorplan-slice global-place-slice place-slice abstract-slice synth-top floorplan-top place-top \
         check-floorplan-slice check-floorplan-top
@@ -76,7 +76,8 @@ $(SLICE_BUILD)/3_3_detail_place.odb: $(SLICE_BUILD)/3_2_resize.odb flow/detail_p
 SLICE_VIEWS = $(SLICE_BUILD)/views/fdb_slice.lef $(foreach corner,slow fast typical,$(SLICE_BUILD)/views/fdb_slice_$(corner).lib)
 abstract-slice: $(SLICE_VIEWS)
 
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE) flow/abstract.tcl constraints/fdb_slice_budget.tcl
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE) flow/abstract.tcl constraints/fdb_slice_budget.tcl \
+                   constraints/fdb_slice_common.sdc constraints/fdb_slice_func.sdc
 	for corner in slow fast typical; do \
 	  $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_$$corner \
 	    VIEW_CORNER=$$corner ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) || exit 1; \

@@ -56,7 +56,7 @@ export CLOCK_REPEATER_SPACING = 200
 export CLOCK_DELAY_STEP       = 25
 export CLOCK_TRIM_CELLS       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-export SLICE_CLOCK_LATENCY    = 221
+export SLICE_CLOCK_LATENCY    = 195
 
 # Routing
 # Clock nets route on M6 and M7, so that the trunk takes M7 down the spine.
