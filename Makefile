@@ -100,8 +100,8 @@ ci-early: ci-flow
 	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_3_detail_place.odb -j 4 --out $(SIGNOFF_OUT)/fdb_slice.early
 	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth/fdb_top.v -j 4 --out $(SIGNOFF_OUT)/fdb_top.early
 
-# Draw the placed slice and top side by side into runs/layout.png
-picture: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
-	DB=$(SLICE_BUILD)/3_3_detail_place.odb OUT=build/layout_slice.csv openroad -exit -no_splash scripts/layout_dump.tcl
+# Draw the routed slice and the placed top side by side into runs/layout.png
+picture: $(SLICE_FINAL)/fdb_slice.odb $(TOP_BUILD)/3_3_detail_place.odb
+	DB=$(SLICE_FINAL)/fdb_slice.odb OUT=build/layout_slice.csv openroad -exit -no_splash scripts/layout_dump.tcl
 	DB=$(TOP_BUILD)/3_3_detail_place.odb OUT=build/layout_top.csv openroad -exit -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py runs/layout.png 480 build/layout_slice.csv build/layout_top.csv

@@ -5,8 +5,11 @@ Every run is at the slow corner (SS, 0.63 V, 100 C) in mode ``func`` with 30 ps 
 derates and 10% on the SRAMs, scan flops and clock gates in. Placement runs have ideal clocks and no hold
 repair, and SRAM figures rest on the kit's typical-only view, so they are estimates. Cells are standard
 cells without taps. Utilisation is standard cells and macros over the core (the top counts its eight
-slices as macros). Overflow is the placer's routing estimate at the end of global placement. Hold, DRC
-and the flat figures wait for the clock tree and routing.
+slices as macros). Overflow is the placer's routing estimate at the end of global placement for runs 1 to
+8 and the global router's overflowed tiles from run 9 on. From run 9 on, clocks are propagated, both
+corners are loaded, and hold is the worst at either corner. Run 11's figures are the sign-off command's,
+on extracted parasitics; run 9's are the flow's at global route, on the slice's interim views from its
+first clock tree. Run 10 stopped in global route (18 extra iterations) and has no figures.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -18,6 +21,9 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 4, QUEUE_DEPTH 8            fdb_top   detailed place   +44.3   0      --     --        --    15,984   2,799
 5 to 7, fences              fdb_top   global place     -11.1   -54.9  --     --        --    19,407   3,054
 8, fences                   fdb_top   detailed place   +18.8   0      --     67.0      --    16,981   2,825
+9, top clock trunk          fdb_top   global route     -55.9   -122   +5.9   0         --    23,477   3,374
+10, top on routed slice     fdb_top   global route     --      --     --     no conv.  --    --       --
+11, slice routed            fdb_slice detailed route   +12.4   0      -0.5   0         0     28,688   4,556
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -27,3 +33,6 @@ Records
   reserves, which set the throughput.
 - ``slice-placement.rst``: runs 1, 2 and 4 of the slice.
 - ``top-placement.rst``: runs 3 to 8 of the top.
+- ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and the hold
+  stage that followed.
+- ``top-route.rst``: runs 9 and 10, the top's clock trunk by script and its global route.

@@ -8,26 +8,43 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Placed slice and top floorplan](runs/layout.png)
 
-The design is not signed off. It has been taken through placement at both levels; clock tree, routing,
-GDS and the full sign-off run are the next work (see "Open items").
+The design is not signed off. The slice is routed, with a GDS and its hand-off views, and has had one full
+sign-off run. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
+sign-off run and no flat figures from final data (see "Open items"). The RTL is frozen (see below).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, SS 0.63 V 100 C | 941 ps | WNS after detailed placement: slice +29.8 ps, top +18.8 ps (ideal clocks, estimate) | runs 4 and 8 |
-| Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,155 to 2,230 over ten seeds (2,197 at seed 1) | bench workload |
-| Slowest client | at least 200 per 1,000 cycles | 247 to 266 over ten seeds | bench workload |
+| Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.4 ps (SS), +91.2 ps (FF) on extracted parasitics | sign-off of the routed slice, run 11 |
+| Hold, slice | 0 ps or more at every corner | +16.6 ps (SS), -0.5 ps (FF) on one scan path; the hold ECO stage is not yet signed off | run 11 |
+| Clock period, top | 941 ps | not met: setup -49.2 ps after the tree's repair (slice `scan_out` to top `scan_out` in mode func) | run 9 |
+| Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
+| Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
 | Latency, remote home | at most 36 cycles | 33 | bench latency |
 | Latency, local home | at most 13 cycles | 8 | bench latency |
-| Slice cells (synthesis) | estimate 24,000, ceiling 48,000 | 23,522 (QUEUE_DEPTH 8) | synth-slice, run 4 |
-| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531 | synth-top, run 8 |
-| Slice utilisation | 53% | 53.0% after detailed placement | run 4 |
-| SLVT share | at most 25% of cells | 4.1% slice, 3.0% top, after placement | runs 4 and 8 |
-| Skew, flat | at most 100 ps | not measured yet (no clock tree) | |
-| Insertion, flat | at most 595 ps | not measured yet | |
-| Static IR drop | at most 3% (1% slice, 2% top) | not measured yet | |
-| Hold buffers | at most 10% of cell area | not measured yet | |
+| Slice cells (synthesis) | estimate 24,000, ceiling 48,000 | 23,522 (QUEUE_DEPTH 8); 28,688 placed after the tree, port buffers and hold repair | run 4, run 11 |
+| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531 | run 8 |
+| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.9% routed (not met) | runs 4 and 11 |
+| SLVT share | at most 25% of cells | slice 4.2% routed, top 2.8% at global route | runs 11 and 9 |
+| Skew, flat | at most 100 ps | 98.7 ps (estimate: routed slice, top at global route); slice alone 25.1 ps | flat clock report on run 9 data, run 11 |
+| Insertion, flat | at most 595 ps | 600.9 ps (estimate, not met: top at global route); slice pin to registers 213 ps (SS mean) | flat clock report on run 9 data, run 11 |
+| Static IR drop | at most 3% (1% slice, 2% top) | not measured: the slice's power run stopped on a bench check since removed | run 11 |
+| Hold buffers | at most 10% of cell area | 6.2% flat (estimate), slice 5.8% | flat clock report on run 9 data, run 11 |
+| Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 9 data |
+| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), one run (top) |
+
+"Estimate" marks figures that rest on the top at global route with estimated parasitics, or on the SRAM's
+typical-only timing view. The flat figures come from the project's own scripts, run on the routed slice
+and the top of run 9 at global route, before the top was placed again from the routed slice's views.
+
+### RTL freeze
+
+The RTL is frozen as of commit f6b5e1f, with `QUEUE_DEPTH` at 8, and the slice outline with it at
+117.396 by 177.120 um, which the 53% utilisation gives from the synthesized netlist (derived in
+`doc/spec.rst`, section RTL freeze and Slice outline). CI's floorplan check fails on any other outline.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -39,8 +56,10 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels and its mutant check on the slice, the slice flow
-through detailed placement with its floorplan check, and the early constraint check on each level.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks (mutants on the slice,
+coverage at both levels), the four-state reset simulation with its failing case, the slice flow through
+detailed placement with its floorplan check and that check's failing case, and the early constraint check
+on each level. It ends with a count of the twelve steps, and takes about 14 minutes.
 
 Other targets:
 
@@ -50,6 +69,13 @@ Other targets:
 | `make lint` | Lints the RTL in Verilator and Yosys |
 | `make model` | Checks the ring and bank protocols in Murphi (outside CI) |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, power grid, scan and placement of each level |
+| `make finish-slice views-slice` | Clock tree, repair, routing, hold repair, fill, GDS, netlist, SPEF and SDC of the slice, and its LEF and Liberty views |
+| `make finish-top` | The same for the top, with the slice GDS merged into its GDS |
+| `make scan-shift` | Shifts two patterns through every scan chain of both final netlists |
+| `make reset-xsim` | Checks in Icarus that no control output is unknown after reset |
+| `make flat-timing`, `make clock-report`, `make figures` | Flat timing of both levels at both corners and modes, the flat clock report, and utilisation, SLVT share, channel width and flat IR drop |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (hours) |
+| `make picture` | Draws `runs/layout.png` |
 
 `build/` is where every result goes. Make it a link to a scratch folder if you like.
 
@@ -60,33 +86,50 @@ Other targets:
 - `doc/design_review.rst`: the findings of the design review and what covers each
 - `model/README.rst`: the protocol models
 - `runs/`: the table of runs and a record of each run that decided something
+- `signoff/pending`: every check that is not met yet, with its figure
 
-The figures come from commit 07ded53 and the runs it names (`runs/README.rst`). Placement figures have
-ideal clocks and no hold repair, and SRAM timing rests on the kit's typical-only view, so they are
-estimates.
+The figures above come from the runs they name (`runs/README.rst`) at commit 7bd28e2 and the commit that
+adds this table. SRAM timing rests on the kit's typical-only view, so every SRAM path figure is an estimate.
 
-The slice is 2% under its planned 24,000 cells with QUEUE_DEPTH at its largest allowed value, 8. The top
-is 21% over its 12,000 estimate and within its ceiling: the configuration station's two full ring
-stations (eight-flit buffers of 96 and 40 bits) and the sixteen boundary skid buffers make up about three
-quarters of its logic before mapping.
+The slice is 2% under its planned 24,000 cells at synthesis with QUEUE_DEPTH at its largest allowed value,
+8. The top is 21% over its 12,000 estimate and within its ceiling: the configuration station's two full
+ring stations (eight-flit buffers of 96 and 40 bits) and the sixteen boundary skid buffers make up about
+three quarters of its logic before mapping.
 
 `runs/layout.png` is drawn by `make picture` (scripts `layout_dump.tcl` and `layout_picture.py`): the
-placed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
-response ring's red and the client port's purple, and the placed top on the right, whose eight slices
-are the dark blocks.
+routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
+response ring's red and the client port's purple, and the top as placed in run 10 on the right, whose
+eight slices are the dark blocks.
 
 ## Open items
 
-- Clock trees, hold repair, routing, GDS, the hand-off views and the full sign-off run at both levels have
-  not been run. No flat timing, skew, insertion, IR drop or hold-buffer figure exists yet.
-- The top's routing estimate at global placement has 1,176 tiles over capacity (0.18%), the main risk for
-  routing.
-- The slice outline is derived from the synthesized area on every run and is not frozen yet.
-- Coverage is not yet part of CI.
-- Three mutants of the slice's draw survive, within the sign-off bars. Two sit in the response ring's
-  receive buffer, which no run from the top's ports fills, because a response flit always finds a credit
-  there; a slice-level bench that holds back the response ring's credits would reach them, and the project
-  has none yet. The third, the ready of a bank's output buffer stuck at 1, looked equivalent in every run
-  (the count of reads in flight already stops a read into a full buffer); that is not proved.
+Each open check is listed in `signoff/pending` with its figure. In short:
+
+- The top is not routed. Its global route did not converge once the top was placed again from the routed
+  slice's views (run 10), so the top has no GDS, no full sign-off run, and no flat timing, clock report,
+  IR drop or scan shift on final data.
+- The top misses setup in mode func on the paths from each slice's `scan_out` to the top's `scan_out`
+  pins (-49.2 ps after the tree's repair). The slice's chains end at registers far from the spine edge,
+  so its clock-to-`scan_out` arc is about 500 ps. Ending each chain at a register beside its pin would
+  close it.
+- Flat insertion reads 600.9 ps against 595 ps on the estimate of run 9 data: the slice clock pins sit
+  about 350 ps from the top's clock port, against a budget of 300 ps.
+- The routed slice misses hold at the fast corner by 0.5 ps on one scan path. A hold stage on the routed
+  slice (58 buffers) is written and was running at the end of this pass, with no sign-off run on its
+  result yet.
+- The slice's utilisation is 55.9% routed against 53%: the tree, 416 port buffers and 3,651 hold
+  buffers came after placement (53.0%) in a frozen outline.
+- The slice's first full sign-off run failed gate-level simulation, power and IR drop on a bench check
+  that `scan_out` is 0 in reset, which the interface leaves free and the scanned netlist breaks. The check
+  is gone and the bench passes on the RTL; the gate-level runs and the power and IR runs on the final
+  netlist have not been repeated.
+- The slice's first sign-off run is not yet recorded in `runs/signoff.csv` (check `record`).
+- `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
+  simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
+  so the check passes and the RTL is unchanged.
+- Two of the top's mutant survivors sit in the response ring's receive buffers, which never hold more
+  than their input register in the assembled ring. The slice ring bench reaches them at slice level, but
+  it does not count toward the top's draw. One more, a rewrite of the result macro when nothing changed,
+  costs only a read slot, and no test catches it.
 - The Murphi models were written alongside the ring station and bank RTL, not before it; both agree with
   the RTL as it stands, and their cuts are listed in `model/README.rst`.
