@@ -515,6 +515,22 @@ of the next slice, and the one-cycle transit and the fixed round trip leave no s
 difference. The 40 ps window over all registers bounds it. The clock latency of the slice at its pin is
 written once to the budget file and holds in all eight placements.
 
+The slice's tree is built in ``flow/fdb_slice/clock_tree.tcl``. Its root buffers stand on the clock pin,
+because a root placed 48 um inside let the port's driver charge that wire. The ten SRAM clock pins are
+taken off before the register tree is built. Each bank then gets a branch of its own from the clock pin,
+which drives one buffer at the mouth of each SRAM's pin channel, and the branch and the SRAM buffers are
+sized until each SRAM comes nearest 25 ps before the earliest register. Hung on nets of the register tree
+instead, the 25 fF at the far end of each pin channel slowed every register below them. In the routed
+slice (run 11) the registers lie 213 ps behind the pin on average at the slow corner, with 25 ps of skew,
+and the port registers within 8 ps of their mean.
+
+The top's trunk is built in ``flow/fdb_top/clock_tree.tcl`` from BUFx24 repeaters about 200 um apart,
+routed on M6 and M7. The top's registers hang in groups, one for each client's boundary registers and each
+station, with delay buffers at each group's driver until the group's mean arrival equals the mean slice
+pin arrival plus the slice's own latency. At global route (run 9) the eight slice pins agreed within 1 ps
+at about 300 to 350 ps from the port, which is over the 300 ps budget and leaves the flat insertion just
+above its limit (see the runs table).
+
 Power
 -----
 
