@@ -3,8 +3,12 @@ source $::env(FLOW_DIR)/common.tcl
 
 load_stage 2_4_scan.odb
 
-# Place timing-driven
-global_placement -timing_driven -routability_driven \
+# Place, timing-driven unless the level turns it off
+set timing_driven {}
+if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
+  set timing_driven -timing_driven
+}
+global_placement {*}$timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)

@@ -7,7 +7,7 @@ SLICE_FINAL         = $(SLICE_BUILD)/final
 SLICE_CORNERS       = slow fast typical
 SLICE_SDC           = constraints/fdb_slice_func.sdc constraints/fdb_slice_common.sdc constraints/fdb_slice_budget.tcl
 
-.PHONY: cts-slice repair-slice global-route-slice route-slice hold-slice finish-slice views-slice
+.PHONY: cts-slice repair-slice global-route-slice route-slice trim-slice finish-slice views-slice
 
 # Slice clock tree and its repair
 cts-slice: $(SLICE_BUILD)/4_1_cts.odb
@@ -33,15 +33,15 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
-# Slice hold repair on extracted parasitics
-hold-slice: $(SLICE_BUILD)/5_3_hold.odb
+# Slice hold trim on extracted parasitics
+trim-slice: $(SLICE_BUILD)/5_3_trim.odb
 
 $(SLICE_BUILD)/5_2_route.spef: $(SLICE_BUILD)/5_2_route.odb flow/extract.tcl
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
-$(SLICE_BUILD)/5_3_hold.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_2_route.spef flow/hold_eco.tcl flow/backend.tcl
-	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_3_hold
+$(SLICE_BUILD)/5_3_trim.odb: $(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_2_route.spef flow/hold_trim.tcl flow/backend.tcl
+	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_3_trim
 	python3 scripts/restamp.py record $@ $^
 
 # Slice fill, netlist, parasitics and GDS
@@ -50,9 +50,9 @@ SLICE_FINAL_FILES = $(SLICE_FINAL)/fdb_slice.odb $(SLICE_FINAL)/fdb_slice.def $(
                     $(foreach corner,$(SLICE_CORNERS),$(SLICE_FINAL)/fdb_slice_$(corner).spef)
 finish-slice: $(SLICE_FINAL_FILES)
 
-$(SLICE_FINAL_FILES) &: $(SLICE_BUILD)/5_3_hold.odb flow/finish.tcl
+$(SLICE_FINAL_FILES) &: $(SLICE_BUILD)/5_3_trim.odb flow/finish.tcl
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
-	  ROUTED_STAGE=5_3_hold.odb FINAL_DIR=$(CURDIR)/$(SLICE_FINAL) FINAL_CORNERS='$(SLICE_CORNERS)'
+	  ROUTED_STAGE=5_3_trim.odb FINAL_DIR=$(CURDIR)/$(SLICE_FINAL) FINAL_CORNERS='$(SLICE_CORNERS)'
 	for file in $(SLICE_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
 
 # Slice hand-off views: abstract and timing views, with the netlist, SPEF and SDC beside them

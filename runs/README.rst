@@ -8,7 +8,8 @@ cells without taps. Utilisation is standard cells and macros over the core (the 
 slices as macros). Overflow is the placer's routing estimate at the end of global placement for runs 1 to
 8 and the global router's overflowed tiles from run 9 on. From run 9 on, clocks are propagated, both
 corners are loaded, and hold is the worst at either corner. Run 11's figures are the sign-off command's,
-on extracted parasitics; run 9's are the flow's at global route, on the slice's interim views from its
+on extracted parasitics, from its second full run (55.4 mW of workload power, 0.27% static drop, every
+check passed but hold at the fast corner); run 9's are the flow's at global route, on the slice's interim views from its
 first clock tree. Run 10 stopped in global route (18 extra iterations) and has no figures.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============

@@ -45,9 +45,10 @@ export PIN_LAYERS     = M5 M7
 # Clock tree
 # The trunk is built by script down the spine and the tool builds only the
 # trees below its taps. SLICE_CLOCK_LATENCY is the slice's own latency from
-# its clock pin to the mean of its registers at the slow corner, which the
-# top's registers are matched to. It is 0 while the slice views come from
-# the placed slice, whose registers have an ideal clock.
+# its clock pin to the mean of its registers at the slow corner, read on the
+# routed slice with its extracted parasitics and no driving cell, and the
+# top's registers are matched to it. CLOCK_DELAY_STEP is a first guess of
+# one delay buffer, which the script then measures.
 export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_L
 export CLOCK_BRANCH_CELL      = BUFx12f_ASAP7_75t_L
 export CLOCK_TAP_CELL         = BUFx4_ASAP7_75t_L
@@ -65,7 +66,11 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Placement
+# Placement is driven by wirelength alone. The slice views carry the slice's
+# clock latency in every arc, which the ideal clock of placement does not
+# match, and timing-driven placement then stretched the wires by half.
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 

@@ -1,0 +1,129 @@
+Top clock tree and routing
+==========================
+
+These runs take ``fdb_top`` from its placed database (run 8) through its own clock tree, the repair after
+the tree, global and detailed routing and the finish stage. Every stage runs at four threads in mode
+``func`` with both corners loaded from the repair onwards. Until the slice was routed, its timing views
+were written from the slice's first clock-tree database into the top's own build folder (called interim
+views below), because the views of the placed slice have no tree: their clock pin loads 1,264 fF and the
+registers behind it have an ideal clock. The interim views give a clock pin of 4.8 fF and a clock tree path
+of 166 to 245 ps at the slow corner. Figures on them are estimates for the final top.
+
+Run 9: clock tree by script, interim slice views
+-----------------------------------------------
+
+The trunk is built by ``flow/fdb_top/clock_tree.tcl`` from the clock port down the spine, split at the
+centre (389.05 um) to the row 0/1 and row 2/3 boundaries and again to the four row centres, where a
+branch buffer drives the west and east slice pins. The first version used BUFx16f repeaters every 100 um,
+one driver for the top's registers at each tap and the tool's tree below it::
+
+    slice pins 422.2 to 424.4 ps, spread 2.2 ps
+    tap 669.56 registers  1889 registers, mean 635.1, 611.6 to 681.3 ps
+    top registers 611.6 to 688.9 ps, skew 77.3 ps
+
+Each of the eight stages cost about 52 ps, half of it in wire estimated on M5. The trees of the two large
+taps spanned a whole band (the latest registers were in the far corner of the south band). The trunk now
+uses BUFx24 with a repeater every 200 um (five buffers to a tap), and the top's registers hang in groups
+of one fence each (a client's boundary registers, a station), with the clock gates as groups of their own
+and the remaining registers on their nearest tap. Each group has its own driver at its tap, with delay
+buffers in front of it until its mean arrival equals the mean slice pin arrival plus the slice's own
+latency (221 ps, measured on the slice's clock-tree database without a driving cell).
+
+Three faults followed and were mended in turn:
+
+- ``clock_tree_synthesis -repair_clock_nets`` buffered one arm of the centre split (``max_length8263``,
+  ``wire8261``) and not its twin, which put the north slice pins 24 ps after the south ones. The trunk is
+  now dont-touch before the tree is built, and the option is gone, since it then stops with RSZ-3006.
+- Group drivers that were left movable ended up to 200 um from their tap, on an unbuffered star from the
+  tap buffer. The groups matched at the slow corner but spread 74 ps at the fast one, and hold repair
+  stopped at its limit (``[ERROR RSZ-0060] Max buffer count reached`` after 5,143 buffers). The drivers
+  are now fixed after the first legalisation, and each round of delay buffers is legalised before it is
+  measured.
+- A delay buffer moves a group by 26 ps, so each group's driver is sized last (BUFx2 to BUFx10) to land
+  nearest the target.
+
+With those, at the slow corner on placement estimates::
+
+    slice pins 350.5 to 351.5 ps, spread 1.0 ps
+    top registers 562.2 to 576.2 ps, skew 14.0 ps, target 571.8 ps
+
+Global route then put the trunk on M5 (guides ``M5 374`` on the centre split), and the slice pins read
+359 ps on global-route parasitics, over the 300 ps budget. The clock of the top now routes on M6 and M7
+(``MIN_CLK_ROUTING_LAYER = M6``), the clock tree stage estimates clock wires on that layer, and the trunk
+takes M7 (``M7 374``). A probe of the global route gave 298 ps at the pins.
+
+================================ ============ ============ =============
+Global route, slow corner        Clock M4-M7  Clock M6-M7  Limit
+================================ ============ ============ =============
+Slice pin insertion              359 ps       304 ps       300 ps
+Slice pin spread                 1.0 ps       0.9 ps       10 ps
+Top register mean                549 ps       492 ps
+Top register skew (slow, fast)   18.7, 32.7   26.9, 25.5
+Setup WNS, TNS                   -43.8, -105  -55.9, -122
+Hold WNS (slow, fast)            6.4, 5.0     6.3, 5.9
+Hold buffers (share of top area) 4,386 (9.5%) 4,591 (9.9%)
+Overflow                         0            0
+================================ ============ ============ =============
+
+Global route adds no NDR width to its estimate, so the trunk's double-width arms read slower here than
+they will extract.
+
+The setup misses are all port paths from a slice's ``scan_out`` to the top's ``scan_out`` pins::
+
+    u_slice2/scan_out[2] -> scan_out[10]   -51.4 ps
+    u_slice5/scan_out[3] -> scan_out[23]   -21.3 ps
+    u_slice2/scan_out[3] -> scan_out[11]   -13.6 ps
+
+The slice's arc from its clock pin to ``scan_out`` is 501 ps (its own tree, about 280 ps inside the slice
+after the register) and the pins of the row 1 and row 2 slices lie 300 to 480 um from the top's scan pins,
+which leaves the top about 130 ps for that distance against the 470 ps output budget. The top's flow
+cannot close this. Ending each slice chain at a register next to its ``scan_out`` pin would.
+
+Most hold buffers sit on the top's input ports. An input delay counts from the mean clock arrival through
+a reference pin, and its launch and capture clock paths share no pin for the timer's pessimism removal,
+so the 5% derates on about 500 ps of insertion take some 50 ps at the slow corner from every input that
+reaches a register directly.
+
+Run 10: routed slice views, timing-driven placement
+---------------------------------------------------
+
+The slice's routed views (written from its final database with extracted parasitics) replace the interim
+ones. The slice's registers sit 195.1 ps behind its clock pin on average at the slow corner (180 to
+208.5 ps), measured on its final database and SPEF without a driving cell, and ``SLICE_CLOCK_LATENCY`` is
+that figure. The repair stage now buffers every port, which took the hold buffers from 4,591 to 2,056
+(4.7% of the top's cell area), because each input's own buffer gives most of the delay that hold needs.
+
+The top was placed again from synthesis, because its netlist and floorplan read the slice views. Global
+placement, which is timing-driven, now saw the slice's arcs with their 195 ps of clock latency against the
+top's ideal clock::
+
+    [INFO GPL-0106] Timing-driven: worst slack -4.7e-10
+    Timing after global placement: WNS -134.0 ps, TNS -3240.3 ps
+      gen_client[4].u_request.in_ready -> gen_client[4].u_request.skid_data[75]
+
+and the legal placement had 782,075 um of HPWL, against about 507,000 um for run 9. The enable muxes of
+client 4's registers (x = 76 to 98 um in the south band) were placed at x = 170 to 195 um, beyond the
+spine. Global route did not converge: 18 extra iterations at about three minutes each, with the
+congestion at the south end of the spine and over slices 6 and 7 where only M7 is free::
+
+    ('Horizontal', x 140, y 0)   370 tiles over, overflow 1730
+    ('Vertical',   x 160, y 20)  838 tiles over, overflow 1409
+    ('Vertical',   x 120, y 660) 339 tiles over, overflow 877
+
+The run was stopped there.
+
+Run 11: routed slice views, placement by wirelength
+---------------------------------------------------
+
+The same placement driven by wirelength alone (``GPL_TIMING_DRIVEN = 0``) came out at 511,290 um of HPWL
+after legalisation, against 782,075 um timing-driven, and global route converged in five extra
+iterations with no overflow. The slice's ``scan_out`` pins now reach the top's ``scan_out`` ports through
+a single buffer at the port, which the repair after the tree leaves at -270 ps (the net is 66 fF, with a
+slew of 210 ps at the slice pin), and the repair at global route buffers it::
+
+    Timing after global route at slow: setup WNS -57.4 ps, TNS -350.8 ps, hold WNS 9.4 ps
+    Timing after global route repair at slow: setup WNS 5.9 ps, TNS 0.0 ps, hold WNS 9.4 ps
+    Timing after global route repair at fast: setup WNS 136.8 ps, TNS 0.0 ps, hold WNS 6.0 ps
+
+Without the buffers that timing-driven placement had left on the long nets, the inputs carry less delay,
+and hold repair added 4,741 buffers (9.6% of the top's cell area, against 2,056 in run 10).

@@ -8,16 +8,17 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Placed slice and top floorplan](runs/layout.png)
 
-The design is not signed off. The slice is routed, with a GDS and its hand-off views, and has had one full
-sign-off run. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
+The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its second full
+sign-off run passed every check but one: hold at the fast corner misses by 0.5 ps on one scan path. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
 sign-off run and no flat figures from final data (see "Open items"). The RTL is frozen (see below).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Placed timing, SS, ideal clocks | WNS no worse than -47 ps (5% of the period) | slice +29.8 ps, top +18.8 ps after detailed placement (estimate) | runs 4 and 8 |
 | Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.4 ps (SS), +91.2 ps (FF) on extracted parasitics | sign-off of the routed slice, run 11 |
-| Hold, slice | 0 ps or more at every corner | +16.6 ps (SS), -0.5 ps (FF) on one scan path; the hold ECO stage is not yet signed off | run 11 |
+| Hold, slice | 0 ps or more at every corner | +16.6 ps (SS), -0.5 ps (FF) on one scan path (not met) | run 11 |
 | Clock period, top | 941 ps | not met: setup -49.2 ps after the tree's repair (slice `scan_out` to top `scan_out` in mode func) | run 9 |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
 | Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
@@ -29,7 +30,7 @@ sign-off run and no flat figures from final data (see "Open items"). The RTL is 
 | SLVT share | at most 25% of cells | slice 4.2% routed, top 2.8% at global route | runs 11 and 9 |
 | Skew, flat | at most 100 ps | 98.7 ps (estimate: routed slice, top at global route); slice alone 25.1 ps | flat clock report on run 9 data, run 11 |
 | Insertion, flat | at most 595 ps | 600.9 ps (estimate, not met: top at global route); slice pin to registers 213 ps (SS mean) | flat clock report on run 9 data, run 11 |
-| Static IR drop | at most 3% (1% slice, 2% top) | not measured: the slice's power run stopped on a bench check since removed | run 11 |
+| Static IR drop | at most 3% (1% slice, 2% top) | slice 0.27% (1.9 mV) at 55.4 mW of workload power; top and flat not measured | run 11 |
 | Hold buffers | at most 10% of cell area | 6.2% flat (estimate), slice 5.8% | flat clock report on run 9 data, run 11 |
 | Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 9 data |
 | Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI |
@@ -114,16 +115,16 @@ Each open check is listed in `signoff/pending` with its figure. In short:
   close it.
 - Flat insertion reads 600.9 ps against 595 ps on the estimate of run 9 data: the slice clock pins sit
   about 350 ps from the top's clock port, against a budget of 300 ps.
-- The routed slice misses hold at the fast corner by 0.5 ps on one scan path. A hold stage on the routed
-  slice (58 buffers) is written and was running at the end of this pass, with no sign-off run on its
-  result yet.
+- The routed slice misses hold at the fast corner by 0.5 ps on one scan path. Repair on the routed slice's
+  own parasitics (58 buffers at a 5 ps margin) took two detailed routes of about an hour each without
+  converging, and a lighter repair stage is being written; none has a sign-off run yet.
 - The slice's utilisation is 55.9% routed against 53%: the tree, 416 port buffers and 3,651 hold
   buffers came after placement (53.0%) in a frozen outline.
 - The slice's first full sign-off run failed gate-level simulation, power and IR drop on a bench check
   that `scan_out` is 0 in reset, which the interface leaves free and the scanned netlist breaks. The check
-  is gone and the bench passes on the RTL; the gate-level runs and the power and IR runs on the final
-  netlist have not been repeated.
-- The slice's first sign-off run is not yet recorded in `runs/signoff.csv` (check `record`).
+  is gone. The second run passed those checks and recorded its figures in `runs/signoff.csv`, and its
+  verdict reads FAIL only because rows for gatesim, power, ir and record still stood in `signoff/pending`
+  then; they are removed, which leaves the slice OPEN on hold alone.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
   simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
   so the check passes and the RTL is unchanged.
