@@ -10,7 +10,7 @@ registers behind it have an ideal clock. The interim views give a clock pin of 4
 of 166 to 245 ps at the slow corner. Figures on them are estimates for the final top.
 
 Run 9: clock tree by script, interim slice views
------------------------------------------------
+------------------------------------------------
 
 The trunk is built by ``flow/fdb_top/clock_tree.tcl`` from the clock port down the spine, split at the
 centre (389.05 um) to the row 0/1 and row 2/3 boundaries and again to the four row centres, where a
