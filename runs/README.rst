@@ -7,10 +7,10 @@ repair, and SRAM figures rest on the kit's typical-only view, so they are estima
 cells without taps. Utilisation is standard cells and macros over the core (the top counts its eight
 slices as macros). Overflow is the placer's routing estimate at the end of global placement for runs 1 to
 8 and the global router's overflowed tiles from run 9 on. From run 9 on, clocks are propagated, both
-corners are loaded, and hold is the worst at either corner. Run 11's figures are the sign-off command's,
-on extracted parasitics, from its second full run (55.4 mW of workload power, 0.27% static drop, every
-check passed but hold at the fast corner); run 9's are the flow's at global route, on the slice's interim views from its
-first clock tree. Run 10 stopped in global route (18 extra iterations) and has no figures.
+corners are loaded, and hold is the worst at either corner. Runs 11 and 12 give the sign-off command's
+figures on extracted parasitics: run 11 from the slice's second full run (55.4 mW of workload power, 0.27%
+static drop, every check passed but hold at the fast corner), run 12 from its third, after the hold trim.
+Run 9's are the flow's at global route, on the slice's interim views from its first clock tree. Run 10 stopped in global route (18 extra iterations) and has no figures.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -25,6 +25,7 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 9, top clock trunk          fdb_top   global route     -55.9   -122   +5.9   0         --    23,477   3,374
 10, top on routed slice     fdb_top   global route     --      --     --     no conv.  --    --       --
 11, slice routed            fdb_slice detailed route   +12.4   0      -0.5   0         0     28,688   4,556
+12, slice hold trim         fdb_slice GDS and views    +12.3   0      +1.1   0         0     28,688   4,556
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -34,6 +35,6 @@ Records
   reserves, which set the throughput.
 - ``slice-placement.rst``: runs 1, 2 and 4 of the slice.
 - ``top-placement.rst``: runs 3 to 8 of the top.
-- ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and the hold
-  stage that followed.
+- ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and run 12,
+  the hold trim of the routed slice by a Vt swap of one clock buffer.
 - ``top-route.rst``: runs 9 and 10, the top's clock trunk by script and its global route.

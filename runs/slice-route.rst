@@ -92,10 +92,54 @@ path that sign-off times in both modes::
                                      to u_client_port.request_key[40]$_DFFE_PP_/SI
 
 Hold at the fast corner fell by 5 ps between global route and extraction, which used up the 6 ps margin
-of the global-route repair. A hold stage now repairs the routed slice on its own extracted parasitics with
-a margin of 5 ps, destroys the wires of every net whose cells were added or moved, and routes those nets
-again. Its first run inserted 58 buffers and moved the cells of 504 nets.
+of the global-route repair.
+
+Hold on the routed slice
+------------------------
+
+Two hold repairs on the extracted slice were tried and stopped. Both inserted 58 buffers at a margin of
+5 ps and routed the changed nets again on the routed database. The first let the legaliser move
+neighbours (504 nets to route again), the second locked every placed cell (116 nets). Each rerouted the
+whole die tile by tile, about 22 minutes an iteration on the shared machine, and each stopped in its third
+iteration on pins that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_maint.maint_key\[44\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_bank0.u_local_queue.g_entry\[4\].entry_data\[72\]$_DFF_P_/SI does not have access point
+
+The routed slice is now trimmed instead (``hold_trim.tcl``, stage 5_3_trim). For each register that
+misses hold at either corner, the leaf buffer that clocks it is swapped for its SLVT twin, which has the
+same layout but for the implant, so that no wire changes. The swap is undone if it costs setup anywhere
+or worsens hold. One buffer was swapped (``clkbuf_leaf_142_clk_regs``, nine registers of the client
+port), and hold at the fast corner went from -0.5 to +0.3 ps. This meets sign-off but leaves nothing of
+the 4 to 6 ps that flat timing needs. That margin must come from the global-route repair, whose hold
+margin should rise from 6 to about 11 ps in the next routing run.
+
+Result
+------
+
+================================== ============= =============
+Figure (extracted, after the trim) Slow          Fast
+================================== ============= =============
+Setup WNS, TNS                     +10.1 ps, 0   +90.2 ps, 0
+Hold WNS                           +16.6 ps      +0.3 ps
+Registers, first to last           200.6-225.7   116.7-134.3
+Mean register arrival              213.2 ps      125.7 ps
+Register skew                      25.1 ps       17.5 ps
+Port registers from the mean       7.7 ps        6.9 ps
+SRAMs before the earliest register 26.9-39.6 ps  -0.1-14.1 ps
+================================== ============= =============
+
+The slice has 28,688 cells in 4,556 um2 (55.7% utilisation with the macros), 4.2% of them SLVT, and 3,651
+hold buffers (266 um2, 5.8% of the cell area). Global routing ended with no overflow, detailed routing
+with no marker. The register insertion meets the 220 ps budget on its mean and exceeds it by 5.7 ps at
+the last register. The SRAM branches were tuned on placement estimates, and extracted they come 27 to
+40 ps early at the slow corner, up to 10 ps beyond the 30 ps aimed at. Their clock pins see 63 to
+109 ps of slew at the typical corner in sign-off's timing, through the 42 um wire up each pin channel. Sign-off does not hold macro clock pins to its 60 ps limit, but the next
+clock tree should keep the last SRAM buffer at BUFx12f and add the delay ahead of it.
 
 Runtimes: clock tree 2 min 30 s, repair 2 min 30 s, global route 8 min 50 s, detailed route 1 h 43 min
-(the machine was shared with another eight-thread job, and a four-thread route of the top), finish
-1 min 40 s, views 1 min 50 s.
+(on a machine shared with a four-thread route of the top and sign-off runs), finish 1 min 40 s, views
+1 min 50 s, extraction and trim 2 min 30 s. The two stopped hold repairs took 56 and 47 minutes.
+
+Not checked here: flat timing with the top, IR drop of the slice beyond sign-off's own run, and
+whether the trimmed clock buffer changes the timing views by more than their rounding.

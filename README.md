@@ -8,8 +8,8 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Placed slice and top floorplan](runs/layout.png)
 
-The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its second full
-sign-off run passed every check but one: hold at the fast corner misses by 0.5 ps on one scan path. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
+The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its third full
+sign-off run (run 12) gave SIGNOFF PASS. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
 sign-off run and no flat figures from final data (see "Open items"). The RTL is frozen (see below).
 
 ## Targets and measured results
@@ -17,8 +17,8 @@ sign-off run and no flat figures from final data (see "Open items"). The RTL is 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placed timing, SS, ideal clocks | WNS no worse than -47 ps (5% of the period) | slice +29.8 ps, top +18.8 ps after detailed placement (estimate) | runs 4 and 8 |
-| Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.4 ps (SS), +91.2 ps (FF) on extracted parasitics | sign-off of the routed slice, run 11 |
-| Hold, slice | 0 ps or more at every corner | +16.6 ps (SS), -0.5 ps (FF) on one scan path (not met) | run 11 |
+| Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.3 ps (SS) on extracted parasitics | sign-off of the routed slice, run 12 |
+| Hold, slice | 0 ps or more at every corner | +1.1 ps (FF), after one clock buffer was swapped to SLVT (-0.5 ps before, run 11) | run 12 |
 | Clock period, top | 941 ps | not met: setup -49.2 ps after the tree's repair (slice `scan_out` to top `scan_out` in mode func) | run 9 |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
 | Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
@@ -89,8 +89,8 @@ Other targets:
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: every check that is not met yet, with its figure
 
-The figures above come from the runs they name (`runs/README.rst`) at commit 7bd28e2 and the commit that
-adds this table. SRAM timing rests on the kit's typical-only view, so every SRAM path figure is an estimate.
+The figures above come from the runs they name in `runs/README.rst`, whose records say what each run
+changed. SRAM timing rests on the kit's typical-only view, so every SRAM path figure is an estimate.
 
 The slice is 2% under its planned 24,000 cells at synthesis with QUEUE_DEPTH at its largest allowed value,
 8. The top is 21% over its 12,000 estimate and within its ceiling: the configuration station's two full
@@ -115,16 +115,18 @@ Each open check is listed in `signoff/pending` with its figure. In short:
   close it.
 - Flat insertion reads 600.9 ps against 595 ps on the estimate of run 9 data: the slice clock pins sit
   about 350 ps from the top's clock port, against a budget of 300 ps.
-- The routed slice misses hold at the fast corner by 0.5 ps on one scan path. Repair on the routed slice's
-  own parasitics (58 buffers at a 5 ps margin) took two detailed routes of about an hour each without
-  converging, and a lighter repair stage is being written; none has a sign-off run yet.
+- The slice meets hold at the fast corner by 1.1 ps only, after a Vt swap of one leaf clock buffer
+  (run 12). Flat timing takes 4 to 6 ps more from hold inside a slice, so the next routing run needs a
+  larger hold margin at global route. Two repairs by hold buffers on the routed slice stopped in detailed
+  route on pins they had not touched (DRT-1231).
+- The slice's stage stamps are stale from global placement on, because `flow/global_place.tcl` changed
+  after the route (the change leaves the slice's placement as it was). A plain `make` of the slice or the
+  top therefore routes the slice again (about 100 minutes).
 - The slice's utilisation is 55.9% routed against 53%: the tree, 416 port buffers and 3,651 hold
   buffers came after placement (53.0%) in a frozen outline.
 - The slice's first full sign-off run failed gate-level simulation, power and IR drop on a bench check
   that `scan_out` is 0 in reset, which the interface leaves free and the scanned netlist breaks. The check
-  is gone. The second run passed those checks and recorded its figures in `runs/signoff.csv`, and its
-  verdict reads FAIL only because rows for gatesim, power, ir and record still stood in `signoff/pending`
-  then; they are removed, which leaves the slice OPEN on hold alone.
+  is gone. The second run passed those checks and recorded its figures in `runs/signoff.csv`.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
   simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
   so the check passes and the RTL is unchanged.
