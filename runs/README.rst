@@ -10,7 +10,7 @@ slices as macros). Overflow is the placer's routing estimate at the end of globa
 corners are loaded, and hold is the worst at either corner. Runs 11 and 12 give the sign-off command's
 figures on extracted parasitics: run 11 from the slice's second full run (55.4 mW of workload power, 0.27%
 static drop, every check passed but hold at the fast corner), run 12 from its third, after the hold trim.
-Run 9's are the flow's at global route, on the slice's interim views from its first clock tree. Run 10 stopped in global route (18 extra iterations) and has no figures.
+Run 9's are the flow's at global route, on the slice's interim views from its first clock tree. Run 10 stopped in global route (18 extra iterations); its tree's repair had left setup at -49.2 ps, TNS -197 ps.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2

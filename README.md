@@ -6,7 +6,7 @@ and are joined by a request ring and a response ring. Each of the eight switch c
 learns to its own slice, which serves the key at home or passes it round the ring. A configuration unit
 in the spine writes, deletes and reads entries, flushes by port or VLAN and paces the age sweep.
 
-![Placed slice and top floorplan](runs/layout.png)
+![Routed slice and placed top](runs/layout.png)
 
 The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its third full
 sign-off run (run 12) gave SIGNOFF PASS. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
@@ -19,7 +19,7 @@ sign-off run and no flat figures from final data (see "Open items"). The RTL is 
 | Placed timing, SS, ideal clocks | WNS no worse than -47 ps (5% of the period) | slice +29.8 ps, top +18.8 ps after detailed placement (estimate) | runs 4 and 8 |
 | Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.3 ps (SS) on extracted parasitics | sign-off of the routed slice, run 12 |
 | Hold, slice | 0 ps or more at every corner | +1.1 ps (FF), after one clock buffer was swapped to SLVT (-0.5 ps before, run 11) | run 12 |
-| Clock period, top | 941 ps | not met: setup -49.2 ps after the tree's repair (slice `scan_out` to top `scan_out` in mode func) | run 9 |
+| Clock period, top | 941 ps | not met: setup -49.2 ps after the tree's repair, before global route (slice `scan_out` to top `scan_out` in mode func) | run 10 |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
 | Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
 | Latency, remote home | at most 36 cycles | 33 | bench latency |
