@@ -1,5 +1,8 @@
 # Top flow from clock tree to the assembled GDS
 
+# Every backend stage runs at eight threads, so that runs repeat exactly
+TOP_BACKEND_CORES = 8
+ORFS_TOP_BACKEND  = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES)
 TOP_FINAL   = $(TOP_BUILD)/final
 TOP_CORNERS = slow fast typical
 TOP_SDC     = constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
@@ -11,11 +14,11 @@ cts-top: $(TOP_BUILD)/4_1_cts.odb
 repair-top: $(TOP_BUILD)/4_2_repair.odb
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb flow/fdb_top/clock_tree.tcl flow/fdb_top/config.mk $(FLOW_COMMON) flow/backend.tcl
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	python3 scripts/restamp.py record $@ $^
 
 $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl $(TOP_SDC)
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
 	python3 scripts/restamp.py record $@ $^
 
 # Top routing
@@ -23,11 +26,11 @@ global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/global_route.tcl
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	python3 scripts/restamp.py record $@ $^
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
 # Top fill, netlist, parasitics and the GDS with the slice layout merged in
@@ -37,6 +40,9 @@ TOP_FINAL_FILES = $(TOP_FINAL)/fdb_top.odb $(TOP_FINAL)/fdb_top.def $(TOP_FINAL)
 finish-top: $(TOP_FINAL_FILES)
 
 $(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
 	  FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
 	for file in $(TOP_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
+
+# The power grid stage also moves signal pins off the strap ends
+$(TOP_BUILD)/2_3_pdn.odb: flow/fdb_top/pin_clearance.tcl

@@ -70,6 +70,12 @@ add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# Move signal pins off the strap ends
+# A clearance of 0.1 um covers the M5 spacing and end-of-line rules.
+source $::env(FLOW_DIR)/fdb_top/pin_clearance.tcl
+set moved [clear_pins_from_straps [expr {round(0.1 * $dbu)}]]
+puts "Pins moved off the straps: [llength $moved] ([join $moved {, }])"
+
 # Keep the supply pins on M9 alone
 keep_supply_pins M9
 
