@@ -112,7 +112,7 @@ congestion at the south end of the spine and over slices 6 and 7 where only M7 i
 
 The run was stopped there.
 
-Run 11: routed slice views, placement by wirelength
+Run 13: routed slice views, placement by wirelength
 ---------------------------------------------------
 
 The same placement driven by wirelength alone (``GPL_TIMING_DRIVEN = 0``) came out at 511,290 um of HPWL
@@ -127,3 +127,22 @@ slew of 210 ps at the slice pin), and the repair at global route buffers it::
 
 Without the buffers that timing-driven placement had left on the long nets, the inputs carry less delay,
 and hold repair added 4,741 buffers (9.6% of the top's cell area, against 2,056 in run 10).
+
+Detailed route ran at four threads from this global route. It reached 7,735 markers after the first
+pass and 98 after ten repair iterations, with about 20 minutes a pass by then; the run ended with the
+session in the eleventh. The report of iteration 10 splits the markers in two groups::
+
+    75  Rect Only       M2 to M6, core     clock_split_4_out, clock_split_3_out, clock_repeater_1_out ...
+    11  Metal Spacing   M5, south edge     VSS against client6_req_data[51] and neighbours
+     7  EOL spacing     M5, south edge
+     3  EOL keep-out    M5, south edge
+     2  Short           M5, south edge     net:VSS net:client6_req_data[51]
+
+The first group sits on the trunk nets, whose double-width rule applied on every layer, so the via stacks
+down to the buffer pins landed wide shapes that the router's rectangle-only rule on M2 to M6 refuses. The
+rule now applies on M7 alone, where the arms run. The second group lies at the south edge, where the M5
+straps of the power grid end 0.055 um from the client pins on the same layer. The power grid stage now
+moves each such pin along its edge to the nearest track that keeps 0.1 um from every strap
+(``flow/fdb_top/pin_clearance.tcl``). Both changes go into run 14, which also runs the top's back end
+at eight threads.
+

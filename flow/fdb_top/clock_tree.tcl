@@ -161,16 +161,13 @@ set centre_y [expr {([lindex $row_y 0] + [lindex $row_y end]) / 2.0}]
 add_node [add_arm $root_net $root_y $centre_y] $centre_y $row_y
 puts "Trunk: [llength $trunk_insts] buffers from y = [format %.2f $root_y] to the centre at [format %.2f $centre_y] um"
 
-# Widen the trunk on the top routing layer
+# Widen the trunk
 # Double width halves the resistance of the long arms, and double spacing
-# keeps their coupling low. The layers below keep their default rule,
-# because wide via landings at the buffer pins broke the router's
-# rectangle-only rule (75 markers on M4 to M6 with the rule on every layer).
-set tech [$db getTech]
-set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-set below [[$tech findRoutingLayer [expr {$top_level - 1}]] getName]
-set rule [list M1:$below *1 $::env(MAX_ROUTING_LAYER) *2]
-create_ndr -name clock_trunk -width $rule -spacing $rule
+# keeps their coupling low. The rule covers every layer here because the
+# placement estimates read its width on the clock's estimate layer (M5 or
+# M6). After global route the rule keeps only the trunk's own layer (see
+# trunk_rule.tcl).
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
