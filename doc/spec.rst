@@ -403,8 +403,12 @@ Utilisation planned at the floorplan               52.7%
 
 The width is set by the area, because five macros with their 6 um pin channels need only 113.6 um. The
 height is a multiple of 2.16 um so that the rows (0.27 um) and the M4 tracks (0.048 um) line up with the
-macros placed flush with the edges. The clock tree, the port buffers and hold repair add cells after
-placement, so the routed slice is fuller than planned (see the runs table).
+macros placed flush with the edges.
+
+The 53% target sizes the outline, and the floorplan (52.7%) and the placed design (53.0%) meet it. The
+clock tree, the port buffers and hold repair add cells after placement inside the frozen outline, so the
+routed slice is fuller (55.9% in run 11). The project's figure script judges the routed slice against
+53%, and that miss stays listed until the outline or the cell count changes.
 
 Utilisation counts standard cells and macros over the core, without fill or decap.
 

@@ -1,7 +1,7 @@
 # Top flow from clock tree to the assembled GDS
 
-# Every backend stage runs at eight threads, so that runs repeat exactly
-TOP_BACKEND_CORES = 8
+# Every backend stage runs at twelve threads, so that runs repeat exactly
+TOP_BACKEND_CORES = 12
 ORFS_TOP_BACKEND  = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES)
 TOP_FINAL   = $(TOP_BUILD)/final
 TOP_CORNERS = slow fast typical

@@ -146,3 +146,24 @@ moves each such pin along its edge to the nearest track that keeps 0.1 um from e
 (``flow/fdb_top/pin_clearance.tcl``). Both changes go into run 14, which also runs the top's back end
 at eight threads.
 
+
+Run 14: trunk rule on M7 alone
+------------------------------
+
+With the pin move and the trunk's rule narrowed to M7 in the clock tree stage, the placement came out as in
+run 13 (``Timing after detailed placement: WNS -275.2 ps, TNS -2527.1 ps`` in both), but the tree read
+later at every stage that estimates from the placement::
+
+    run 13  clock_tree  registers mean 476.0 ps, slice pins 170.8 ps before the earliest register
+    run 14  clock_tree  registers mean 541.8 ps, slice pins 169.9 ps before the earliest register
+
+    Timing after clock tree at slow: setup WNS -273.2 ps, TNS -3899.8 ps, hold WNS -96.5 ps
+    [INFO RSZ-0032] Inserted 5265 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The placement estimate takes a clock net's width from its rule on the estimate layer (M6 in the tree
+stage, M5 in the repair), so the narrowed rule doubled the trunk's estimated resistance, although the
+arms route on M7 at double width. The input ports' hold, which grows with the insertion through the 5%
+derates, then took more buffers than the repair may insert. The tree and its repair keep the rule on every
+layer again, and ``flow/fdb_top/trunk_rule.tcl`` narrows it to M7 after global route, in the same make
+step, so that detailed route sees only the M7 width. Run 15 is that flow.

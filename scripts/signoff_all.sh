@@ -28,13 +28,46 @@ step() {
   record "$name" $? "$log"
 }
 
+# List the files a level's full run read
+# These are the inputs that its report names, its configuration and, for
+# the top, the slice views and the slice report.
+signoff_inputs() {
+  local level=$1
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["inputs"]))' \
+    "build/signoff/$level/report.json"
+  echo "signoff/$level.toml"
+  echo "signoff/$level.limits.toml"
+  if [ "$level" = fdb_top ]; then
+    ls build/fdb_slice/views/fdb_slice.lef build/fdb_slice/views/fdb_slice_*.lib build/signoff/fdb_slice/report.json
+  fi
+}
+
+# Run the command on one level, unless its last full run passed on the same inputs
+# A passing run records the content of its inputs beside its report, so that
+# a later run of this script redoes a level only when something it read changed.
+signoff_level() {
+  local level=$1
+  local report=build/signoff/$level/report.json
+  if grep -q '"verdict": *"PASS"' "$report" 2>/dev/null && python3 scripts/restamp.py check "$report"; then
+    echo "signoff_all: $level passed on unchanged inputs, see $report" > "build/signoff-logs/signoff-$level.log"
+    record "signoff-$level" 0 "build/signoff-logs/signoff-$level.log"
+    return
+  fi
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}"
+  if grep -q '"verdict": *"PASS"' "$report" 2>/dev/null; then
+    mapfile -t inputs < <(signoff_inputs "$level")
+    python3 scripts/restamp.py record "$report" "${inputs[@]}"
+  fi
+}
+mkdir -p build/signoff-logs
+
 # Build and sign off the slice, whose report the top's levels check reads
 step build-slice make finish-slice views-slice
-step signoff-slice signoff run signoff/fdb_slice.toml -j "${SIGNOFF_JOBS:-8}"
+signoff_level fdb_slice
 
 # Build and sign off the top
 step build-top make finish-top
-step signoff-top signoff run signoff/fdb_top.toml -j "${SIGNOFF_JOBS:-8}"
+signoff_level fdb_top
 
 # Run the project's own scripts
 step scan-shift make scan-shift
