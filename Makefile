@@ -101,7 +101,7 @@ ci-early: ci-flow
 	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth/fdb_top.v -j 4 --out $(SIGNOFF_OUT)/fdb_top.early
 
 # Draw the routed slice and the placed top side by side into runs/layout.png
-picture: $(SLICE_FINAL)/fdb_slice.odb $(TOP_BUILD)/3_3_detail_place.odb
+picture: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
 	DB=$(SLICE_FINAL)/fdb_slice.odb OUT=build/layout_slice.csv openroad -exit -no_splash scripts/layout_dump.tcl
-	DB=$(TOP_BUILD)/3_3_detail_place.odb OUT=build/layout_top.csv openroad -exit -no_splash scripts/layout_dump.tcl
+	DB=$(TOP_FINAL)/fdb_top.odb OUT=build/layout_top.csv openroad -exit -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py runs/layout.png 480 build/layout_slice.csv build/layout_top.csv

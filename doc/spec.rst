@@ -529,7 +529,9 @@ slice (run 11) the registers lie 213 ps behind the pin on average at the slow co
 and the port registers within 8 ps of their mean.
 
 The top's trunk is built in ``flow/fdb_top/clock_tree.tcl`` from BUFx24 repeaters about 200 um apart,
-routed on M6 and M7. The top's registers hang in groups, one for each client's boundary registers and each
+routed on M6 and M7. Its nets are routed at double width and double spacing on M7, where the arms run. The
+tree and the repairs before global route estimate the clock on M5 and M6 and read the rule's width there
+too, so the rule covers every layer until global route and keeps only M7 for detailed route. The top's registers hang in groups, one for each client's boundary registers and each
 station, with delay buffers at each group's driver until the group's mean arrival equals the mean slice
 pin arrival plus the slice's own latency. At global route (run 9) the eight slice pins agreed within 1 ps
 at about 300 to 350 ps from the port, which is over the 300 ps budget and leaves the flat insertion just

@@ -7,7 +7,7 @@ TOP_FINAL   = $(TOP_BUILD)/final
 TOP_CORNERS = slow fast typical
 TOP_SDC     = constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
 
-.PHONY: cts-top repair-top global-route-top route-top finish-top
+.PHONY: cts-top repair-top global-route-top route-top eco-top finish-top
 
 # Top clock tree and its repair
 cts-top: $(TOP_BUILD)/4_1_cts.odb
@@ -34,15 +34,26 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
+# Top timing ECO on the extracted route
+eco-top: $(TOP_BUILD)/5_3_eco.odb
+
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/extract.tcl
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_2_route
+	python3 scripts/restamp.py record $@ $^
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_eco.tcl flow/backend.tcl $(TOP_SDC)
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	python3 scripts/restamp.py record $@ $^
+
 # Top fill, netlist, parasitics and the GDS with the slice layout merged in
 TOP_FINAL_FILES = $(TOP_FINAL)/fdb_top.odb $(TOP_FINAL)/fdb_top.def $(TOP_FINAL)/fdb_top.v \
                   $(TOP_FINAL)/fdb_top.sdc $(TOP_FINAL)/fdb_top.gds \
                   $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL)/fdb_top_$(corner).spef)
 finish-top: $(TOP_FINAL_FILES)
 
-$(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
+$(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_3_eco.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
-	  FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
+	  ROUTED_STAGE=5_3_eco.odb FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
 	for file in $(TOP_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
 
 # The power grid stage also moves signal pins off the strap ends

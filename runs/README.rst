@@ -11,6 +11,9 @@ corners are loaded, and hold is the worst at either corner. Runs 11 and 12 give 
 figures on extracted parasitics: run 11 from the slice's second full run (55.4 mW of workload power, 0.27%
 static drop, every check passed but hold at the fast corner), run 12 from its third, after the hold trim.
 Run 9's are the flow's at global route, on the slice's interim views from its first clock tree. Run 10 stopped in global route (18 extra iterations); its tree's repair had left setup at -49.2 ps, TNS -197 ps.
+Run 13 gives the flow's figures after the repair at global route, and the router's markers when its
+detailed route stopped (iteration 11). Run 14 stopped in the repair after the tree, so its figures are
+those after the tree, before repair.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -26,6 +29,8 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 10, top on routed slice     fdb_top   global route     --      --     --     no conv.  --    --       --
 11, slice routed            fdb_slice detailed route   +12.4   0      -0.5   0         0     28,688   4,556
 12, slice hold trim         fdb_slice GDS and views    +12.3   0      +1.1   0         0     28,688   4,556
+13, top by wirelength       fdb_top   detailed route   +5.9    0      +6.0   0         98    23,177   3,584
+14, trunk rule on M7        fdb_top   post-tree repair -273.2  -3900  -96.5  --        --    17,363   3,139
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -37,4 +42,5 @@ Records
 - ``top-placement.rst``: runs 3 to 8 of the top.
 - ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and run 12,
   the hold trim of the routed slice by a Vt swap of one clock buffer.
-- ``top-route.rst``: runs 9 and 10, the top's clock trunk by script and its global route.
+- ``top-route.rst``: runs 9, 10, 13, 14 and 15, the top's clock trunk by script, its global and
+  detailed route, and the finish.

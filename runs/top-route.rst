@@ -167,3 +167,53 @@ arms route on M7 at double width. The input ports' hold, which grows with the in
 derates, then took more buffers than the repair may insert. The tree and its repair keep the rule on every
 layer again, and ``flow/fdb_top/trunk_rule.tcl`` narrows it to M7 after global route, in the same make
 step, so that detailed route sees only the M7 width. Run 15 is that flow.
+
+Run 15: the trunk rule after global route, twelve threads
+---------------------------------------------------------
+
+The tree and its repair came out as in run 13 (4,682 hold buffers, 9.6% of the top's cell area, after
+the tree's repair), and global route converged with no overflow::
+
+    Timing after global route at slow: setup WNS -114.9 ps, TNS -819.1 ps, hold WNS 7.7 ps
+    Timing after global route repair at slow: setup WNS -7.7 ps, TNS -7.7 ps, hold WNS 7.7 ps
+    Timing after global route repair at fast: setup WNS 130.8 ps, TNS 0.0 ps, hold WNS 5.8 ps
+    Trunk nets on the routing rule: 5
+
+Detailed route took 64 minutes at twelve threads, from 6,814 markers after the first pass to none, with
+567,413 um of wire; no antenna repair was needed. On the extracted route the finish stage read::
+
+    Timing after final at slow: setup WNS -32.6 ps, TNS -158.7 ps, hold WNS -34.4 ps
+    Timing after final at fast: setup WNS 120.2 ps, TNS 0.0 ps, hold WNS -25.1 ps
+    Clock after final: slow registers first 448.6, last 492.8, skew 44.2 ps, slice pins 144.4 to 146.7 ps early
+
+Eleven endpoints missed setup at the slow corner (three ``scan_out`` ports behind the slices of row 1,
+-32.6 ps at worst, and eight registers on the reset fanout of ``u_reset.top_rst_n``, -19.9 ps at worst),
+and 61 missed hold (58 at the fast corner), all from input ports: ``cfg_in_data`` into the
+configuration unit (-15.1 ps) and two ``scan_in`` pins into a station's scan inputs (-34.4 ps at the slow
+corner). The register groups of the top's tree spread over 44 ps once extracted, against 26 ps on the
+estimates of global route, and the input budgets count from a reference register whose early clock and
+the capture register's late clock share no pin for pessimism removal. A timing ECO on the routed
+database (``flow/fdb_top/timing_eco.tcl``) repairs setup and then hold on the extracted parasitics, places
+the new and resized cells with every other cell locked, and routes their nets again.
+
+The first ECO fixed nine of the twelve setup endpoints (17 cells resized, 12 of them to SLVT) and every
+hold endpoint (80 hold buffers, to +6.0 ps on its estimate), but its detailed route stopped in the third
+pass::
+
+    [ERROR DRT-1231] Pin gen_link\[3\].u_station.respring_out_flit\[21\]$_DFF_P_/SE does not have access point
+
+The flow's detailed placement keeps no site between cells, so a new buffer could abut a register and
+cover the access to its scan enable pin, whose net the ECO had not touched. The ECO now gives each added
+or resized cell a site of padding on both sides before it legalises them.
+
+The three setup misses that the ECO left are the ``scan_out`` ports of the slices in row 1::
+
+    u_slice2/scan_out[1]  681.7 ps at the slice pin, 4 repeaters over 340 um, 973.7 ps at scan_out[9]   -32.6 ps
+    u_slice3/scan_out[2]  714.8 ps at the slice pin, 3 repeaters,             958.6 ps at scan_out[14]  -17.6 ps
+    u_slice2/scan_out[3]  704.6 ps at the slice pin, 3 repeaters,             955.5 ps at scan_out[11]  -14.5 ps
+
+The slice's clock pin sits at about 300 ps, so its chains take 380 to 410 ps from the pin to
+``scan_out``, because each chain ends at the register that the stitch by location reached last, far from
+the spine edge. The top then has about 200 ps for 340 um to the north edge. Repair found no buffering
+that helps (``makeBufferedNet failed``). Ending each chain at a register beside its pin, or a pipeline
+register on each chain at the top, would close these paths; both need a new slice or top netlist.

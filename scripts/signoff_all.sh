@@ -25,7 +25,9 @@ step() {
   mkdir -p build/signoff-logs
   echo "signoff_all: $name: $*"
   "$@" > "$log" 2>&1
-  record "$name" $? "$log"
+  local code=$?
+  record "$name" $code "$log"
+  return $code
 }
 
 # List the files a level's full run read
@@ -53,7 +55,12 @@ signoff_level() {
     record "signoff-$level" 0 "build/signoff-logs/signoff-$level.log"
     return
   fi
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}"
+  # A level's first run writes its figures to runs/signoff.csv (SIGNOFF_RECORD=1)
+  local record_flag=()
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record_flag=(--record)
+  fi
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "${SIGNOFF_JOBS:-8}" "${record_flag[@]}"
   if grep -q '"verdict": *"PASS"' "$report" 2>/dev/null; then
     mapfile -t inputs < <(signoff_inputs "$level")
     python3 scripts/restamp.py record "$report" "${inputs[@]}"
@@ -65,13 +72,17 @@ mkdir -p build/signoff-logs
 step build-slice make finish-slice views-slice
 signoff_level fdb_slice
 
-# Build and sign off the top
+# Build the top, then sign it off while the simulations run beside it
+# The flat scripts read the top's sign-off output, so they follow it.
 step build-top make finish-top
+step scan-shift make scan-shift > build/signoff-logs/simulations.log 2>&1 &
+simulations=$!
 signoff_level fdb_top
-
-# Run the project's own scripts
-step scan-shift make scan-shift
+wait $simulations || status=1
+cat build/signoff-logs/simulations.log
 step reset-xsim make reset-xsim
+
+# Run the project's flat scripts
 step flat-timing make flat-timing
 step clock-report make clock-report
 step figures make figures
