@@ -35,6 +35,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	python3 scripts/restamp.py record $@ $^
 
 # Top timing ECO on the extracted route
+# The ECO has not yet routed to the end (run 16), so the finish stage still
+# reads the detailed route.
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/extract.tcl
@@ -51,9 +53,9 @@ TOP_FINAL_FILES = $(TOP_FINAL)/fdb_top.odb $(TOP_FINAL)/fdb_top.def $(TOP_FINAL)
                   $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL)/fdb_top_$(corner).spef)
 finish-top: $(TOP_FINAL_FILES)
 
-$(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_3_eco.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
+$(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
-	  ROUTED_STAGE=5_3_eco.odb FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
+	  FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
 	for file in $(TOP_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
 
 # The power grid stage also moves signal pins off the strap ends

@@ -13,7 +13,8 @@ static drop, every check passed but hold at the fast corner), run 12 from its th
 Run 9's are the flow's at global route, on the slice's interim views from its first clock tree. Run 10 stopped in global route (18 extra iterations); its tree's repair had left setup at -49.2 ps, TNS -197 ps.
 Run 13 gives the flow's figures after the repair at global route, and the router's markers when its
 detailed route stopped (iteration 11). Run 14 stopped in the repair after the tree, so its figures are
-those after the tree, before repair.
+those after the tree, before repair. Run 15 gives the sign-off command's timing on the routed top before
+its timing ECO (hold is the worst at any corner), with the router's markers and the top's own cells.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -31,6 +32,7 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 12, slice hold trim         fdb_slice GDS and views    +12.3   0      +1.1   0         0     28,688   4,556
 13, top by wirelength       fdb_top   detailed route   +5.9    0      +6.0   0         98    23,177   3,584
 14, trunk rule on M7        fdb_top   post-tree repair -273.2  -3900  -96.5  --        --    17,363   3,139
+15, top routed              fdb_top   GDS, sign-off    -32.6   -159   -34.4  0         0     23,226   3,578
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records

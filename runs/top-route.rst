@@ -192,19 +192,52 @@ and 61 missed hold (58 at the fast corner), all from input ports: ``cfg_in_data`
 configuration unit (-15.1 ps) and two ``scan_in`` pins into a station's scan inputs (-34.4 ps at the slow
 corner). The register groups of the top's tree spread over 44 ps once extracted, against 26 ps on the
 estimates of global route, and the input budgets count from a reference register whose early clock and
-the capture register's late clock share no pin for pessimism removal. A timing ECO on the routed
-database (``flow/fdb_top/timing_eco.tcl``) repairs setup and then hold on the extracted parasitics, places
-the new and resized cells with every other cell locked, and routes their nets again.
+the capture register's late clock share no pin for pessimism removal.
 
-The first ECO fixed nine of the twelve setup endpoints (17 cells resized, 12 of them to SLVT) and every
+The GDS of this route, with the eight slice layouts merged in, went through the top's first full
+sign-off run (both modes, all groups)::
+
+    PASS  lvs, routing, grid, placement, macros, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
+          clocks, constrained, exceptions, corners, parasitics, design, size, lock
+    FAIL  structure    listed: 1 [[allow]] names that match no finding: constant_output client*_resp_data[12]
+    FAIL  crossings    16 crossings with no [[crossing]] entry: u_slice0.client_resp_data[12] (asynchronous) ...
+    FAIL  electrical   slew/func/SS: 224 pins over; worst u_cfg_respring.out_flit[36]$_SDFF_PN0_/D 0.5792 ns
+    OPEN  slack        output_setup/func/SS -0.0326 ns, setup/func/SS -0.0199 ns, hold/func/SS -0.0344 ns
+    ERROR power, ir    power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+Bit 12 of each slice's client response is tied low inside the slice, so at the top its view gives the
+pin no arc from the clock: the bit is no constant there but an unclocked input to the top's response
+registers. The ``[[allow]]`` entry went, and a ``[[crossing]]`` entry of scheme ``static`` took its
+place; a partial run of ``structure`` and ``crossings`` then passed both. The slew misses sit on
+logic outputs and long nets that the flow repaired on global-route estimates. The locked limits give
+the top a power for the SRAM macro, which sits only inside the slices, so the command stops before it
+measures power or drop at the top; this stays open.
+
+On the same data the flat clock report passed (skew 67.6 ps over 54,545 clock pins, insertion 541.8 ps,
+hold buffers 6.2% of all cell area, slice pins within 2.3 ps of each other), and flat timing missed setup
+by 72.9 ps (``scan_in[9]`` into slice 2's first scan register, mode func) and hold by 19.7 ps, on the
+top's inputs only.
+
+Run 16: timing ECO on the routed top
+------------------------------------
+
+``flow/fdb_top/timing_eco.tcl`` reads the routed top with its extracted parasitics, repairs setup and
+then hold, places the new and resized cells with every other cell locked, and routes their nets again.
+
+The first attempt fixed nine of the twelve setup endpoints (17 cells resized, 12 of them to SLVT) and every
 hold endpoint (80 hold buffers, to +6.0 ps on its estimate), but its detailed route stopped in the third
 pass::
 
     [ERROR DRT-1231] Pin gen_link\[3\].u_station.respring_out_flit\[21\]$_DFF_P_/SE does not have access point
 
 The flow's detailed placement keeps no site between cells, so a new buffer could abut a register and
-cover the access to its scan enable pin, whose net the ECO had not touched. The ECO now gives each added
-or resized cell a site of padding on both sides before it legalises them.
+cover the access to its scan enable pin, whose net the ECO had not touched. A second attempt gave each
+added or resized cell a site of padding on both sides, by instance name, and stopped on the same pin;
+names with brackets may have matched nothing there. The last attempt pads the cells through their
+database objects, repairs slew and capacitance first (66 cells resized, 79 buffers) and routes again the nets of every pin within
+0.5 um of a changed cell (1,792 nets for 284 changed cells), which covers that scan enable net. Its route
+held 6,614 markers after the second pass, at about 20 minutes a pass, and was stopped there for lack of
+time. The finish stage therefore still reads the detailed route of run 15.
 
 The three setup misses that the ECO left are the ``scan_out`` ports of the slices in row 1::
 

@@ -227,52 +227,59 @@ if {[catch {
   set widths [lmap channel $channels { lindex $channel 2 }]
 
   # Add the top's drop at each slice to the slice's own drop
-  set top_drops [rail_drops $top_out]
-  set slice_drops [rail_drops $slice_out]
-  puts "Static drop (top at each slice plus the slice's own)"
-  puts [format "  %-4s %-9s %9s %7s %9s %7s" rail slice "top mV" "top %" "slice %" "flat %"]
-  set flat {}
-  foreach net {VDD VSS} {
-    lassign [dict get $top_drops $net] top_percent top_millivolts
-    if {$top_percent <= 0} {
-      error "the top's drop of $net is $top_percent %, which gives no supply voltage"
-    }
+  # A missing drop report fails this figure alone, so that the others are
+  # still measured and judged.
+  set flat_error ""
+  if {[catch {
+    set top_drops [rail_drops $top_out]
+    set slice_drops [rail_drops $slice_out]
+    puts "Static drop (top at each slice plus the slice's own)"
+    puts [format "  %-4s %-9s %9s %7s %9s %7s" rail slice "top mV" "top %" "slice %" "flat %"]
+    set flat {}
+    foreach net {VDD VSS} {
+      lassign [dict get $top_drops $net] top_percent top_millivolts
+      if {$top_percent <= 0} {
+        error "the top's drop of $net is $top_percent %, which gives no supply voltage"
+      }
 
-    # Take the supply from the report's share and the file's worst voltage,
-    # which carry more digits than the report's millivolts
-    set voltages [instance_voltages $top_out/ir/$net.voltage.csv $net]
-    if {$net eq "VDD"} {
-      set worst_voltage [tcl::mathfunc::min {*}[dict values $voltages]]
-      set supply [expr {$worst_voltage / (1 - $top_percent / 100.0)}]
-      set nominal $supply
-    } else {
-      set worst_voltage [tcl::mathfunc::max {*}[dict values $voltages]]
-      set supply [expr {$worst_voltage / ($top_percent / 100.0)}]
-      set nominal 0.0
-    }
-    set file_millivolts [expr {1000 * abs($nominal - $worst_voltage)}]
-    if {abs($file_millivolts - $top_millivolts) > 0.01 * $top_millivolts + 0.05} {
-      error [format "the top's worst $net drop is %.3f mV in its voltage file and %s mV in its report" $file_millivolts $top_millivolts]
-    }
-    set slice_percent [lindex [dict get $slice_drops $net] 0]
-    set worst -1
-    foreach inst $slices {
-      set name [$inst getName]
-      if {![dict exists $voltages $name]} {
-        error "$top_out/ir/$net.voltage.csv has no voltage at $name"
+      # Take the supply from the report's share and the file's worst voltage,
+      # which carry more digits than the report's millivolts
+      set voltages [instance_voltages $top_out/ir/$net.voltage.csv $net]
+      if {$net eq "VDD"} {
+        set worst_voltage [tcl::mathfunc::min {*}[dict values $voltages]]
+        set supply [expr {$worst_voltage / (1 - $top_percent / 100.0)}]
+        set nominal $supply
+      } else {
+        set worst_voltage [tcl::mathfunc::max {*}[dict values $voltages]]
+        set supply [expr {$worst_voltage / ($top_percent / 100.0)}]
+        set nominal 0.0
       }
-      set drop [expr {abs($nominal - [dict get $voltages $name])}]
-      set percent [expr {100.0 * $drop / $supply}]
-      set sum [expr {$percent + $slice_percent}]
-      puts [format "  %-4s %-9s %9.2f %7.3f %9.3f %7.3f" $net $name [expr {1000 * $drop}] $percent $slice_percent $sum]
-      if {$sum > $worst} {
-        set worst $sum
-        set worst_slice $name
+      set file_millivolts [expr {1000 * abs($nominal - $worst_voltage)}]
+      if {abs($file_millivolts - $top_millivolts) > 0.01 * $top_millivolts + 0.05} {
+        error [format "the top's worst $net drop is %.3f mV in its voltage file and %s mV in its report" $file_millivolts $top_millivolts]
       }
+      set slice_percent [lindex [dict get $slice_drops $net] 0]
+      set worst -1
+      foreach inst $slices {
+        set name [$inst getName]
+        if {![dict exists $voltages $name]} {
+          error "$top_out/ir/$net.voltage.csv has no voltage at $name"
+        }
+        set drop [expr {abs($nominal - [dict get $voltages $name])}]
+        set percent [expr {100.0 * $drop / $supply}]
+        set sum [expr {$percent + $slice_percent}]
+        puts [format "  %-4s %-9s %9.2f %7.3f %9.3f %7.3f" $net $name [expr {1000 * $drop}] $percent $slice_percent $sum]
+        if {$sum > $worst} {
+          set worst $sum
+          set worst_slice $name
+        }
+      }
+      dict set flat $net [list $worst $worst_slice]
+      puts [format "  %-4s levels' own figures: top %.3f %% (%.2f mV of %.3f V), slice %.3f %%" $net $top_percent $top_millivolts \
+        $supply $slice_percent]
     }
-    dict set flat $net [list $worst $worst_slice]
-    puts [format "  %-4s levels' own figures: top %.3f %% (%.2f mV of %.3f V), slice %.3f %%" $net $top_percent $top_millivolts \
-      $supply $slice_percent]
+  } flat_error]} {
+    set flat_error [lindex [split $flat_error \n] 0]
   }
 
   # Judge the figures
@@ -284,9 +291,16 @@ if {[catch {
   verdict "widest channel between slices" [tcl::mathfunc::max {*}$widths] <= $channel_limit um
   verdict "narrowest channel between slices" [tcl::mathfunc::min {*}$widths] >= 0 um
   verdict "cells in the channels" $crowded <= 0 ""
-  foreach net {VDD VSS} {
-    lassign [dict get $flat $net] worst worst_slice
-    verdict "flat static drop $net" [format %.3f $worst] <= $ir_limit % "at $worst_slice"
+  if {$flat_error ne ""} {
+    set line "  FAIL  flat static drop could not be measured: $flat_error"
+    puts $line
+    lappend checks $line
+    incr failures
+  } else {
+    foreach net {VDD VSS} {
+      lassign [dict get $flat $net] worst worst_slice
+      verdict "flat static drop $net" [format %.3f $worst] <= $ir_limit % "at $worst_slice"
+    }
   }
 } message]} {
   puts "  FAIL  $message"

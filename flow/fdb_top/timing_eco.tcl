@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup, then hold, on the extracted parasitics
+# Repair slew and capacitance, then setup, then hold, on the extracted parasitics
 # The estimates of global route put the clock of some top register groups
 # up to 20 ps off their extracted arrival, which left setup misses on the
 # reset fanout and the scan outputs and hold misses on the configuration
@@ -31,6 +31,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 6
 
@@ -58,20 +59,65 @@ foreach inst [$block getInsts] {
 }
 global_connect
 set_placement_padding -global -left 0 -right 0
-set_placement_padding -instances [lmap inst $changed {$inst getName}] -left 1 -right 1
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Drop the wires of every net on a changed cell
+# Drop the wires of every net on a changed cell and near one
+# A new cell beside a register took the access to its scan enable pin
+# (DRT-1231), on a net that the ECO had not touched, so the nets of the pins
+# within 0.5 um of a changed cell are routed again too.
 set nets {}
+proc add_net {iterm} {
+  upvar nets nets
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+    lappend nets $net
+  }
+}
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-      lappend nets $net
+    add_net $iterm
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  set near {}
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {[dict exists $bins $x,$y]} {
+        lappend near {*}[dict get $bins $x,$y]
+      }
+    }
+  }
+  foreach neighbour [lsort -unique $near] {
+    set other [$neighbour getBBox]
+    if {[$other xMin] > $x2 || [$other xMax] < $x1 || [$other yMin] > $y2 || [$other yMax] < $y1} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      set pin [$iterm getBBox]
+      if {[$pin xMin] <= $x2 && [$pin xMax] >= $x1 && [$pin yMin] <= $y2 && [$pin yMax] >= $y1} {
+        add_net $iterm
+      }
     }
   }
 }

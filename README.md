@@ -9,8 +9,11 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 ![Routed slice and placed top](runs/layout.png)
 
 The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its third full
-sign-off run (run 12) gave SIGNOFF PASS. The top has its clock tree and global route but is not routed yet, so it has no GDS, no full
-sign-off run and no flat figures from final data (see "Open items"). The RTL is frozen (see below).
+sign-off run (run 12) gave SIGNOFF PASS. The top is routed (run 15) and its GDS holds the eight slice
+layouts; its first full sign-off run passed LVS, routing, the grid, equivalence, gate-level simulation,
+mutants and coverage but failed on timing, slew and two configuration entries, and could not measure
+power or IR drop (see "Open items"). The flat clock report meets every clock target; flat timing does not
+close. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -19,26 +22,27 @@ sign-off run and no flat figures from final data (see "Open items"). The RTL is 
 | Placed timing, SS, ideal clocks | WNS no worse than -47 ps (5% of the period) | slice +29.8 ps, top +18.8 ps after detailed placement (estimate) | runs 4 and 8 |
 | Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.3 ps (SS) on extracted parasitics | sign-off of the routed slice, run 12 |
 | Hold, slice | 0 ps or more at every corner | +1.1 ps (FF), after one clock buffer was swapped to SLVT (-0.5 ps before, run 11) | run 12 |
-| Clock period, top | 941 ps | not met: setup -49.2 ps after the tree's repair, before global route (slice `scan_out` to top `scan_out` in mode func) | run 10 |
+| Clock period, top | 941 ps | not met: setup -32.6 ps (SS) on three `scan_out` ports and -19.9 ps on the reset fanout, hold -34.4 ps (SS) and -25.2 ps (FF) on configuration and scan inputs | sign-off of the routed top, run 15 |
+| Flat timing, both corners and modes | no negative slack | not met: setup -72.9 ps (SS, mode func, `scan_in` into slice 2), hold -19.7 ps (SS) and -13.9 ps (FF) on the top's inputs; no hold miss inside a slice | flat timing on run 15 |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
 | Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
 | Latency, remote home | at most 36 cycles | 33 | bench latency |
 | Latency, local home | at most 13 cycles | 8 | bench latency |
 | Slice cells (synthesis) | estimate 24,000, ceiling 48,000 | 23,522 (QUEUE_DEPTH 8); 28,688 placed after the tree, port buffers and hold repair | run 4, run 11 |
-| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531 | run 8 |
-| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.9% routed (not met) | runs 4 and 11 |
-| SLVT share | at most 25% of cells | slice 4.2% routed, top 2.8% at global route | runs 11 and 9 |
-| Skew, flat | at most 100 ps | 98.7 ps (estimate: routed slice, top at global route); slice alone 25.1 ps | flat clock report on run 9 data, run 11 |
-| Insertion, flat | at most 595 ps | 600.9 ps (estimate, not met: top at global route); slice pin to registers 213 ps (SS mean) | flat clock report on run 9 data, run 11 |
-| Static IR drop | at most 3% (1% slice, 2% top) | slice 0.27% (1.9 mV) at 55.4 mW of workload power; top and flat not measured | run 11 |
-| Hold buffers | at most 10% of cell area | 6.2% flat (estimate), slice 5.8% | flat clock report on run 9 data, run 11 |
+| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531; 23,226 routed | runs 8 and 15 |
+| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.9% routed (not met routed) | runs 4 and 11 |
+| SLVT share | at most 25% of cells | slice 4.2%, top 5.5% routed | runs 11 and 15 |
+| Skew, flat | at most 100 ps | 67.6 ps over 54,545 register and SRAM clock pins (SS) | flat clock report on run 15 |
+| Insertion, flat | at most 595 ps | 541.8 ps (SS), slice clock pins 322 to 325 ps from the port | flat clock report on run 15 |
+| Static IR drop | at most 3% (1% slice, 2% top) | slice 0.27% (1.9 mV) at 55.4 mW of workload power; top not measured (the sign-off command stops, see "Open items") | run 11 |
+| Hold buffers | at most 10% of cell area | 6.2% flat, slice 5.8%, top 9.6% | flat clock report on run 15 |
 | Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 9 data |
-| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), one run (top) |
+| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, sign-off of run 15 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top passes both draws | CI (slice), sign-off of run 15 (top) |
 
-"Estimate" marks figures that rest on the top at global route with estimated parasitics, or on the SRAM's
-typical-only timing view. The flat figures come from the project's own scripts, run on the routed slice
-and the top of run 9 at global route, before the top was placed again from the routed slice's views.
+"Estimate" marks figures that rest on placement or global route with estimated parasitics, or on the
+SRAM's typical-only timing view. The flat figures come from the project's own scripts on the sign-off
+output of the routed slice (run 12) and the routed top (run 15), before the top's timing ECO.
 
 ### RTL freeze
 
