@@ -531,11 +531,13 @@ and the port registers within 8 ps of their mean.
 The top's trunk is built in ``flow/fdb_top/clock_tree.tcl`` from BUFx24 repeaters about 200 um apart,
 routed on M6 and M7. Its nets are routed at double width and double spacing on M7, where the arms run. The
 tree and the repairs before global route estimate the clock on M5 and M6 and read the rule's width there
-too, so the rule covers every layer until global route and keeps only M7 for detailed route. The top's registers hang in groups, one for each client's boundary registers and each
-station, with delay buffers at each group's driver until the group's mean arrival equals the mean slice
-pin arrival plus the slice's own latency. At global route (run 9) the eight slice pins agreed within 1 ps
-at about 300 to 350 ps from the port, which is over the 300 ps budget and leaves the flat insertion just
-above its limit (see the runs table).
+too, so the rule covers every layer until global route and keeps only M7 for detailed route. The top's
+registers hang in groups, one for each client's boundary registers and each station, with delay buffers at
+each group's driver until the group's mean arrival equals the mean slice pin arrival plus the slice's own
+latency. In the routed top (run 15, flat clock report at the slow corner) the eight slice pins lie 322 to
+325 ps from the port, within 2.3 ps of each other and 22 to 25 ps over the budget. Flat insertion is 541.8
+ps and flat skew 67.6 ps, both within the specification, while the registers of all levels span 54.4 ps
+against the 40 ps budget.
 
 Power
 -----

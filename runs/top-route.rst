@@ -198,7 +198,9 @@ The GDS of this route, with the eight slice layouts merged in, went through the 
 sign-off run (both modes, all groups)::
 
     PASS  lvs, routing, grid, placement, macros, equiv, rtl, gatesim, bench, coverage, mutants, sdc,
-          clocks, constrained, exceptions, corners, parasitics, design, size, lock
+          clocks, constrained, exceptions, corners, parasitics, design, size, lock, levels, goals
+    FAIL  drc          rule/M6.W.2: 592 of 'Max. vertical width of M6 : 640nm' at (129.90, 660.07) in fdb_top ...
+                       rule/M7.W.2: 216 of 'Max. horizontal width of M7 : 640nm' at (216.27, 299.29) in fdb_top ...
     FAIL  structure    listed: 1 [[allow]] names that match no finding: constant_output client*_resp_data[12]
     FAIL  crossings    16 crossings with no [[crossing]] entry: u_slice0.client_resp_data[12] (asynchronous) ...
     FAIL  electrical   slew/func/SS: 224 pins over; worst u_cfg_respring.out_flit[36]$_SDFF_PN0_/D 0.5792 ns
@@ -211,7 +213,11 @@ registers. The ``[[allow]]`` entry went, and a ``[[crossing]]`` entry of scheme 
 place; a partial run of ``structure`` and ``crossings`` then passed both. The slew misses sit on
 logic outputs and long nets that the flow repaired on global-route estimates. The locked limits give
 the top a power for the SRAM macro, which sits only inside the slices, so the command stops before it
-measures power or drop at the top; this stays open.
+measures power or drop at the top; this stays open. The DRC markers are the M6 and M7 landings of the
+via stacks from the top's 1.6 um M8 straps down to the M5 straps of the spine (a VSS M8 strap at
+y = 659.27 to 660.87 um over an M5 strap at x = 129.84 um) and to the M6 straps of the slices; the grid
+needs narrow M7 straps between them. The run took 88 minutes at eight jobs, most of it in DRC (437 of
+2,184 windows), and wrote its figures to ``runs/signoff.csv``.
 
 On the same data the flat clock report passed (skew 67.6 ps over 54,545 clock pins, insertion 541.8 ps,
 hold buffers 6.2% of all cell area, slice pins within 2.3 ps of each other), and flat timing missed setup

@@ -6,13 +6,13 @@ and are joined by a request ring and a response ring. Each of the eight switch c
 learns to its own slice, which serves the key at home or passes it round the ring. A configuration unit
 in the spine writes, deletes and reads entries, flushes by port or VLAN and paces the age sweep.
 
-![Routed slice and placed top](runs/layout.png)
+![Routed slice and routed top](runs/layout.png)
 
 The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its third full
 sign-off run (run 12) gave SIGNOFF PASS. The top is routed (run 15) and its GDS holds the eight slice
-layouts; its first full sign-off run passed LVS, routing, the grid, equivalence, gate-level simulation,
-mutants and coverage but failed on timing, slew and two configuration entries, and could not measure
-power or IR drop (see "Open items"). The flat clock report meets every clock target; flat timing does not
+layouts; its first full sign-off run (SIGNOFF FAIL) passed LVS, routing, the grid, equivalence, gate-level
+simulation, mutants, coverage and the levels check, but failed on timing, slew, DRC at the supply via
+stacks and two configuration entries, and could not measure power or IR drop (see "Open items"). The flat clock report meets every clock target; flat timing does not
 close. The RTL is frozen (see below).
 
 ## Targets and measured results
@@ -36,9 +36,11 @@ close. The RTL is frozen (see below).
 | Insertion, flat | at most 595 ps | 541.8 ps (SS), slice clock pins 322 to 325 ps from the port | flat clock report on run 15 |
 | Static IR drop | at most 3% (1% slice, 2% top) | slice 0.27% (1.9 mV) at 55.4 mW of workload power; top not measured (the sign-off command stops, see "Open items") | run 11 |
 | Hold buffers | at most 10% of cell area | 6.2% flat, slice 5.8%, top 9.6% | flat clock report on run 15 |
-| Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 9 data |
+| DRC, top | no marker beyond a stock block's | 808 (M6.W.2 and M7.W.2 at the supply via stacks, 437 of 2,184 windows); LVS passes | sign-off of run 15 |
+| DRC and LVS, slice | clean | clean | run 12 |
+| Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 15 |
 | Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, sign-off of run 15 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top passes both draws | CI (slice), sign-off of run 15 (top) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), sign-off of run 15 (top) |
 
 "Estimate" marks figures that rest on placement or global route with estimated parasitics, or on the
 SRAM's typical-only timing view. The flat figures come from the project's own scripts on the sign-off
@@ -103,40 +105,49 @@ three quarters of its logic before mapping.
 
 `runs/layout.png` is drawn by `make picture` (scripts `layout_dump.tcl` and `layout_picture.py`): the
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
-response ring's red and the client port's purple, and the top as placed in run 10 on the right, whose
-eight slices are the dark blocks.
+response ring's red and the client port's purple, and the routed top of run 15 on the right, whose
+eight slices are the dark blocks (the configuration unit pink, the ring stations orange, the client
+boundary registers purple).
 
 ## Open items
 
 Each open check is listed in `signoff/pending` with its figure. In short:
 
-- The top is not routed. Its global route did not converge once the top was placed again from the routed
-  slice's views (run 10), so the top has no GDS, no full sign-off run, and no flat timing, clock report,
-  IR drop or scan shift on final data.
-- The top misses setup in mode func on the paths from each slice's `scan_out` to the top's `scan_out`
-  pins (-49.2 ps after the tree's repair). The slice's chains end at registers far from the spine edge,
-  so its clock-to-`scan_out` arc is about 500 ps. Ending each chain at a register beside its pin would
-  close it.
-- Flat insertion reads 600.9 ps against 595 ps on the estimate of run 9 data: the slice clock pins sit
-  about 350 ps from the top's clock port, against a budget of 300 ps.
+- The top's first full sign-off run (run 15) misses setup on three `scan_out` ports of the row 1 slices
+  (-32.6 ps at SS) and on the reset fanout (-19.9 ps), hold on the configuration and scan inputs
+  (-34.4 ps at SS, -25.2 ps at FF), and the slew limit on 224 pins at SS. A timing ECO on the extracted
+  route (`make eco-top`, run 16) repaired all of these but the `scan_out` ports on its own estimates, but
+  its detailed route did not finish: twice it stopped on a pin that lost its access (DRT-1231), and the
+  last attempt was stopped at 6,614 markers for lack of time. The finish stage reads the route of run 15.
+- The top's GDS breaks the maximum width of M6 and M7 (808 markers on the windows that the deck ran) at
+  the via stacks from its 1.6 um M8 straps down to the M5 straps of the spine and the M6 straps of the
+  slices, whose landings take the strap's full width. The grid needs M7 straps no wider than 0.64 um
+  between them, which means a new power grid stage and route of the top.
+- The `scan_out` misses come from the slice: its chains end at registers far from its spine edge, so the
+  slice's clock-to-`scan_out` arc is about 400 ps and the top has about 200 ps for 340 um. Ending each
+  chain at a register beside its pin, or a pipeline register on each chain at the top, would close them.
+- The top's power and static drop are not measured. The locked limits give the top a power for the SRAM
+  macro, which sits only inside the slices, so the sign-off command stops before either analysis, and the
+  flat drop cannot be formed either.
+- Flat timing misses setup by 72.9 ps in mode func from the top's `scan_in` pins into the first scan
+  register of slices 2, 3 and 4. The slice's timing view reads these paths more kindly than the flat
+  netlist does, so the top's own run does not see them. Flat hold misses only on the top's inputs, the
+  same endpoints as the top's own run; no hold path inside a slice fails flat.
+- The top's run that passed `structure` and `crossings` with the new `[[crossing]]` entry was a partial
+  run of those two checks; no full run has followed it.
+- `make signoff` has not run end to end. The figures above come from the slice's third full run, the
+  top's first full run and the project's scripts run by hand on their output, as named in each row.
 - The slice meets hold at the fast corner by 1.1 ps only, after a Vt swap of one leaf clock buffer
-  (run 12). Flat timing takes 4 to 6 ps more from hold inside a slice, so the next routing run needs a
-  larger hold margin at global route. Two repairs by hold buffers on the routed slice stopped in detailed
-  route on pins they had not touched (DRT-1231).
-- The slice's stage stamps are stale from global placement on, because `flow/global_place.tcl` changed
-  after the route (the change leaves the slice's placement as it was). A plain `make` of the slice or the
-  top therefore routes the slice again (about 100 minutes).
-- The slice's utilisation is 55.9% routed against 53%: the tree, 416 port buffers and 3,651 hold
-  buffers came after placement (53.0%) in a frozen outline.
-- The slice's first full sign-off run failed gate-level simulation, power and IR drop on a bench check
-  that `scan_out` is 0 in reset, which the interface leaves free and the scanned netlist breaks. The check
-  is gone. The second run passed those checks and recorded its figures in `runs/signoff.csv`.
+  (run 12); flat timing shows no hold miss inside a slice.
+- The slice's utilisation is 55.7% routed against 53%: the tree, 416 port buffers and 3,651 hold buffers
+  came after placement (53.0%) in a frozen outline.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
   simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
   so the check passes and the RTL is unchanged.
-- Two of the top's mutant survivors sit in the response ring's receive buffers, which never hold more
-  than their input register in the assembled ring. The slice ring bench reaches them at slice level, but
-  it does not count toward the top's draw. One more, a rewrite of the result macro when nothing changed,
-  costs only a read slot, and no test catches it.
+- At the slice level, mutant survivors remain in the response ring's receive buffers, which never hold
+  more than their input register in the assembled ring; the slice ring bench reaches them at slice level.
 - The Murphi models were written alongside the ring station and bank RTL, not before it; both agree with
   the RTL as it stands, and their cuts are listed in `model/README.rst`.
+- `duplicates` lists the slice ring bench repeating about 25 lines of the top bench's helpers, and the
+  top's clock tree script repeating the fence-adoption loop of detailed placement. Both are inputs of
+  passing sign-off runs and built stages, and were left as they are.
