@@ -12,8 +12,8 @@ The design is not signed off. The slice is routed, with a GDS and its hand-off v
 sign-off run (run 12) gave SIGNOFF PASS. The top is routed (run 15) and its GDS holds the eight slice
 layouts; its first full sign-off run (SIGNOFF FAIL) passed LVS, routing, the grid, equivalence, gate-level
 simulation, mutants, coverage and the levels check, but failed on timing, slew, DRC at the supply via
-stacks and two configuration entries, and could not measure power or IR drop (see "Open items"). The flat clock report meets every clock target; flat timing does not
-close. The RTL is frozen (see below).
+stacks and two configuration entries, and could not measure power or IR drop (see "Open items"). The flat
+clock report meets every clock target; flat timing does not close. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -30,7 +30,7 @@ close. The RTL is frozen (see below).
 | Latency, local home | at most 13 cycles | 8 | bench latency |
 | Slice cells (synthesis) | estimate 24,000, ceiling 48,000 | 23,522 (QUEUE_DEPTH 8); 28,688 placed after the tree, port buffers and hold repair | run 4, run 11 |
 | Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531; 23,226 routed | runs 8 and 15 |
-| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.9% routed (not met routed) | runs 4 and 11 |
+| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.7% routed (not met routed) | runs 4 and 11, physical figures on run 12 |
 | SLVT share | at most 25% of cells | slice 4.2%, top 5.5% routed | runs 11 and 15 |
 | Skew, flat | at most 100 ps | 67.6 ps over 54,545 register and SRAM clock pins (SS) | flat clock report on run 15 |
 | Insertion, flat | at most 595 ps | 541.8 ps (SS), slice clock pins 322 to 325 ps from the port | flat clock report on run 15 |
@@ -39,12 +39,15 @@ close. The RTL is frozen (see below).
 | DRC, top | no marker beyond a stock block's | 808 (M6.W.2 and M7.W.2 at the supply via stacks, 437 of 2,184 windows); LVS passes | sign-off of run 15 |
 | DRC and LVS, slice | clean | clean | run 12 |
 | Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 15 |
+| Scan shift | every chain flushes on the final netlists | slice 4 chains of 1,565 to 1,566 flops, top 36 chains of 1,114 to 1,566 flops, both pass | scan shift on runs 12 and 15 |
 | Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, sign-off of run 15 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), sign-off of run 15 (top) |
 
 "Estimate" marks figures that rest on placement or global route with estimated parasitics, or on the
 SRAM's typical-only timing view. The flat figures come from the project's own scripts on the sign-off
-output of the routed slice (run 12) and the routed top (run 15), before the top's timing ECO.
+output of the routed slice (run 12) and the routed top (run 15), before the top's timing ECO. The top's
+figures come from its first full sign-off run, not from a run of `make signoff`, which has not run end to
+end (see "Open items").
 
 ### RTL freeze
 
@@ -78,10 +81,11 @@ Other targets:
 | `make place-slice`, `make place-top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make finish-slice views-slice` | Clock tree, repair, routing, hold repair, fill, GDS, netlist, SPEF and SDC of the slice, and its LEF and Liberty views |
 | `make finish-top` | The same for the top, with the slice GDS merged into its GDS |
+| `make eco-top` | Timing ECO on the routed top's extracted parasitics (run 16, whose route did not finish) |
 | `make scan-shift` | Shifts two patterns through every scan chain of both final netlists |
 | `make reset-xsim` | Checks in Icarus that no control output is unknown after reset |
 | `make flat-timing`, `make clock-report`, `make figures` | Flat timing of both levels at both corners and modes, the flat clock report, and utilisation, SLVT share, channel width and flat IR drop |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (hours) |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (hours). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
 | `make picture` | Draws `runs/layout.png` |
 
 `build/` is where every result goes. Make it a link to a scratch folder if you like.
