@@ -120,8 +120,9 @@ Each open check is listed in `signoff/pending` with its figure. In short:
 - The top's first full sign-off run (run 15) misses setup on three `scan_out` ports of the row 1 slices
   (-32.6 ps at SS) and on the reset fanout (-19.9 ps), hold on the configuration and scan inputs
   (-34.4 ps at SS, -25.2 ps at FF), and the slew limit on 224 pins at SS. A timing ECO on the extracted
-  route (`make eco-top`, run 16) repaired all of these but the `scan_out` ports on its own estimates, but
-  its detailed route did not finish: twice it stopped on a pin that lost its access (DRT-1231), and the
+  route (`make eco-top`, run 16) left only the `scan_out` misses by its own estimates (extracted
+  parasitics for untouched nets, wire-load models for changed ones), but its detailed route did not
+  finish: twice it stopped on a pin that lost its access (DRT-1231), and the
   last attempt was stopped at 6,614 markers for lack of time. The finish stage reads the route of run 15.
 - The top's GDS breaks the maximum width of M6 and M7 (808 markers on the windows that the deck ran) at
   the via stacks from its 1.6 um M8 straps down to the M5 straps of the spine and the M6 straps of the
