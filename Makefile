@@ -13,7 +13,7 @@ include flow/flow.mk
 SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: all bench model lint picture scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff ci ci-function ci-physical ci-bench ci-mutants \
-        ci-coverage ci-reset ci-flow ci-early
+        ci-coverage ci-reset ci-flow ci-early ci-grid
 
 # Build both levels through placement
 all: place-slice place-top
@@ -62,16 +62,16 @@ signoff:
 	scripts/signoff_all.sh
 
 # Run what CI runs: the function checks and the physical checks side by side
-# Make stops at the first failing step, so reaching the last line means that all twelve passed
+# Make stops at the first failing step, so reaching the last line means that all thirteen passed
 ci:
 	$(MAKE) -j 2 ci-function ci-physical
 	@echo "ci: bench top, bench slice, mutants, coverage top, coverage slice, reset simulation, its failure case,"
-	@echo "ci: slice placement, floorplan check, its failure case, early slice, early top"
-	@echo "12 passed, 0 failed"
+	@echo "ci: slice placement, floorplan check, its failure case, early slice, early top, strap width check on legal and faulty straps"
+	@echo "13 passed, 0 failed"
 
 ci-function: ci-bench ci-mutants ci-coverage ci-reset
 
-ci-physical: ci-flow ci-early
+ci-physical: ci-flow ci-early ci-grid
 
 ci-bench:
 	signoff run signoff/fdb_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/fdb_top.bench
@@ -99,6 +99,10 @@ ci-early: ci-flow
 	$(MAKE) synth-top SLICE_ABSTRACT_SOURCE=3_3_detail_place.odb
 	signoff run signoff/fdb_slice.toml --early $(SLICE_BUILD)/3_3_detail_place.odb -j 4 --out $(SIGNOFF_OUT)/fdb_slice.early
 	signoff run signoff/fdb_top.toml --early $(TOP_BUILD)/synth/fdb_top.v -j 4 --out $(SIGNOFF_OUT)/fdb_top.early
+
+# The top grid's strap width check, on legal straps and on the wide pads that a via stack from M8 leaves
+ci-grid:
+	tests/check_strap_width_fails.sh
 
 # Draw the routed slice and the placed top side by side into runs/layout.png
 picture: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
