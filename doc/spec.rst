@@ -467,12 +467,16 @@ Slice  Row   Column   Orientation   Lower left corner (x, y in um)
 
 The bands hold the client pins and boundary registers, the pins of each client above or below its own
 column. Clients 0 to 3 enter at the north edge and clients 4 to 7 at the south, so no client wire runs
-more than two rows. The configuration and clock pins are on the north edge at the spine, and the reset and
-scan pins on the south edge at the spine. The channels between rows are 10 um wide, the specification's
-limit, and hold no cells.
+more than two rows. The configuration, clock, reset and scan enable pins are on the north edge at the
+spine. The scan pins of slices 0 to 3 and of the top's chains 32 and 33 are on the north edge, those of
+slices 4 to 7 and of chains 34 and 35 on the south edge, all at the spine. The channels between rows are
+10 um wide, the specification's limit, and hold no cells.
 
 The spine holds the stations, the configuration unit and the reset pipeline, and it carries the vertical
-buses on M5 and M7. The station of each vertical hop sits at the row boundary, which makes each half of the
+buses on M5 and M7. Each station is fenced midway between the slice pins that it joins. The reset
+pipeline's second stage, which drives the reset pins of all eight slices, and its third, which drives every
+register of the top, share the fence of the station nearest the middle of the die's height, so that no
+reset load lies much farther than half the die's height from them. The station of each vertical hop sits at the row boundary, which makes each half of the
 hop about 92 um, half the row pitch of 184 um. The crossing hops at rows 0 and 3 are about 20 um a half. At the
 row 0/1 and 2/3 boundaries the spine carries at most about 560 vertical wires: two request ring hops of
 102 wires, two response ring hops of 46, two clients of 108 and the scan chains of the rows beyond. The
@@ -543,9 +547,15 @@ Power
 -----
 
 The slice has M1 and M2 rails and M5 and M6 straps, with a grid over each macro joining the M4 supply pins
-of the SRAM to M5. Its supply pins are its M6 straps. The top has an M8 and M9 mesh. Its M8 straps lie over
-the M6 straps of the slices and join them by via stacks through M7, and the spine and the bands have their
-own rails and straps. The drop is fed from bumps on M9 at a pitch of 50 um for each rail.
+of the SRAM to M5. Its supply pins are its M6 straps. The top has an M8 and M9 mesh of 1.6 um straps.
+Between the mesh and the straps below it every layer crosses the one under it at right angles: over a
+slice, 0.544 um M7 straps cross the slice's M6 straps and the M8 straps cross the M7 straps; in the spine
+and the bands, the rails climb to M5 straps, 0.288 um M6 straps cross those, and M7 and M8 follow as over
+the slices. M6 and M7 allow no shape wider than 0.64 um across their direction, and a via stack from an
+M8 strap straight down to an M5 or M6 strap left pads of the M8 strap's width on both (808 markers in the
+first routed top, run 15). ``flow/fdb_top/pdn.tcl`` checks the widths of every supply shape on M6 and M7
+after building the grid and stops on any wider one. The drop is fed from bumps on M9 at a pitch of 50 um
+for each rail.
 
 The static drop of each rail is shared between the levels, because their drops add.
 
@@ -593,6 +603,14 @@ A slice port is given 35% of the clock period inside the slice and the rest to t
 that is 329 ps inside and 612 ps of input or output delay. The budget file lists the delays of each port at
 both corners. ``slice_id`` is static and takes an ordinary input budget, not an exception. Each timing
 exception has a written reason.
+
+The top's repair after the clock tree and its repair at global route read ``constraints/fdb_top_flow.sdc``:
+the functional constraints with two guard bands against the flow's parasitic estimates, which the first
+routed top (run 15) measured against its extracted route. Repair holds every net to 240 ps of slew against
+the libraries' 320 ps, and holds the top's own scan inputs and the configuration inputs, which reach
+registers clocked late to match the slices, to 40 ps more hold than sign-off. Sign-off, the timing ECO and
+the hand-off SDC read the functional and shift constraints alone. Each tie cell in the top's netlist drives
+one load, so that no constant net crosses the spine.
 
 LVT is the base flavour. SLVT is used only where repair needs it and stays at or below 25% of the cells.
 Hold buffers take at most 10% of the total cell area.

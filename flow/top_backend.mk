@@ -7,6 +7,10 @@ TOP_FINAL   = $(TOP_BUILD)/final
 TOP_CORNERS = slow fast typical
 TOP_SDC     = constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
 
+# The repair stages read the functional SDC with the flow's guard bands
+TOP_FLOW_SDC = constraints/fdb_top_flow.sdc
+ORFS_TOP_REPAIR = $(ORFS_TOP_BACKEND) SDC_FILE=$(CURDIR)/$(TOP_FLOW_SDC)
+
 .PHONY: cts-top repair-top global-route-top route-top eco-top finish-top
 
 # Top clock tree and its repair
@@ -17,16 +21,16 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb flow/fdb_top/clock_t
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl $(TOP_SDC)
-	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
+	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
 	python3 scripts/restamp.py record $@ $^
 
 # Top routing
 global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/global_route.tcl flow/fdb_top/trunk_rule.tcl
-	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/global_route.tcl flow/fdb_top/trunk_rule.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
+	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/trunk_rule.tcl RUN_LOG_NAME_STEM=5_1_trunk_rule
 	python3 scripts/restamp.py record $@ $^
 
@@ -58,5 +62,6 @@ $(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL)/
 	  FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
 	for file in $(TOP_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
 
-# The power grid stage also moves signal pins off the strap ends
-$(TOP_BUILD)/2_3_pdn.odb: flow/fdb_top/pin_clearance.tcl
+# The power grid stage also moves signal pins off the strap ends and checks
+# the widths of its M6 and M7 shapes
+$(TOP_BUILD)/2_3_pdn.odb: flow/fdb_top/pin_clearance.tcl flow/fdb_top/strap_width.tcl

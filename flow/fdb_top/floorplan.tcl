@@ -158,6 +158,35 @@ dict for {key fence} $fences {
   puts "Fenced $count cells of [join [dict get $fence names] {, }] at [format %.1f [expr {double($centre) / $dbu}]] um"
 }
 
+# Keep the reset pipeline's last two stages at the middle of the spine
+# The second stage drives the reset pins of all eight slices, and the third
+# every register of the top, from the north band to the south band. In the
+# first routed top (run 15) the third stage sat in the north half and the
+# reset reached the client registers of the south band 20 ps late. They
+# join the station fence nearest the middle of the die's height, so that no
+# load lies farther than about half the die. The first stage stays free
+# between the reset port and them.
+set middle [expr {round($height / 2.0 * $dbu)}]
+set nearest ""
+dict for {key fence} $fences {
+  set distance [expr {abs([dict get $fence centre] - $middle)}]
+  if {$nearest eq "" || $distance < $nearest_distance} {
+    set nearest "station_$key"
+    set nearest_distance $distance
+  }
+}
+set reset_group [$block findGroup $nearest]
+set reset_stages 0
+foreach name {u_reset.slice_rst_n$_DFF_P_ u_reset.top_rst_n$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no reset register $name"
+  }
+  $reset_group addInst $inst
+  incr reset_stages
+}
+puts "Fenced $reset_stages reset registers in $nearest, [format %.1f [expr {double($nearest_distance) / $dbu}]] um from the middle"
+
 # Keep rows in the bands and the spine
 # Rows between the bands are cut back to the spine, so that no cell stands
 # in a channel or beside a slice. The channels get no placement blockage,
@@ -178,6 +207,25 @@ foreach row [$block getRows] {
   set first [expr {int(ceil(double($spine_left) / $site_dbu))}]
   set last [expr {int(floor(double($spine_right) / $site_dbu))}]
   odb::dbRow_create $block $name $site [expr {$first * $site_dbu}] $y $orientation HORIZONTAL [expr {$last - $first}] $site_dbu
+}
+
+# Give each load of a tie cell a tie cell of its own
+# One tie cell that fed 14 register inputs across the spine gave them a
+# 0.58 ns edge at every corner (run 15). A tie cell for each load is placed
+# beside it by the global placer. The command puts the tie cells of slice
+# pins at the pins, off the rows, so they are left unplaced for the placer.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+foreach {cell port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus NONE
+  }
 }
 
 # Add taps

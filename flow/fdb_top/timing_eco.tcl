@@ -68,56 +68,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wires of every net on a changed cell and near one
-# A new cell beside a register took the access to its scan enable pin
-# (DRT-1231), on a net that the ECO had not touched, so the nets of the pins
-# within 0.5 um of a changed cell are routed again too.
+# Drop the wires of every net on a changed cell
+# The padding above keeps every pin beside a changed cell reachable, so
+# only the changed cells' own nets are routed again. Routing again every
+# net within 0.5 um of a changed cell as well (1,792 nets for 284 cells,
+# run 16) took the router 27 minutes for its first pass alone.
 set nets {}
-proc add_net {iterm} {
-  upvar nets nets
-  set net [$iterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
-    lappend nets $net
-  }
-}
-set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set bin [expr {5 * [$block getDbUnitsPerMicron]}]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend bins $x,$y $inst
-    }
-  }
-}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
-    add_net $iterm
-  }
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set y1 [expr {[$box yMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  set y2 [expr {[$box yMax] + $reach}]
-  set near {}
-  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
-    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
-      if {[dict exists $bins $x,$y]} {
-        lappend near {*}[dict get $bins $x,$y]
-      }
-    }
-  }
-  foreach neighbour [lsort -unique $near] {
-    set other [$neighbour getBBox]
-    if {[$other xMin] > $x2 || [$other xMax] < $x1 || [$other yMin] > $y2 || [$other yMax] < $y1} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set pin [$iterm getBBox]
-      if {[$pin xMin] <= $x2 && [$pin xMax] >= $x1 && [$pin yMin] <= $y2 && [$pin yMax] >= $y1} {
-        add_net $iterm
-      }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
     }
   }
 }
