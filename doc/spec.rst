@@ -468,9 +468,13 @@ Slice  Row   Column   Orientation   Lower left corner (x, y in um)
 The bands hold the client pins and boundary registers, the pins of each client above or below its own
 column. Clients 0 to 3 enter at the north edge and clients 4 to 7 at the south, so no client wire runs
 more than two rows. The configuration, clock, reset and scan enable pins are on the north edge at the
-spine. The scan pins of slices 0 to 3 and of the top's chains 32 and 33 are on the north edge, those of
-slices 4 to 7 and of chains 34 and 35 on the south edge, all at the spine. The channels between rows are
-10 um wide, the specification's limit, and hold no cells.
+spine. The scan pins of slices 0 and 1 and of the top's chains 32 and 33 are on the north edge at the
+spine, those of slices 6 and 7 and of chains 34 and 35 on the south edge at the spine. A slice's scan pins
+sit near the south end of its spine edge, about 50 um above the channel below it, so the scan pins of the
+inner rows leave by that channel: those of slices 2 and 4 on the west edge of the die, those of slices 3
+and 5 on the east edge, on M4 within the channel's height. From slice 2 that is about 170 um of wire
+against 340 um to the north edge. The channels between rows are 10 um wide, the specification's limit,
+and hold no cells.
 
 The spine holds the stations, the configuration unit and the reset pipeline, and it carries the vertical
 buses on M5 and M7. Each station is fenced midway between the slice pins that it joins. The reset

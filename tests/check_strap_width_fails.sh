@@ -7,24 +7,25 @@ export FLOW_DIR=$PWD/flow
 export TECH_LEF=${TECH_LEF:-$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef}
 status=0
 
-STRAP_CASE=legal openroad -no_init -exit tests/cases/strap_width_cases.tcl > build/tests/strap_legal.log 2>&1
-code=$?
-if [ $code -ne 0 ] || ! grep -q "none wider than 0.64 um" build/tests/strap_legal.log; then
-  tail -5 build/tests/strap_legal.log
-  echo "check_strap_width_fails: the check rejected legal straps"
-  status=1
-else
-  echo "check_strap_width_fails: the check passed legal straps"
-fi
+# Run the check on one case: its name, the exit it must give (pass or fail),
+# the line it must print, and what it means when it does otherwise
+run_case() {
+  local name=$1 expect=$2 line=$3 wrong=$4
+  local log=build/tests/strap_$name.log
+  STRAP_CASE=$name openroad -no_init -exit tests/cases/strap_width_cases.tcl > "$log" 2>&1
+  local code=$?
+  local passed=$([ $code -eq 0 ] && echo pass || echo fail)
+  if [ "$passed" != "$expect" ] || ! grep -q "$line" "$log"; then
+    tail -5 "$log"
+    echo "check_strap_width_fails: $wrong"
+    status=1
+    return
+  fi
+  grep -o "for example.*" "$log" | sed 's/^/check_strap_width_fails: /'
+  echo "check_strap_width_fails: the $name case gave $expect, as it must"
+}
 
-STRAP_CASE=faulty openroad -no_init -exit tests/cases/strap_width_cases.tcl > build/tests/strap_faulty.log 2>&1
-code=$?
-if [ $code -eq 0 ] || ! grep -q "2 supply shapes on M6 or M7 are wider than 0.64 um" build/tests/strap_faulty.log; then
-  tail -5 build/tests/strap_faulty.log
-  echo "check_strap_width_fails: the check did not reject the tall M6 strap and the wide M7 via pad"
-  status=1
-else
-  grep -o "for example.*" build/tests/strap_faulty.log | sed 's/^/check_strap_width_fails: /'
-  echo "check_strap_width_fails: the check rejected the tall M6 strap and the wide M7 via pad, as it must"
-fi
+run_case legal pass "none wider than 0.64 um" "the check rejected legal straps"
+run_case faulty fail "2 supply shapes on M6 or M7 are wider than 0.64 um" \
+  "the check did not reject the tall M6 strap and the wide M7 via pad"
 exit $status

@@ -48,6 +48,14 @@ proc track_x {layer x} {
   return [expr {double($origin + $index * $step) / $::dbu}]
 }
 
+# Snap a height to the nearest track of a layer
+proc track_y {layer y} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set index [expr {round(($y * $::dbu - $origin) / double($step))}]
+  return [expr {double($origin + $index * $step) / $::dbu}]
+}
+
 # Spread pins along an edge, west to east, alternating between the layers
 set layers [split $::env(PIN_LAYERS)]
 set pin_depth {M5 0.192 M7 0.256}
@@ -69,6 +77,22 @@ proc place_row {pins edge left right} {
 }
 suppress_message PPL 70
 
+# Spread pins up a side edge of the die, south to north, on M4
+# M4 carries no supply strap, so no strap end lies in a pin's way.
+proc place_column {pins edge bottom top} {
+  global width tech dbu placed
+  set pitch [expr {($top - $bottom) / [llength $pins]}]
+  set x [expr {$edge eq "east" ? $width : 0}]
+  set size [expr {double([[$tech findLayer M4] getWidth]) / $dbu}]
+  set index 0
+  foreach pin $pins {
+    set y [track_y M4 [expr {$bottom + ($index + 0.5) * $pitch}]]
+    place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size [list 0.192 $size] -force_to_die_boundary
+    incr index
+    incr placed
+  }
+}
+
 # Place the client pins above or below their own column
 # A column holds two clients; the one whose slice lies farther from the
 # edge takes the half next to the spine.
@@ -87,15 +111,33 @@ place_row [client_pins 7] south $east_middle $east_right
 # clk takes the centre of the spine on the north edge, with the incoming
 # configuration stream west of it and the outgoing stream east of it. The
 # top's own chains start next to the centre, 32 and 33 on the north edge and
-# 34 and 35 on the south edge, beside the quadrants that they walk.
+# 34 and 35 on the south edge, beside the quadrants that they walk. The
+# chains of the outer rows' slices (0, 1, 6 and 7) have their pins at the
+# spine on the nearer edge.
 set spine_middle [expr {($west_right + $east_left) / 2}]
 set config_in [concat cfg_in_valid cfg_in_ready cfg_in_first cfg_in_last [bus_pins cfg_in_data 64]]
 set config_out [concat cfg_out_valid cfg_out_ready cfg_out_first cfg_out_last [bus_pins cfg_out_data 64]]
 place_row [concat $config_in [scan_pins 32 32]] north $west_right $spine_middle
 place_row clk north [expr {$spine_middle - 0.1}] [expr {$spine_middle + 0.1}]
-place_row [concat [scan_pins 33 33] $config_out rst_n scan_enable [scan_pins 0 15]] north $spine_middle $east_left
-place_row [concat [scan_pins 16 23] [scan_pins 34 34]] south $west_right $spine_middle
+place_row [concat [scan_pins 33 33] $config_out rst_n scan_enable [scan_pins 0 7]] north $spine_middle $east_left
+place_row [scan_pins 34 34] south $west_right $spine_middle
 place_row [concat [scan_pins 35 35] [scan_pins 24 31]] south $spine_middle $east_left
+
+# Place the inner rows' scan pins at the mouth of the channel below each slice
+# A slice's scan pins sit near the south end of its spine edge. From slices 2
+# and 3 that is 340 um from the north edge, and in the first routed top
+# (run 15) their scan outputs missed setup by up to 32.6 ps and their scan
+# inputs missed flat setup by up to 72.9 ps; from slice 4 the south edge is
+# 250 um away, and its scan input missed flat setup by 15.6 ps. The channel
+# below each of these slices is about 50 um from its scan pins and leads to
+# the die's side edge 117 um from the spine, so the chains of slices 2 and 4
+# leave by the west edge and those of slices 3 and 5 by the east edge, each
+# within its channel with 1 um kept clear at each end.
+foreach {slice below edge} {2 4 west 3 5 east 4 6 west 5 7 east} {
+  set channel_bottom [expr {double([[[$block findInst u_slice$below] getBBox] yMax]) / $dbu + 1.0}]
+  set channel_top [expr {double([[[$block findInst u_slice$slice] getBBox] yMin]) / $dbu - 1.0}]
+  place_column [scan_pins [expr {4 * $slice}] [expr {4 * $slice + 3}]] $edge $channel_bottom $channel_top
+}
 
 # Fence the client boundary registers
 # Each client's skid buffers stay in the outer part of the band beside its
