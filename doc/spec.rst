@@ -473,7 +473,9 @@ spine, those of slices 6 and 7 and of chains 34 and 35 on the south edge at the 
 sit near the south end of its spine edge, about 50 um above the channel below it, so the scan pins of the
 inner rows leave by that channel: those of slices 2 and 4 on the west edge of the die, those of slices 3
 and 5 on the east edge, on M4 within the channel's height. From slice 2 that is about 170 um of wire
-against 340 um to the north edge. The channels between rows are 10 um wide, the specification's limit,
+against 340 um to the north edge. The channels have no rows, so the buffer of each of these pins stands at
+the near edge of the spine at the pin's height (``flow/fdb_top/port_buffers.tcl``), and the wire crosses
+the channel unbuffered. The channels between rows are 10 um wide, the specification's limit,
 and hold no cells.
 
 The spine holds the stations, the configuration unit and the reset pipeline, and it carries the vertical

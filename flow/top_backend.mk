@@ -21,8 +21,9 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb flow/fdb_top/clock_t
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
+$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl flow/fdb_top/port_buffers.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
 	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/port_buffers.tcl RUN_LOG_NAME_STEM=4_2_port_buffers
 	python3 scripts/restamp.py record $@ $^
 
 # Top routing
