@@ -15,7 +15,10 @@ Run 13 gives the flow's figures after the repair at global route, and the router
 detailed route stopped (iteration 11). Run 14 stopped in the repair after the tree, so its figures are
 those after the tree, before repair. Run 15 gives the sign-off command's timing on the routed top before
 its timing ECO (hold is the worst at any corner), with the router's markers and the top's own cells.
-Run 16 was stopped in its ECO route, with the markers of its second pass.
+Run 16 was stopped in its ECO route, with the markers of its second pass. Run 17 was stopped in global
+route, so its figures are those after the repair that follows the tree (placement estimates). Run 18 gives
+the flow's figures after its repair at global route. Run 19 gives the sign-off command's figures from the
+first end-to-end ``make signoff`` (hold is the worst at any corner).
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -35,6 +38,9 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 14, trunk rule on M7        fdb_top   post-tree repair -273.2  -3900  -96.5  --        --    17,363   3,139
 15, top routed              fdb_top   GDS, sign-off    -32.6   -159   -34.4  0         0     23,226   3,578
 16, top timing ECO          fdb_top   ECO route        --      --     --     --        6,614 23,431   --
+17, right-angle grid        fdb_top   global route     -269.3  -3682  +6.0   --        --    23,489   3,604
+18, inner scan pins at side fdb_top   global route     -485.6  -1228  +6.0   0         --    24,436   3,737
+19, port buffers at spine   fdb_top   make signoff     -11.9   -12.5  -0.5   0         0     24,428   3,735
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -46,5 +52,5 @@ Records
 - ``top-placement.rst``: runs 3 to 8 of the top.
 - ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and run 12,
   the hold trim of the routed slice by a Vt swap of one clock buffer.
-- ``top-route.rst``: runs 9, 10 and 13 to 16, the top's clock trunk by script, its global and
+- ``top-route.rst``: runs 9, 10 and 13 to 19, the top's clock trunk by script, its global and
   detailed route, the finish, its first full sign-off run and the timing ECO.

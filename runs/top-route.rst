@@ -256,3 +256,84 @@ The slice's clock pin sits at about 300 ps, so its chains take 380 to 410 ps fro
 the spine edge. The top then has about 200 ps for 340 um to the north edge. Repair found no buffering
 that helps (``makeBufferedNet failed``). Ending each chain at a register beside its pin, or a pipeline
 register on each chain at the top, would close these paths; both need a new slice or top netlist.
+
+Runs 17 and 18: right-angle grid, guard bands and the scan pins of the inner rows
+---------------------------------------------------------------------------------
+
+Run 17 answered each miss of run 15 in the flow and started again from the floorplan:
+
+- The grid crosses every layer at right angles. Over a slice, 0.544 um M7 straps cross the slice's M6
+  straps and the 1.6 um M8 straps cross the M7 straps; in the spine and the bands, 0.288 um M6 straps
+  cross the M5 straps and M7 and M8 follow. ``flow/fdb_top/strap_width.tcl`` then finds no supply shape
+  on M6 or M7 wider than 0.64 um across its direction, where run 15's grid had 4,146 (the via pads that
+  the sign-off DRC counted as 808 markers).
+- Each tie load has its own tie cell (17 TIELO and 12 TIEHI), in place of the one tie cell whose net
+  reached 14 register inputs across the spine at 0.58 ns.
+- The reset pipeline's second and third stages join the station fence nearest the middle of the die
+  (6.8 um from it).
+- The repair after the tree and the repair at global route read ``constraints/fdb_top_flow.sdc``: 240 ps
+  of slew and 40 ps more hold on the top's scan inputs and the configuration inputs. On run 15's global
+  route, read again, the hold path from ``scan_in[34]`` estimated -1.1 ps against -37.0 ps extracted: the
+  estimate gave the input's 9 fF wire 74 ps where the extraction gave 47, and the capture clock 7 ps less.
+
+Run 17's tree and repair matched run 15's (setup -269.3 ps on placement estimates, the ``scan_out`` ports
+again; hold +23.1 ps slow, +6.0 ps fast; 5,053 hold buffers, 10.2% of the top's cell area). It was
+stopped in global route, because the ``scan_out`` and flat ``scan_in`` misses of run 15 could be cut at
+the pins. The last registers of slice chains lie at the spine edge, 23 to 62 um from the scan pins
+(routed slice, run 12), so the 360 ps from the slice's clock pin to ``scan_out`` is mostly the slice's own
+clock latency. What the top can shorten is its own wire: a slice's scan pins sit near the south end of its
+spine edge, 340 um from the north edge for slices 2 and 3 and 250 um from the south edge for slice 4
+(whose ``scan_in[19]`` missed flat setup by 15.6 ps), but about 50 um above the channel below it.
+
+Run 18 brought the scan pins of slices 2 to 5 out through those channels, on M4 at the die's west and east
+edges. Placement gained at once (detailed placement -33.8 ps against -275.2 ps in run 17). Global route
+took 19:48 minutes, against 1:26 in run 15, with 50 extra iterations on the clock nets before it took the
+rule off one of them::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clock_group_station_646_gates_out
+
+and ended without overflow. Its repair left setup at -485.6 ps on ``scan_out[22]``::
+
+    u_slice5/scan_out[2]   707.1 ps, four repeaters down the spine to the south band
+    output3464/Y           976.8 ps, BUFx12f at (273.7, 17.3) um driving 82.6 fF
+    scan_out[22]          1427.8 ps, slew 1,356 ps
+
+The port buffers were legalised from their pins, in the channels, which have no rows, to the nearest free
+row: in the band, 185 um south of the pin, so the wire ran up the spine and along the channel on M2. Run 18
+was stopped as its detailed route began. ``flow/fdb_top/port_buffers.tcl`` now puts the buffer of each
+side pin at the near edge of the spine at the pin's height, 117 um from it, after the repair that follows
+the tree.
+
+Run 19: side pins buffered at the spine, first ``make signoff``
+---------------------------------------------------------------
+
+Run 19 took run 18's clock tree and started again at the repair that follows it, with the port buffers of
+the 32 side pins moved to the spine's edges (``input3139`` for ``scan_in[10]`` at (117.9, 389.6) um, for
+example). Global route took 6:33 minutes with no rule taken off, and its repair ended at -4.7 ps setup
+(the reset fanout) and +6.0 ps hold. Detailed route ended with no marker. The finish stage's own report on
+the extracted parasitics gave setup -11.9 ps (SS) and hold -0.7 ps (FF); 24,428 cells, 3,734.6 um2,
+SLVT 5.2%, 5,176 hold buffers (10.1% of the top's cell area).
+
+``SIGNOFF_RECORD=1 make signoff`` then ran end to end for the first time: the slice's passing run was
+reused on unchanged inputs, and the top's full run gave::
+
+    SIGNOFF FAIL fdb_top (not signed off): 24 passed; failed: drc; open: power, ir, slack, electrical
+    drc         pending/*: nothing fails under the pending row fdb_top:drc: remove the row
+    slack       setup/func/SS -0.011908 ns, u_reset.top_rst_n$_DFF_P_/QN to gen_client[7].u_request.in_ready; 2 of 10807
+                hold/func/FF -0.000522 ns, scan_in[27] to u_slice6/scan_in[3]; 1 of 10807
+    electrical  slew/func/SS: 16 pins over; worst _13332_/A 0.3795 ns
+    power, ir   power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+DRC is clean: the only DRC item that failed was the pending row that it had made stale, which is now
+removed. The ``scan_out`` setup misses of run 15 (-32.6 ps) and its input hold misses (-34.4 ps) are gone;
+what is left is the reset fanout to the client 7 boundary registers in the south band, 11.9 ps short
+with the reset's last stages at the middle of the spine (19.9 ps in run 15), one fast-corner hold path of
+0.5 ps into slice 6, and 16 slews over the limit at SS on long station and client nets (224 in run 15).
+
+The project's scripts on the same data: scan shift passes on both final netlists; flat timing passes both
+corners of mode shift and the fast corner of mode func, and misses setup at SS in mode func by 11.9 ps on
+the same reset fanout (hold +20.5 ps SS, +2.8 ps FF; across the slice boundary +37.0 and +6.7 ps), where
+run 15 missed by 72.9 ps on ``scan_in[9]``; the flat clock report gives skew 69.5 ps, insertion 547.1 ps and
+a hold-buffer share of 6.2% over all levels, but 10.1% at the top alone (listed miss); the figures give
+SLVT 4.3% over all, channels of 9.89 um with no cells, the slice's utilisation of 55.68% (listed miss) and
+no flat drop, since the top's drop does not run.

@@ -9,11 +9,12 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 ![Routed slice and routed top](runs/layout.png)
 
 The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its third full
-sign-off run (run 12) gave SIGNOFF PASS. The top is routed (run 15) and its GDS holds the eight slice
-layouts; its first full sign-off run (SIGNOFF FAIL) passed LVS, routing, the grid, equivalence, gate-level
-simulation, mutants, coverage and the levels check, but failed on timing, slew, DRC at the supply via
-stacks and two configuration entries, and could not measure power or IR drop (see "Open items"). The flat
-clock report meets every clock target; flat timing does not close. The RTL is frozen (see below).
+sign-off run (run 12) gave SIGNOFF PASS. The top is routed (run 19) and its GDS holds the eight slice
+layouts. The first end-to-end `make signoff` (run 19) gave SIGNOFF FAIL for the top: 24 checks passed,
+DRC and LVS among them; setup misses by 11.9 ps on the reset fanout, hold by 0.5 ps on one scan input at
+FF, 16 pins exceed the slew limit, and power and IR drop could not be measured (see "Open items"). The flat
+clock report meets skew, insertion and the flat hold-buffer share; flat timing misses only the same reset
+paths. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -22,32 +23,31 @@ clock report meets every clock target; flat timing does not close. The RTL is fr
 | Placed timing, SS, ideal clocks | WNS no worse than -47 ps (5% of the period) | slice +29.8 ps, top +18.8 ps after detailed placement (estimate) | runs 4 and 8 |
 | Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.3 ps (SS) on extracted parasitics | sign-off of the routed slice, run 12 |
 | Hold, slice | 0 ps or more at every corner | +1.1 ps (FF), after one clock buffer was swapped to SLVT (-0.5 ps before, run 11) | run 12 |
-| Clock period, top | 941 ps | not met: setup -32.6 ps (SS) on three `scan_out` ports and -19.9 ps on the reset fanout, hold -34.4 ps (SS) and -25.2 ps (FF) on configuration and scan inputs | sign-off of the routed top, run 15 |
-| Flat timing, both corners and modes | no negative slack | not met: setup -72.9 ps (SS, mode func, `scan_in` into slice 2), hold -19.7 ps (SS) and -13.9 ps (FF) on the top's inputs; no hold miss inside a slice | flat timing on run 15 |
+| Clock period, top | 941 ps | not met: setup -11.9 ps (SS) on the reset fanout (2 endpoints), hold -0.5 ps (FF) on one scan input | `make signoff`, run 19 |
+| Flat timing, both corners and modes | no negative slack | not met: setup -11.9 ps (SS, mode func) on the reset fanout; hold +20.5 ps (SS) and +2.8 ps (FF); mode shift passes | flat timing on run 19 |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
 | Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
 | Latency, remote home | at most 36 cycles | 33 | bench latency |
 | Latency, local home | at most 13 cycles | 8 | bench latency |
 | Slice cells (synthesis) | estimate 24,000, ceiling 48,000 | 23,522 (QUEUE_DEPTH 8); 28,688 placed after the tree, port buffers and hold repair | run 4, run 11 |
-| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531; 23,226 routed | runs 8 and 15 |
+| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531; 24,428 routed | runs 8 and 19 |
 | Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.7% routed (not met routed) | runs 4 and 11, physical figures on run 12 |
-| SLVT share | at most 25% of cells | slice 4.2%, top 5.5% routed | runs 11 and 15 |
-| Skew, flat | at most 100 ps | 67.6 ps over 54,545 register and SRAM clock pins (SS) | flat clock report on run 15 |
-| Insertion, flat | at most 595 ps | 541.8 ps (SS), slice clock pins 322 to 325 ps from the port | flat clock report on run 15 |
+| SLVT share | at most 25% of cells | slice 4.2%, top 5.2%, all 4.3% routed | physical figures on run 19 |
+| Skew, flat | at most 100 ps | 69.5 ps (SS) | flat clock report on run 19 |
+| Insertion, flat | at most 595 ps | 547.1 ps (SS) | flat clock report on run 19 |
 | Static IR drop | at most 3% (1% slice, 2% top) | slice 0.27% (1.9 mV) at 55.4 mW of workload power; top not measured (the sign-off command stops, see "Open items") | run 11 |
-| Hold buffers | at most 10% of cell area | 6.2% flat, slice 5.8%, top 9.6% | flat clock report on run 15 |
-| DRC, top | no marker beyond a stock block's | 808 (M6.W.2 and M7.W.2 at the supply via stacks, 437 of 2,184 windows); LVS passes | sign-off of run 15 |
+| Hold buffers | at most 10% of cell area | 6.2% flat; top alone 10.1% (not met for the top instance) | flat clock report on run 19 |
+| DRC, top | no marker beyond a stock block's | clean (808 M6.W.2 and M7.W.2 markers in run 15, before the grid crossed every layer at right angles); LVS passes | `make signoff`, run 19 |
 | DRC and LVS, slice | clean | clean | run 12 |
-| Channel width | at most 10 um | 9.888 um, no cells in the channels | physical figures on run 15 |
-| Scan shift | every chain flushes on the final netlists | slice 4 chains of 1,565 to 1,566 flops, top 36 chains of 1,114 to 1,566 flops, both pass | scan shift on runs 12 and 15 |
-| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, sign-off of run 15 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), sign-off of run 15 (top) |
+| Channel width | at most 10 um | 9.89 um, no cells in the channels | physical figures on run 19 |
+| Scan shift | every chain flushes on the final netlists | both levels pass (slice 4 chains, top 36) | scan shift on runs 12 and 19 |
+| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, `make signoff` (run 19) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), `make signoff` (run 19, top) |
 
 "Estimate" marks figures that rest on placement or global route with estimated parasitics, or on the
-SRAM's typical-only timing view. The flat figures come from the project's own scripts on the sign-off
-output of the routed slice (run 12) and the routed top (run 15), before the top's timing ECO. The top's
-figures come from its first full sign-off run, not from a run of `make signoff`, which has not run end to
-end (see "Open items").
+SRAM's typical-only timing view. The top's figures and the flat figures come from the first end-to-end
+run of `make signoff` (run 19): the sign-off command on the routed top, with the slice's passing run
+(run 12) reused on inputs of unchanged content, and the project's scripts on their output.
 
 ### RTL freeze
 
@@ -69,7 +69,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks (mutants on the slice,
 coverage at both levels), the four-state reset simulation with its failing case, the slice flow through
 detailed placement with its floorplan check and that check's failing case, and the early constraint check
-on each level. It ends with a count of the twelve steps, and takes about 14 minutes.
+on each level. It also runs the top grid's strap width check on legal straps and on the wide pads that a via stack from
+M8 leaves. It ends with a count of the thirteen steps, and takes about 14 minutes (24 beside a flow run).
 
 Other targets:
 
@@ -109,7 +110,7 @@ three quarters of its logic before mapping.
 
 `runs/layout.png` is drawn by `make picture` (scripts `layout_dump.tcl` and `layout_picture.py`): the
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
-response ring's red and the client port's purple, and the routed top of run 15 on the right, whose
+response ring's red and the client port's purple, and the routed top of run 19 on the right, whose
 eight slices are the dark blocks (the configuration unit pink, the ring stations orange, the client
 boundary registers purple).
 
@@ -117,33 +118,20 @@ boundary registers purple).
 
 Each open check is listed in `signoff/pending` with its figure. In short:
 
-- The top's first full sign-off run (run 15) misses setup on three `scan_out` ports of the row 1 slices
-  (-32.6 ps at SS) and on the reset fanout (-19.9 ps), hold on the configuration and scan inputs
-  (-34.4 ps at SS, -25.2 ps at FF), and the slew limit on 224 pins at SS. A timing ECO on the extracted
-  route (`make eco-top`, run 16) left only the `scan_out` misses by its own estimates (extracted
-  parasitics for untouched nets, wire-load models for changed ones), but its detailed route did not
-  finish: twice it stopped on a pin that lost its access (DRT-1231), and the
-  last attempt was stopped at 6,614 markers for lack of time. The finish stage reads the route of run 15.
-- The top's GDS breaks the maximum width of M6 and M7 (808 markers on the windows that the deck ran) at
-  the via stacks from its 1.6 um M8 straps down to the M5 straps of the spine and the M6 straps of the
-  slices, whose landings take the strap's full width. The grid needs M7 straps no wider than 0.64 um
-  between them, which means a new power grid stage and route of the top.
-- The `scan_out` misses come from the slice: its chains end at registers far from its spine edge, so the
-  slice's clock-to-`scan_out` arc is about 400 ps and the top has about 200 ps for 340 um. Ending each
-  chain at a register beside its pin, or a pipeline register on each chain at the top, would close them.
+- The routed top (run 19) misses setup at SS by 11.9 ps on the reset fanout from `u_reset.top_rst_n` to
+  the client 7 boundary registers in the south band (2 endpoints), and hold at FF by 0.5 ps from
+  `scan_in[27]` into slice 6 (1 endpoint), in both modes. 16 pins exceed the 0.32 ns slew limit at SS
+  (worst 0.380 ns), on long station and client nets; the repair held them to 240 ps on global-route
+  estimates.
+- The timing ECO on the extracted route (`make eco-top`) is not in the finish chain: its only run (run 16)
+  was stopped in its detailed route, and the stage has not run since it was changed to route again only
+  the nets of changed cells.
 - The top's power and static drop are not measured. The locked limits give the top a power for the SRAM
   macro, which sits only inside the slices, so the sign-off command stops before either analysis, and the
   flat drop cannot be formed either.
-- Flat timing misses setup by 72.9 ps in mode func from the top's `scan_in` pins into the first scan
-  register of slices 2, 3 and 4. The slice's timing view reads these paths more kindly than the flat
-  netlist does, so the top's own run does not see them. Flat hold misses only on the top's inputs, the
-  same endpoints as the top's own run; no hold path inside a slice fails flat.
-- The top's run that passed `structure` and `crossings` with the new `[[crossing]]` entry was a partial
-  run of those two checks; no full run has followed it.
-- `make signoff` has not run end to end. The figures above come from the slice's third full run, the
-  top's first full run and the project's scripts run by hand on their output, as named in each row.
+- The top instance's own hold buffers are 10.1% of its own cell area (6.2% over all levels).
 - The slice meets hold at the fast corner by 1.1 ps only, after a Vt swap of one leaf clock buffer
-  (run 12); flat timing shows no hold miss inside a slice.
+  (run 12); flat timing shows no hold miss inside a slice (+2.8 ps at FF over the whole design).
 - The slice's utilisation is 55.7% routed against 53%: the tree, 416 port buffers and 3,651 hold buffers
   came after placement (53.0%) in a frozen outline.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
@@ -153,6 +141,7 @@ Each open check is listed in `signoff/pending` with its figure. In short:
   more than their input register in the assembled ring; the slice ring bench reaches them at slice level.
 - The Murphi models were written alongside the ring station and bank RTL, not before it; both agree with
   the RTL as it stands, and their cuts are listed in `model/README.rst`.
-- `duplicates` lists the slice ring bench repeating about 25 lines of the top bench's helpers, and the
-  top's clock tree script repeating the fence-adoption loop of detailed placement. Both are inputs of
-  passing sign-off runs and built stages, and were left as they are.
+- `duplicates` lists the slice ring bench repeating about 25 lines of the top bench's helpers, the top's
+  clock tree script repeating the fence-adoption loop of detailed placement, and the strap width check
+  repeating the supply-shape loop of the pin clearance step. All are inputs of passing sign-off runs and
+  built stages, and were left as they are.
