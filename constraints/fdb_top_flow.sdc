@@ -9,8 +9,10 @@ source constraints/fdb_top_func.sdc
 # Slew guard band
 # Nets driven across the spine by small inverters read up to 0.47 ns of
 # slew extracted (0.58 ns on a tie net) where the estimates had passed
-# them under the libraries' 320 ps. Repair holds every net to 240 ps.
-set_max_transition 240 [current_design]
+# them under the libraries' 320 ps. With repair holding every net to
+# 240 ps, 16 pins still read up to 0.380 ns extracted (run 19), so it holds
+# them to 200 ps.
+set_max_transition 200 [current_design]
 
 # Hold guard band on the inputs into late top registers
 # The top's own scan inputs and the configuration inputs reach registers
@@ -19,3 +21,12 @@ set_max_transition 240 [current_design]
 # repair holds them to 40 ps more than sign-off.
 set_input_delay {*}$outside -min -40 \
   [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] cfg_in_valid cfg_in_first cfg_in_last cfg_in_data*}]
+
+# Hold guard band on the scan inputs of the slices
+# The scan inputs of the slices run from the die's edges to their port
+# buffers and on to the slices' pins. One of them (scan_in[27] into slice
+# 6) read 6.5 ps less hold extracted than estimated (run 19, -0.5 ps at
+# FF), so the repair holds them to 10 ps more than sign-off; the top's own
+# scan inputs keep their 40 ps.
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -40 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]

@@ -611,15 +611,27 @@ both corners. ``slice_id`` is static and takes an ordinary input budget, not an 
 exception has a written reason.
 
 The top's repair after the clock tree and its repair at global route read ``constraints/fdb_top_flow.sdc``:
-the functional constraints with two guard bands against the flow's parasitic estimates, which the first
-routed top (run 15) measured against its extracted route. Repair holds every net to 240 ps of slew against
-the libraries' 320 ps, and holds the top's own scan inputs and the configuration inputs, which reach
-registers clocked late to match the slices, to 40 ps more hold than sign-off. Sign-off, the timing ECO and
-the hand-off SDC read the functional and shift constraints alone. Each tie cell in the top's netlist drives
-one load, so that no constant net crosses the spine.
+the functional constraints with guard bands against the flow's parasitic estimates, which the routed tops
+of runs 15 and 19 measured against their extracted routes. Repair holds every net to 200 ps of slew against
+the libraries' 320 ps (240 ps in run 19 left 16 pins over 320 ps extracted). It holds the top's own scan
+inputs and the configuration inputs, which reach registers clocked late to match the slices, to 40 ps more
+hold than sign-off, and the slices' scan inputs to 10 ps more (run 19: -0.5 ps at FF on ``scan_in[27]``,
+6.5 ps below its estimate). Sign-off, the timing trim, the timing ECO and the hand-off SDC read the
+functional and shift constraints alone. Each tie cell in the top's netlist drives one load, so that no
+constant net crosses the spine.
+
+The routed top's last setup, slew and hold misses on its extracted route are mended by Vt swaps
+(``flow/fdb_top/timing_trim.tcl``, stage ``5_3_trim``, which the finish stage reads): the slowest LVT cells
+of a path that misses setup go to SLVT, the LVT driver of a net over 300 ps of slew goes to SLVT, and on a
+path that misses hold an SLVT data cell goes back to LVT or the leaf clock buffer of the capturing register
+or slice goes to SLVT. A twin has the layout of its cell but for the implant, so no net is routed again. A
+swap stands only if it gains where it was made and leaves the worst setup, the worst hold and the count of
+slew misses as they were or within the stage's targets (setup +3 ps, hold +2 ps). A net driven by a port or
+a slice pin has no cell of the top to swap, and the stage lists it.
 
 LVT is the base flavour. SLVT is used only where repair needs it and stays at or below 25% of the cells.
-Hold buffers take at most 10% of the total cell area.
+Hold buffers take at most 10% of the total cell area, over both levels. The flat clock report gives each
+instance's own share beside the total, for information.
 
 Scan
 ----

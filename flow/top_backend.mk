@@ -11,7 +11,7 @@ TOP_SDC     = constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
 TOP_FLOW_SDC = constraints/fdb_top_flow.sdc
 ORFS_TOP_REPAIR = $(ORFS_TOP_BACKEND) SDC_FILE=$(CURDIR)/$(TOP_FLOW_SDC)
 
-.PHONY: cts-top repair-top global-route-top route-top eco-top finish-top
+.PHONY: cts-top repair-top global-route-top route-top trim-top eco-top finish-top
 
 # Top clock tree and its repair
 cts-top: $(TOP_BUILD)/4_1_cts.odb
@@ -39,14 +39,23 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
-# Top timing ECO on the extracted route
-# The ECO has not yet routed to the end (run 16), so the finish stage still
-# reads the detailed route.
-eco-top: $(TOP_BUILD)/5_3_eco.odb
+# Top timing trim on the extracted route
+# Vt swaps mend the last setup, slew and hold misses and keep the routing,
+# and the finish stage reads the trimmed route.
+trim-top: $(TOP_BUILD)/5_3_trim.odb
 
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/extract.tcl
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_2_route
 	python3 scripts/restamp.py record $@ $^
+
+$(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_trim.tcl flow/backend.tcl $(TOP_SDC)
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_trim.tcl RUN_LOG_NAME_STEM=5_3_trim
+	python3 scripts/restamp.py record $@ $^
+
+# Top timing ECO on the extracted route
+# The ECO adds and resizes cells and routes their nets again. It has not
+# yet routed to the end (run 16), so it is not in the finish chain.
+eco-top: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_eco.tcl flow/backend.tcl $(TOP_SDC)
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_3_eco
@@ -58,9 +67,9 @@ TOP_FINAL_FILES = $(TOP_FINAL)/fdb_top.odb $(TOP_FINAL)/fdb_top.def $(TOP_FINAL)
                   $(foreach corner,$(TOP_CORNERS),$(TOP_FINAL)/fdb_top_$(corner).spef)
 finish-top: $(TOP_FINAL_FILES)
 
-$(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
+$(TOP_FINAL_FILES) &: $(TOP_BUILD)/5_3_trim.odb flow/finish.tcl $(SLICE_FINAL)/fdb_slice.gds
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/finish.tcl RUN_LOG_NAME_STEM=6_finish \
-	  FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
+	  ROUTED_STAGE=5_3_trim.odb FINAL_DIR=$(CURDIR)/$(TOP_FINAL) FINAL_CORNERS='$(TOP_CORNERS)'
 	for file in $(TOP_FINAL_FILES); do python3 scripts/restamp.py record $$file $^; done
 
 # The power grid stage also moves signal pins off the strap ends and checks

@@ -11,10 +11,10 @@ fdb_slice,core_area_um2,20793.2
 fdb_slice,die_area_um2,20793.2
 fdb_slice,excepted_endpoints,0
 fdb_slice,exceptions,2
-fdb_slice,hold_slack_ns,-0.000479
+fdb_slice,hold_slack_ns,0.00108
 fdb_slice,period_ns,0.941
-fdb_slice,power_mw,55.4471
-fdb_slice,setup_slack_ns,0.012449
+fdb_slice,power_mw,55.4486
+fdb_slice,setup_slack_ns,0.012341
 fdb_slice,synth_cells,23522
 fdb_slice,timed_endpoints,26952
 fdb_slice,wire_length_um,226490

@@ -192,9 +192,15 @@ if {[catch {
   foreach group $groups {
     figure "insertion $group" [dict get $results $group insertion] <= $insertion_limit ps
   }
+  # The target is a share of the total cell area; each instance's own
+  # share is printed beside it
   if {$judged} {
     foreach group $groups {
-      figure "hold buffer share $group" [dict get $results $group hold_share] <= $hold_share_limit %
+      if {$group eq "total"} {
+        figure "hold buffer share total" [dict get $results total hold_share] <= $hold_share_limit %
+      } else {
+        say [format "  info  %-44s %10.1f %%" "hold buffer share $group" [dict get $results $group hold_share]]
+      }
     }
   }
 } message]} {

@@ -68,13 +68,17 @@ signoff_level() {
 }
 mkdir -p build/signoff-logs
 
-# Build and sign off the slice, whose report the top's levels check reads
+# Build the slice, then sign it off while the top is built from its views
+# The top's levels check reads the slice's report, so the top's own run
+# waits for both.
 step build-slice make finish-slice views-slice
-signoff_level fdb_slice
-
-# Build the top, then sign it off while the simulations run beside it
-# The flat scripts read the top's sign-off output, so they follow it.
+( signoff_level fdb_slice; exit $status ) &
+slice_signoff=$!
 step build-top make finish-top
+wait $slice_signoff || status=1
+
+# Sign off the top while the simulations run beside it
+# The flat scripts read the top's sign-off output, so they follow it.
 step scan-shift make scan-shift > build/signoff-logs/simulations.log 2>&1 &
 simulations=$!
 signoff_level fdb_top

@@ -55,7 +55,7 @@ echo "check_figures_fail: clock report with u_slice7 clocked late and twelve hol
 CLOCK_REPORT=$work/clock_report_slow.txt FLAT_CORNER=slow timeout 600 \
   sta -no_init -no_splash -exit scripts/clock_report.tcl > $work/clock_report.log 2>&1
 expect_failure "clock report" $work/clock_report.log $? \
-  "skew total" "insertion u_slice7" "insertion total" "hold buffer share top" "hold buffer share total"
+  "skew total" "insertion u_slice7" "insertion total" "hold buffer share total"
 
 # Give the clock report no time
 echo "check_figures_fail: clock report wrapper with a one-second limit"

@@ -81,8 +81,9 @@ Other targets:
 | `make model` | Checks the ring and bank protocols in Murphi (outside CI) |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, power grid, scan and placement of each level |
 | `make finish-slice views-slice` | Clock tree, repair, routing, hold repair, fill, GDS, netlist, SPEF and SDC of the slice, and its LEF and Liberty views |
-| `make finish-top` | The same for the top, with the slice GDS merged into its GDS |
-| `make eco-top` | Timing ECO on the routed top's extracted parasitics (run 16, whose route did not finish) |
+| `make finish-top` | The same for the top, with a timing trim by Vt swaps on the extracted route, and the slice GDS merged into its GDS |
+| `make trim-top` | The top's timing trim alone: setup, slew and hold misses on the extracted route mended by LVT and SLVT swaps, with no new routing |
+| `make eco-top` | Timing ECO on the routed top's extracted parasitics, which adds cells and routes again (run 16, whose route did not finish); not in the finish chain |
 | `make scan-shift` | Shifts two patterns through every scan chain of both final netlists |
 | `make reset-xsim` | Checks in Icarus that no control output is unknown after reset |
 | `make flat-timing`, `make clock-report`, `make figures` | Flat timing of both levels at both corners and modes, the flat clock report, and utilisation, SLVT share, channel width and flat IR drop |
