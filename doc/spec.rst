@@ -621,13 +621,18 @@ functional and shift constraints alone. Each tie cell in the top's netlist drive
 constant net crosses the spine.
 
 The routed top's last setup, slew and hold misses on its extracted route are mended by Vt swaps
-(``flow/fdb_top/timing_trim.tcl``, stage ``5_3_trim``, which the finish stage reads): the slowest LVT cells
-of a path that misses setup go to SLVT, the LVT driver of a net over 300 ps of slew goes to SLVT, and on a
-path that misses hold an SLVT data cell goes back to LVT or the leaf clock buffer of the capturing register
-or slice goes to SLVT. A twin has the layout of its cell but for the implant, so no net is routed again. A
-swap stands only if it gains where it was made and leaves the worst setup, the worst hold and the count of
-slew misses as they were or within the stage's targets (setup +3 ps, hold +2 ps). A net driven by a port or
-a slice pin has no cell of the top to swap, and the stage lists it.
+(``flow/fdb_top/timing_trim.tcl``, stage ``5_3_trim``, which the finish stage reads). On a path that misses
+setup, its slowest LVT cells go to SLVT, then the LVT clock buffers above its launching register, from the
+leaf up, so that it launches earlier. The LVT driver of a net over 300 ps of slew goes to SLVT. On a path
+that misses hold, an SLVT data cell goes back to LVT, then the LVT clock buffers above the capturing
+register or slice go to SLVT. The walk up a clock stops at a clock gate and at the trunk that the whole die
+shares (root, repeaters and splits); the row taps, branches and group buffers below the splits may swap,
+although the clock script marks them dont_touch against the tree builder's repair, because a swap keeps
+their connections and placement. A twin has the layout of its cell but for the implant, so no net is
+routed again. A swap stands only if it gains where it was made, loses nothing in total negative slack of
+its kind, adds no endpoint that misses, keeps the worst slack of the other kind at its value or at the
+stage's target (setup +3 ps, hold +2 ps), and adds no slew miss. A net driven by a port or a slice pin has
+no cell of the top to swap, and a slew that its wire sets is not mended by its driver; the stage lists both.
 
 LVT is the base flavour. SLVT is used only where repair needs it and stays at or below 25% of the cells.
 Hold buffers take at most 10% of the total cell area, over both levels. The flat clock report gives each

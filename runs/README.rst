@@ -18,7 +18,9 @@ its timing ECO (hold is the worst at any corner), with the router's markers and 
 Run 16 was stopped in its ECO route, with the markers of its second pass. Run 17 was stopped in global
 route, so its figures are those after the repair that follows the tree (placement estimates). Run 18 gives
 the flow's figures after its repair at global route. Run 19 gives the sign-off command's figures from the
-first end-to-end ``make signoff`` (hold is the worst at any corner).
+first end-to-end ``make signoff`` (hold is the worst at any corner). Run 20 rebuilt both levels from a clean
+checkout on a new machine and gives the sign-off command's figures from its ``make signoff``, after the
+top's timing trim; the slice's full run on the rebuild gave the figures of run 12 again.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -41,6 +43,7 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 17, right-angle grid        fdb_top   global route     -269.3  -3682  +6.0   --        --    23,489   3,604
 18, inner scan pins at side fdb_top   global route     -485.6  -1228  +6.0   0         --    24,436   3,737
 19, port buffers at spine   fdb_top   make signoff     -11.9   -12.5  -0.5   0         0     24,428   3,735
+20, rebuild, timing trim    fdb_top   make signoff     +7.4    0      +1.4   0         0     25,008   3,813
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -52,5 +55,5 @@ Records
 - ``top-placement.rst``: runs 3 to 8 of the top.
 - ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and run 12,
   the hold trim of the routed slice by a Vt swap of one clock buffer.
-- ``top-route.rst``: runs 9, 10 and 13 to 19, the top's clock trunk by script, its global and
+- ``top-route.rst``: runs 9, 10 and 13 to 20, the top's clock trunk by script, its global and
   detailed route, the finish, its first full sign-off run and the timing ECO.

@@ -337,3 +337,56 @@ run 15 missed by 72.9 ps on ``scan_in[9]``; the flat clock report gives skew 69.
 a hold-buffer share of 6.2% over all levels, but 10.1% at the top alone (listed miss); the figures give
 SLVT 4.3% over all, channels of 9.89 um with no cells, the slice's utilisation of 55.68% (listed miss) and
 no flat drop, since the top's drop does not run.
+
+Run 20: rebuild from a clean checkout, timing trim by Vt swaps
+--------------------------------------------------------------
+
+Run 20 rebuilt both levels from a clean checkout on a new machine with ``SIGNOFF_RECORD=1 make signoff``,
+which now signs off the slice while the top is built. The slice came out as in run 12: 28,688 cells, 0
+markers after detailed route, and its full run gave SIGNOFF PASS with setup +12.3 ps and hold +1.1 ps, as
+run 12 did. Two changes to the top's repair came in from run 19: the slew target of the repair's SDC went
+from 240 to 200 ps, and the slices' scan inputs got a 10 ps hold guard band. At global route the repair
+inserted 1,392 buffers in 992 nets for slew and ended at -9.8 ps setup on the reset fanout (-4.7 ps in run
+19); the guard band changed nothing (5,176 hold buffers, as in run 19). Detailed route ended with no marker.
+
+On the extracted route the top missed setup at SS by 27.5 ps on the reset fanout and hold at FF by 1.2 ps
+on ``scan_in[27]`` into slice 6::
+
+    u_reset.top_rst_n/CLK          496.9 ps, the station 395 group's tree (the reset's fence)
+    u_reset.top_rst_n/QN           551.7 ps, SDFHx4 SLVT
+    14 BUFx6f SLVT repeaters       819.9 to 1332.3 ps, down the spine to the south band
+    gen_client[7].u_request.in_ready/D   1369.7 ps; its clock 426.0 ps; slack -27.5 ps
+
+    scan_in[27] -> input3157 (BUFx2) -> u_slice6/scan_in[3]   322.9 ps; required 324.1 ps; slack -1.2 ps
+
+Every data cell on the reset path was SLVT already, and the launching register is clocked 71 ps after the
+client registers it reaches. The hold path has no hold buffer: its estimate at global route had passed it.
+The timing ECO adds cells and routes again, and its only run (16) did not finish, so the routed top gets a
+trim by Vt swaps, which keep the routing (``flow/fdb_top/timing_trim.tcl``, stage ``5_3_trim``, read by the
+finish stage). Its first version swapped only data cells and the capture's leaf buffer: it took the reset
+fanout to -8.3 ps and stopped on the trunk's dont_touch (ODB-0368 on ``clock_branch_109``). The second
+walks up the clock of the launching register (setup) or the capturing register or slice (hold), below the
+trunk's splits, and keeps a swap only if it gains at its endpoint, loses no total negative slack, adds no
+missing endpoint and no slew miss, and keeps the other kind's worst slack. It swapped 14 cells::
+
+    setup  clkbuf_leaf_9, clkbuf_1_0, clkbuf_0, clock_group_station_395_registers,
+           its delay buffer and clock_tap_483 to SLVT      reset fanout -27.5 -> +7.3 ps
+    slew   seven drivers to SLVT                            5 pins left over 300 ps
+    hold   clock_branch_109 (slices 6 and 7) to SLVT        scan_in[27] -1.2 -> +1.1 ps
+
+The sign-off command's full run on the trimmed top::
+
+    SIGNOFF FAIL fdb_top (not signed off): 25 passed; failed: slack; open: power, ir, electrical
+    slack       pending/*: nothing fails under the pending row fdb_top:slack: remove the row
+    electrical  slew/func/SS: 1 pins over; worst _13221_/A 0.3537 ns (TT 0.3416, FF 0.3352, both modes)
+    power, ir   power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+
+Setup (+7.4 ps at SS) and hold (+1.4 ps at FF) pass in both modes, so the slack row is removed; DRC, LVS,
+routing and the rest pass. The one slew left is ``_13221_/A``, the only load of net677, 200 um of wire
+(40.8 fF) from ``wire679`` in the south band at (229, 17) um to (155, 142) um: the slew is the wire's, and
+the swap of its driver to SLVT took off only a few ps. The project's scripts on the same data: scan shift
+and the four-state reset simulation pass; flat timing passes both modes at both corners (setup +7.4 ps SS,
+hold +20.5 ps SS and +2.9 ps FF; across the slice boundary hold +38.9 ps SS and +8.3 ps FF); the flat clock
+report gives skew 74.4 ps, insertion 546.9 ps and a hold-buffer share of 6.2% of the total cell area (the
+top's own 9.9%, 5,176 buffers); the figures give SLVT 4.4% over all (top 6.3%), channels of 9.89 um with no
+cells, the slice's utilisation of 55.68% (listed miss), and no flat drop, since the top's drop does not run.

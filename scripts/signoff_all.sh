@@ -70,20 +70,36 @@ mkdir -p build/signoff-logs
 
 # Build the slice, then sign it off while the top is built from its views
 # The top's levels check reads the slice's report, so the top's own run
-# waits for both.
-step build-slice make finish-slice views-slice
-( signoff_level fdb_slice; exit $status ) &
-slice_signoff=$!
-step build-top make finish-top
-wait $slice_signoff || status=1
+# waits for both. A level that did not build is not signed off, so that no
+# run on stale or missing files is recorded.
+not_built() {
+  echo "signoff_all: $1 did not build, so it is not signed off" > "build/signoff-logs/signoff-$1.log"
+  record "signoff-$1" 1 "build/signoff-logs/signoff-$1.log"
+}
+slice_signoff=
+if step build-slice make finish-slice views-slice; then
+  ( signoff_level fdb_slice; exit $status ) &
+  slice_signoff=$!
+else
+  not_built fdb_slice
+fi
+top_built=1
+step build-top make finish-top || top_built=0
+if [ -n "$slice_signoff" ]; then
+  wait $slice_signoff || status=1
+fi
 
 # Sign off the top while the simulations run beside it
 # The flat scripts read the top's sign-off output, so they follow it.
-step scan-shift make scan-shift > build/signoff-logs/simulations.log 2>&1 &
-simulations=$!
-signoff_level fdb_top
-wait $simulations || status=1
-cat build/signoff-logs/simulations.log
+if [ $top_built = 1 ]; then
+  step scan-shift make scan-shift > build/signoff-logs/simulations.log 2>&1 &
+  simulations=$!
+  signoff_level fdb_top
+  wait $simulations || status=1
+  cat build/signoff-logs/simulations.log
+else
+  not_built fdb_top
+fi
 step reset-xsim make reset-xsim
 
 # Run the project's flat scripts

@@ -44,13 +44,14 @@ proc worst_slack {min_max} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
-# The database cell of a pin, or NULL for a port or a slice pin
+# The database cell of a pin, or NULL for a port, a slice pin or a cell
+# that must not change (the clock trunk's)
 proc pin_cell {pin} {
   if {[sta::object_type $pin] ne "Pin" || [$pin is_top_level_port]} {
     return NULL
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
     return NULL
   }
   return $inst
@@ -78,33 +79,55 @@ proc path_cells {path} {
   return $insts
 }
 
-# The leaf clock buffer of a path's capturing register or slice, or NULL
-proc capture_leaf {path} {
-  set endpoint [get_property $path endpoint]
-  if {[sta::object_type $endpoint] ne "Pin" || [$endpoint is_top_level_port]} {
-    return NULL
+# The clock buffers above a register or slice pin, from its leaf up
+# The walk stops at the first cell with more than one input, such as a
+# clock gate, and at the trunk that the whole die shares (root, repeaters
+# and splits). The clock script marks the branches, taps and group
+# buffers below the splits dont_touch, to keep the tree builder's repair
+# off them; a swap leaves their connections and placement as they are.
+proc clock_chain {pin} {
+  set chain {}
+  if {[sta::object_type $pin] ne "Pin" || [$pin is_top_level_port]} {
+    return $chain
   }
-  set clock_pins [get_pins -quiet -of_objects [$endpoint instance] -filter "is_clock"]
-  if {[llength $clock_pins] != 1} {
-    return NULL
+  set pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
+  while {[llength $pin] == 1 && [llength $chain] < 12} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || $name eq "clock_root" || [string match clock_repeater_* $name]
+        || [string match clock_split_* $name]} {
+      break
+    }
+    set pin [get_pins -quiet -of_objects [$driver instance] -filter "direction==input"]
+    if {[llength $pin] != 1} {
+      break
+    }
+    lappend chain $inst
   }
-  set leaf [get_pins -quiet -of_objects [get_nets -of_objects $clock_pins] -filter "direction==output"]
-  if {[llength $leaf] != 1} {
-    return NULL
-  }
-  return [pin_cell $leaf]
+  return $chain
 }
 
 # The missing paths of one kind, one an endpoint, worst first
-# Each is the endpoint's name, the data cells slowest first and the
-# capture leaf. They are read before any swap, since a swap rebuilds the
-# timing graph under the paths found.
+# Each is the endpoint's name, the data cells slowest first, and the clock
+# buffers above the launching and the capturing register. They are read
+# before any swap, since a swap rebuilds the timing graph under the paths.
 proc missing_paths {min_max target} {
   set records {}
   foreach path [find_timing_paths -path_delay $min_max -group_path_count 200 -endpoint_path_count 1 -slack_max $target] {
-    lappend records [list [get_full_name [get_property $path endpoint]] [path_cells $path] [capture_leaf $path]]
+    set endpoint [get_property $path endpoint]
+    lappend records [list [get_full_name $endpoint] [path_cells $path] \
+      [clock_chain [get_property $path startpoint]] [clock_chain $endpoint]]
   }
   return $records
+}
+
+# The count of endpoints that miss, of one kind
+proc violators {min_max} {
+  return [llength [find_timing_paths -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 }
 
 # The slack of an endpoint by its name, a register pin, slice pin or port
@@ -136,20 +159,26 @@ proc slew_misses {} {
 # The check is a script that returns 1 to keep the swap.
 proc try_swap {inst twin reason check} {
   set master [$inst getMaster]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $twin
-  if {[uplevel 1 $check]} {
+  set keep [uplevel 1 $check]
+  if {!$keep} {
+    $inst swapMaster $master
+  }
+  $inst setDoNotTouch $kept
+  if {$keep} {
     lappend ::swaps [list [$inst getName] [$master getName] [$twin getName] $reason]
     puts "Swapped [$inst getName] from [$master getName] to [$twin getName]: $reason"
-    return 1
   }
-  $inst swapMaster $master
-  return 0
+  return $keep
 }
 
 # Mend one endpoint by swapping cells to their twins, one at a time
 # Each candidate is a cell and its twin, or NULL where it has none. A swap
-# must gain at the endpoint, keep the worst slack of the other kind at its
-# value or at its target, and add no slew miss.
+# must gain at the endpoint, lose nothing in total negative slack of its
+# kind, add no endpoint that misses, keep the worst slack of the other kind
+# at its value or at its target, and add no slew miss.
 proc mend_endpoint {name min_max candidates} {
   set other [dict get {max min min max} $min_max]
   set target [dict get $::targets $min_max]
@@ -164,20 +193,29 @@ proc mend_endpoint {name min_max candidates} {
       continue
     }
     set floor [expr {min([worst_slack $other], [dict get $::targets $other])}]
+    set tns [sta::total_negative_slack_cmd $min_max]
+    set count [violators $min_max]
     try_swap $inst $twin "[dict get {max setup min hold} $min_max] at $name" {
       expr {[endpoint_slack $name $min_max] > $slack + 0.2
             && [worst_slack $other] >= $floor
+            && [sta::total_negative_slack_cmd $min_max] >= $tns
+            && [violators $min_max] <= $count
             && [sta::max_slew_violation_count] <= $slew_count}
     }
   }
   puts [format "%s at %s: %.1f ps" [dict get {max Setup min Hold} $min_max] $name [endpoint_slack $name $min_max]]
 }
 
-# Setup: swap the slowest LVT cells of each missing path to SLVT
+# Setup: speed up the data path or the launching clock
+# First the slowest LVT cells of the path go to SLVT; then the LVT clock
+# buffers above the launching register, from its leaf up, so that it
+# launches earlier. The reset fanout of the routed top (run 20) is SLVT
+# throughout and starts at a register clocked 71 ps after the client
+# registers that it reaches.
 foreach record [missing_paths max [dict get $targets max]] {
-  lassign $record name cells
+  lassign $record name cells launch
   set candidates {}
-  foreach inst $cells {
+  foreach inst [concat $cells $launch] {
     lappend candidates [list $inst [twin_master [$inst getMaster] L SL]]
   }
   mend_endpoint $name max $candidates
@@ -214,16 +252,16 @@ foreach miss [slew_misses] {
 
 # Hold: slow the data path or speed up the capture clock
 # First an SLVT cell of the path goes back to LVT, slowest first; then the
-# leaf buffer that clocks the capturing register or slice goes to SLVT, so
-# that its clock comes earlier.
+# LVT clock buffers above the capturing register or slice go to SLVT, from
+# its leaf up, so that its clock comes earlier.
 foreach record [missing_paths min [dict get $targets min]] {
-  lassign $record name cells leaf
+  lassign $record name cells launch capture
   set candidates {}
   foreach inst $cells {
     lappend candidates [list $inst [twin_master [$inst getMaster] SL L]]
   }
-  if {$leaf ne "NULL"} {
-    lappend candidates [list $leaf [twin_master [$leaf getMaster] L SL]]
+  foreach inst $capture {
+    lappend candidates [list $inst [twin_master [$inst getMaster] L SL]]
   }
   mend_endpoint $name min $candidates
 }

@@ -8,46 +8,48 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Routed slice and routed top](runs/layout.png)
 
-The design is not signed off. The slice is routed, with a GDS and its hand-off views, and its third full
-sign-off run (run 12) gave SIGNOFF PASS. The top is routed (run 19) and its GDS holds the eight slice
-layouts. The first end-to-end `make signoff` (run 19) gave SIGNOFF FAIL for the top: 24 checks passed,
-DRC and LVS among them; setup misses by 11.9 ps on the reset fanout, hold by 0.5 ps on one scan input at
-FF, 16 pins exceed the slew limit, and power and IR drop could not be measured (see "Open items"). The flat
-clock report meets skew, insertion and the flat hold-buffer share; flat timing misses only the same reset
-paths. The RTL is frozen (see below).
+The design is not signed off. Both levels are routed from a clean checkout by `make signoff` (run 20),
+with GDS and hand-off views; the top's GDS holds the eight slice layouts. The slice gives SIGNOFF PASS.
+The top gives SIGNOFF FAIL on a stale pending row, with 25 checks passed: setup and hold meet the clock
+in both modes after a timing trim by Vt swaps, and DRC and LVS are clean. Open at the top: one pin over
+the slew limit, and power and IR drop, which the command does not measure because the locked limits give
+the top a power for the SRAM that sits only inside the slices (see "Open items"). Flat timing passes at
+both corners in both modes, and the flat clock report meets skew, insertion and the hold-buffer share. The
+RTL is frozen (see below).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placed timing, SS, ideal clocks | WNS no worse than -47 ps (5% of the period) | slice +29.8 ps, top +18.8 ps after detailed placement (estimate) | runs 4 and 8 |
-| Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.3 ps (SS) on extracted parasitics | sign-off of the routed slice, run 12 |
-| Hold, slice | 0 ps or more at every corner | +1.1 ps (FF), after one clock buffer was swapped to SLVT (-0.5 ps before, run 11) | run 12 |
-| Clock period, top | 941 ps | not met: setup -11.9 ps (SS) on the reset fanout (2 endpoints), hold -0.5 ps (FF) on one scan input | `make signoff`, run 19 |
-| Flat timing, both corners and modes | no negative slack | not met: setup -11.9 ps (SS, mode func) on the reset fanout; hold +20.5 ps (SS) and +2.8 ps (FF); mode shift passes | flat timing on run 19 |
+| Clock period, SS 0.63 V 100 C, slice | 941 ps | setup slack +12.3 ps (SS) on extracted parasitics | sign-off of the routed slice, runs 12 and 20 |
+| Hold, slice | 0 ps or more at every corner | +1.1 ps (FF), after one clock buffer was swapped to SLVT (-0.5 ps before, run 11) | runs 12 and 20 |
+| Clock period, top | 941 ps | setup +7.4 ps (SS), hold +1.4 ps (FF), both modes, after the timing trim (-27.5 ps and -1.2 ps before it) | `make signoff`, run 20 |
+| Flat timing, both corners and modes | no negative slack | setup +7.4 ps (SS); hold +20.5 ps (SS) and +2.9 ps (FF); across the slice boundary hold +38.9 ps (SS) and +8.3 ps (FF); both modes pass | flat timing on run 20 |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 at seed 1 (2,155 to 2,230 over ten seeds) | bench workload |
 | Slowest client | at least 200 per 1,000 cycles | 251 at seed 1 (247 to 266 over ten seeds) | bench workload |
 | Latency, remote home | at most 36 cycles | 33 | bench latency |
 | Latency, local home | at most 13 cycles | 8 | bench latency |
 | Slice cells (synthesis) | estimate 24,000, ceiling 48,000 | 23,522 (QUEUE_DEPTH 8); 28,688 placed after the tree, port buffers and hold repair | run 4, run 11 |
-| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531; 24,428 routed | runs 8 and 19 |
-| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.7% routed (not met routed) | runs 4 and 11, physical figures on run 12 |
-| SLVT share | at most 25% of cells | slice 4.2%, top 5.2%, all 4.3% routed | physical figures on run 19 |
-| Skew, flat | at most 100 ps | 69.5 ps (SS) | flat clock report on run 19 |
-| Insertion, flat | at most 595 ps | 547.1 ps (SS) | flat clock report on run 19 |
+| Top cells (synthesis) | estimate 12,000, ceiling 24,000 | 14,531; 25,008 routed | runs 8 and 20 |
+| Slice utilisation | 53% | 52.7% planned, 53.0% placed, 55.7% routed (not met routed) | runs 4 and 11, physical figures on run 20 |
+| SLVT share | at most 25% of cells | slice 4.2%, top 6.3%, all 4.4% routed | physical figures on run 20 |
+| Skew, flat | at most 100 ps | 74.4 ps (SS) | flat clock report on run 20 |
+| Insertion, flat | at most 595 ps | 546.9 ps (SS) | flat clock report on run 20 |
 | Static IR drop | at most 3% (1% slice, 2% top) | slice 0.27% (1.9 mV) at 55.4 mW of workload power; top not measured (the sign-off command stops, see "Open items") | run 11 |
-| Hold buffers | at most 10% of cell area | 6.2% flat; top alone 10.1% (not met for the top instance) | flat clock report on run 19 |
-| DRC, top | no marker beyond a stock block's | clean (808 M6.W.2 and M7.W.2 markers in run 15, before the grid crossed every layer at right angles); LVS passes | `make signoff`, run 19 |
-| DRC and LVS, slice | clean | clean | run 12 |
-| Channel width | at most 10 um | 9.89 um, no cells in the channels | physical figures on run 19 |
-| Scan shift | every chain flushes on the final netlists | both levels pass (slice 4 chains, top 36) | scan shift on runs 12 and 19 |
-| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, `make signoff` (run 19) |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29/30 and 20/20, top 28/30 and 16/20 | CI (slice), `make signoff` (run 19, top) |
+| Hold buffers | at most 10% of the total cell area | 6.2% (34,384 buffers); the top's own 9.9%, each slice's 5.8% | flat clock report on run 20 |
+| Slew | at most 0.32 ns (the libraries' limit) | top: 1 pin over, 0.354 ns (SS) at `_13221_/A` (not met); slice: none | `make signoff`, run 20 |
+| DRC, top | no marker beyond a stock block's | clean (808 M6.W.2 and M7.W.2 markers in run 15, before the grid crossed every layer at right angles); LVS passes | `make signoff`, runs 19 and 20 |
+| DRC and LVS, slice | clean | clean | runs 12 and 20 |
+| Channel width | at most 10 um | 9.89 um, no cells in the channels | physical figures on run 20 |
+| Scan shift | every chain flushes on the final netlists | both levels pass (slice 4 chains, top 36) | scan shift on run 20 |
+| Coverage | 90% of lines and of branches | 100% and 100% at both levels | CI, `make signoff` (run 20) |
+| Mutants | 26 of 30, 14 of 20 in control | slice 30/30 and 20/20, top 28/30 and 16/20 | CI (slice), `make signoff` (run 20) |
 
 "Estimate" marks figures that rest on placement or global route with estimated parasitics, or on the
-SRAM's typical-only timing view. The top's figures and the flat figures come from the first end-to-end
-run of `make signoff` (run 19): the sign-off command on the routed top, with the slice's passing run
-(run 12) reused on inputs of unchanged content, and the project's scripts on their output.
+SRAM's typical-only timing view. The top's figures, the slice's and the flat figures come from
+`make signoff` on a clean checkout (run 20): the sign-off command on each routed level and the project's
+scripts on their output. The slice's run gave the figures of run 12 again.
 
 ### RTL freeze
 
@@ -111,7 +113,7 @@ three quarters of its logic before mapping.
 
 `runs/layout.png` is drawn by `make picture` (scripts `layout_dump.tcl` and `layout_picture.py`): the
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
-response ring's red and the client port's purple, and the routed top of run 19 on the right, whose
+response ring's red and the client port's purple, and the routed top of run 20 on the right, whose
 eight slices are the dark blocks (the configuration unit pink, the ring stations orange, the client
 boundary registers purple).
 
@@ -119,30 +121,31 @@ boundary registers purple).
 
 Each open check is listed in `signoff/pending` with its figure. In short:
 
-- The routed top (run 19) misses setup at SS by 11.9 ps on the reset fanout from `u_reset.top_rst_n` to
-  the client 7 boundary registers in the south band (2 endpoints), and hold at FF by 0.5 ps from
-  `scan_in[27]` into slice 6 (1 endpoint), in both modes. 16 pins exceed the 0.32 ns slew limit at SS
-  (worst 0.380 ns), on long station and client nets; the repair held them to 240 ps on global-route
-  estimates.
-- The timing ECO on the extracted route (`make eco-top`) is not in the finish chain: its only run (run 16)
-  was stopped in its detailed route, and the stage has not run since it was changed to route again only
-  the nets of changed cells.
+- One pin of the routed top (run 20) exceeds the 0.32 ns slew limit at every corner: `_13221_/A`, 0.354 ns
+  at SS, at the end of 200 um of wire from a repeater in the south band to the spine. The slew is the
+  wire's; the timing trim's swap of its driver to SLVT does not mend it, and a buffer on the wire needs a
+  route of the changed net (the timing ECO, `make eco-top`, whose only run, run 16, did not finish its
+  route).
+- The timing trim leaves hold at FF 1.4 ps above zero: it took the last hold miss (-1.2 ps into slice 6)
+  by swapping the clock branch of slices 6 and 7 to SLVT, since the path has no cell to slow.
 - The top's power and static drop are not measured. The locked limits give the top a power for the SRAM
   macro, which sits only inside the slices, so the sign-off command stops before either analysis, and the
   flat drop cannot be formed either.
-- The top instance's own hold buffers are 10.1% of its own cell area (6.2% over all levels).
 - The slice meets hold at the fast corner by 1.1 ps only, after a Vt swap of one leaf clock buffer
-  (run 12); flat timing shows no hold miss inside a slice (+2.8 ps at FF over the whole design).
+  (runs 12 and 20); flat timing shows no hold miss inside a slice (+2.9 ps at FF over the whole design).
 - The slice's utilisation is 55.7% routed against 53%: the tree, 416 port buffers and 3,651 hold buffers
   came after placement (53.0%) in a frozen outline.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
   simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
   so the check passes and the RTL is unchanged.
-- At the slice level, mutant survivors remain in the response ring's receive buffers, which never hold
-  more than their input register in the assembled ring; the slice ring bench reaches them at slice level.
+- The top's mutant run (run 20) leaves 2 of 30 and 4 of 20 control mutants alive, five of them in the ring
+  stations (the reservation clear and wait count, a reset condition, a write select bit) and one in the
+  bank's destination write; the draw meets the specification's 26 of 30 and 14 of 20. The slice's own run
+  catches 30 of 30 and 20 of 20 with the slice ring bench, which fills both receive buffers.
 - The Murphi models were written alongside the ring station and bank RTL, not before it; both agree with
   the RTL as it stands, and their cuts are listed in `model/README.rst`.
 - `duplicates` lists the slice ring bench repeating about 25 lines of the top bench's helpers, the top's
-  clock tree script repeating the fence-adoption loop of detailed placement, and the strap width check
-  repeating the supply-shape loop of the pin clearance step. All are inputs of passing sign-off runs and
-  built stages, and were left as they are.
+  clock tree script repeating the fence-adoption loop of detailed placement, the strap width check
+  repeating the supply-shape loop of the pin clearance step, and the top's timing trim repeating the
+  loading lines of the slice's hold trim. All are inputs of passing sign-off runs and built stages, and
+  were left as they are.
