@@ -11,7 +11,7 @@ TOP_SDC     = constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
 TOP_FLOW_SDC = constraints/fdb_top_flow.sdc
 ORFS_TOP_REPAIR = $(ORFS_TOP_BACKEND) SDC_FILE=$(CURDIR)/$(TOP_FLOW_SDC)
 
-.PHONY: cts-top repair-top global-route-top route-top trim-top eco-top finish-top
+.PHONY: cts-top repair-top global-route-top route-top trim-top slew-eco-top eco-top finish-top
 
 # Top clock tree and its repair
 cts-top: $(TOP_BUILD)/4_1_cts.odb
@@ -52,9 +52,22 @@ $(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spe
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_trim.tcl RUN_LOG_NAME_STEM=5_3_trim
 	python3 scripts/restamp.py record $@ $^
 
+# Top slew ECO on the trimmed route
+# A net whose slew its wire sets gets a buffer, and only the changed cells'
+# nets are routed again. Its only run (run 21) left 87 markers, mostly M2
+# spacing of clock nets with the tree's rule, so the finish stage still
+# reads the trim.
+slew-eco-top: $(TOP_BUILD)/5_4_eco.odb
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_3_trim.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_eco.tcl flow/backend.tcl $(TOP_SDC)
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=5_3_trim ECO_STAGE=5_4_eco ECO_REPAIRS=design ECO_SLEW_TARGET=300
+	python3 scripts/restamp.py record $@ $^
+
 # Top timing ECO on the extracted route
-# The ECO adds and resizes cells and routes their nets again. It has not
-# yet routed to the end (run 16), so it is not in the finish chain.
+# The full ECO repairs slew, setup and hold and routes the changed cells'
+# nets again. It has not yet routed to the end (run 16), so it is not in
+# the finish chain.
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_eco.tcl flow/backend.tcl $(TOP_SDC)

@@ -44,6 +44,7 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 18, inner scan pins at side fdb_top   global route     -485.6  -1228  +6.0   0         --    24,436   3,737
 19, port buffers at spine   fdb_top   make signoff     -11.9   -12.5  -0.5   0         0     24,428   3,735
 20, rebuild, timing trim    fdb_top   make signoff     +7.4    0      +1.4   0         0     25,008   3,813
+21, slew ECO                fdb_top   ECO route        --      --     --     --        87    25,010   --
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -55,5 +56,5 @@ Records
 - ``top-placement.rst``: runs 3 to 8 of the top.
 - ``slice-route.rst``: run 11, the slice's clock tree, repair, routing, finish and views, and run 12,
   the hold trim of the routed slice by a Vt swap of one clock buffer.
-- ``top-route.rst``: runs 9, 10 and 13 to 20, the top's clock trunk by script, its global and
+- ``top-route.rst``: runs 9, 10 and 13 to 21, the top's clock trunk by script, its global and
   detailed route, the finish, its first full sign-off run and the timing ECO.

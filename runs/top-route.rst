@@ -390,3 +390,25 @@ hold +20.5 ps SS and +2.9 ps FF; across the slice boundary hold +38.9 ps SS and 
 report gives skew 74.4 ps, insertion 546.9 ps and a hold-buffer share of 6.2% of the total cell area (the
 top's own 9.9%, 5,176 buffers); the figures give SLVT 4.4% over all (top 6.3%), channels of 9.89 um with no
 cells, the slice's utilisation of 55.68% (listed miss), and no flat drop, since the top's drop does not run.
+
+Run 21: slew ECO on the trimmed route, stopped with markers
+-----------------------------------------------------------
+
+The one slew left in run 20 is set by its wire, so it needs a buffer and a route. The timing ECO's script
+now takes the stage to start from and the repairs to make, and a stage ``5_4_eco`` ran it from the trimmed
+route with ``repair_design`` alone, against a 300 ps slew target for that session::
+
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 5 nets.
+    Nets to route again: 4
+    [ERROR DRT-1231] Pin gen_client\[5\].u_response.skid_data\[21\]$_DFFE_PP_/SE does not have access point
+
+The register is in the south band at (171.3, 10.8) um, untouched by the ECO and by the trim. A second try
+with two sites of padding and the nets of every cell within 2 um of the new buffers routed again (38 nets)
+stopped on the same pin. The third dropped the wires of that register's five nets, its clock leaf among
+them, and routed again; the router passed the pin, but ended after its last iteration with 87 markers (82
+metal spacing, 54 on M2 and 27 on M1, 47 of them on clock nets such as
+``clknet_0_clock_group_client_6_registers_out``, which carry the tree's double-spacing rule), after about
+35 minutes and 24 GB. The finish stage still reads the trimmed route of run 20, and the stage stays outside
+the chain (``make slew-eco-top``). The script now drops the wires of a register whose pin loses its access
+and routes again, up to three times.

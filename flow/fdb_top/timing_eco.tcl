@@ -2,9 +2,21 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
+# The stage to start from, the stage to write and the repairs to make
+# The ECO of the finish chain starts from the timing trim and buffers the
+# nets whose slew its wire sets, which no swap mends; make eco-top runs
+# every repair on the detailed route. Both read the detailed route's
+# parasitics, since the trim keeps its wires.
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set source_stage [eco_setting ECO_SOURCE 5_2_route]
+set eco_stage [eco_setting ECO_STAGE 5_3_eco]
+set repairs [eco_setting ECO_REPAIRS {design setup hold}]
+
 # Load both corners with the extracted parasitics
 read_corner_libraries
-read_db $stage_dir/5_2_route.odb
+read_db $stage_dir/$source_stage.odb
 set_parasitics
 foreach corner [sta::scenes] {
   read_spef -corner $corner $stage_dir/5_2_route.spef
@@ -31,9 +43,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6
+if {"design" in $repairs} {
+  # The chain's ECO holds slew to the trim's 300 ps target, in this
+  # session only
+  if {[info exists ::env(ECO_SLEW_TARGET)]} {
+    set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
+  }
+  repair_design
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin 6
+}
 
 # Find the new and resized cells
 set changed {}
@@ -59,8 +82,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 set_placement_padding -global -left 0 -right 0
+set padding [eco_setting ECO_PADDING 1]
 foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
+  dpl::set_padding_inst $inst $padding $padding
 }
 detailed_placement
 foreach inst $locked {
@@ -72,9 +96,26 @@ check_placement -verbose
 # The padding above keeps every pin beside a changed cell reachable, so
 # only the changed cells' own nets are routed again. Routing again every
 # net within 0.5 um of a changed cell as well (1,792 nets for 284 cells,
-# run 16) took the router 27 minutes for its first pass alone.
+# run 16) took the router 27 minutes for its first pass alone. For a few
+# cells (ECO_NEIGHBOURS, in um) the nets of the cells around them may be
+# routed again too.
 set nets {}
-foreach inst $changed {
+set reach [expr {round([eco_setting ECO_NEIGHBOURS 0] * [$block getDbUnitsPerMicron])}]
+set near $changed
+if {$reach > 0} {
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
+          && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach
+          && ![[$other getMaster] isBlock] && $other ni $near} {
+        lappend near $other
+      }
+    }
+  }
+}
+foreach inst $near {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
@@ -91,13 +132,50 @@ puts "Nets to route again: [llength $nets]"
 global_route -end_incremental
 
 # Route the changed nets and repair antennas
-set drc_report $stage_dir/reports/5_3_eco_drc.rpt
+set drc_report $stage_dir/reports/${eco_stage}_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 file delete -force $drc_report
-detailed_route {*}$route_args
+
+# Route, and route again the nets of any pin that lost its access
+# A detailed route of the routed top stopped on the scan enable pin of an
+# untouched register far from every changed cell, which had no access
+# point (DRT-1231, run 21). The wires of that register's nets are then
+# dropped and the route runs again, up to three times.
+proc route_eco {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    sta::redirect_string_begin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt > 3} {
+      error "the ECO route stopped: $message"
+    }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst eq "NULL"} {
+        error "the ECO route stopped on $pin, which names no cell"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "Route again [$net getName], on $pin without access"
+        }
+      }
+    }
+    global_route -end_incremental
+  }
+}
+route_eco {*}$route_args
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco {*}$route_args
 }
 
 # Check the route
@@ -109,8 +187,8 @@ if {[file exists $drc_report]} {
 }
 puts "Router markers left: $markers"
 if {$markers > 0} {
-  write_db $stage_dir/5_3_eco-drc.odb
+  write_db $stage_dir/$eco_stage-drc.odb
   error "the ECO route left $markers markers, see $drc_report"
 }
 
-save_stage 5_3_eco.odb
+save_stage $eco_stage.odb

@@ -85,6 +85,7 @@ Other targets:
 | `make finish-slice views-slice` | Clock tree, repair, routing, hold repair, fill, GDS, netlist, SPEF and SDC of the slice, and its LEF and Liberty views |
 | `make finish-top` | The same for the top, with a timing trim by Vt swaps on the extracted route, and the slice GDS merged into its GDS |
 | `make trim-top` | The top's timing trim alone: setup, slew and hold misses on the extracted route mended by LVT and SLVT swaps, with no new routing |
+| `make slew-eco-top` | Buffers the nets of the trimmed top whose wire sets their slew and routes them again (run 21, which left 87 markers); not in the finish chain |
 | `make eco-top` | Timing ECO on the routed top's extracted parasitics, which adds cells and routes again (run 16, whose route did not finish); not in the finish chain |
 | `make scan-shift` | Shifts two patterns through every scan chain of both final netlists |
 | `make reset-xsim` | Checks in Icarus that no control output is unknown after reset |
@@ -123,9 +124,10 @@ Each open check is listed in `signoff/pending` with its figure. In short:
 
 - One pin of the routed top (run 20) exceeds the 0.32 ns slew limit at every corner: `_13221_/A`, 0.354 ns
   at SS, at the end of 200 um of wire from a repeater in the south band to the spine. The slew is the
-  wire's; the timing trim's swap of its driver to SLVT does not mend it, and a buffer on the wire needs a
-  route of the changed net (the timing ECO, `make eco-top`, whose only run, run 16, did not finish its
-  route).
+  wire's; the timing trim's swap of its driver to SLVT does not mend it. A buffer on the wire needs a route
+  of the changed net: the slew ECO (`make slew-eco-top`, run 21) inserted it, but its detailed route first
+  stopped on a register pin without access (DRT-1231) and then ended with 87 markers, most of them M1 and
+  M2 spacing on clock nets, so the finish stage reads the trimmed route.
 - The timing trim leaves hold at FF 1.4 ps above zero: it took the last hold miss (-1.2 ps into slice 6)
   by swapping the clock branch of slices 6 and 7 to SLVT, since the path has no cell to slow.
 - The top's power and static drop are not measured. The locked limits give the top a power for the SRAM
