@@ -633,6 +633,9 @@ routed again. A swap stands only if it gains where it was made, loses nothing in
 its kind, adds no endpoint that misses, keeps the worst slack of the other kind at its value or at the
 stage's target (setup +3 ps, hold +2 ps), and adds no slew miss. A net driven by a port or a slice pin has
 no cell of the top to swap, and a slew that its wire sets is not mended by its driver; the stage lists both.
+A net whose slew its wire sets needs a buffer and a new route of its pieces: stage ``5_4_eco``
+(``flow/fdb_top/timing_eco.tcl`` with ``repair_design`` alone) does that from the trimmed route, but its
+only run (run 21) ended with 87 router markers, so it is not in the finish chain.
 
 LVT is the base flavour. SLVT is used only where repair needs it and stays at or below 25% of the cells.
 Hold buffers take at most 10% of the total cell area, over both levels. The flat clock report gives each
