@@ -382,7 +382,9 @@ The sign-off command's full run on the trimmed top::
     power, ir   power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
 Setup (+7.4 ps at SS) and hold (+1.4 ps at FF) pass in both modes, so the slack row is removed; DRC, LVS,
-routing and the rest pass. The one slew left is ``_13221_/A``, the only load of net677, 200 um of wire
+routing and the rest pass. A full run on the same build with the row removed gave::
+
+    SIGNOFF OPEN fdb_top (not signed off): 27 passed; open: power, ir, electrical The one slew left is ``_13221_/A``, the only load of net677, 200 um of wire
 (40.8 fF) from ``wire679`` in the south band at (229, 17) um to (155, 142) um: the slew is the wire's, and
 the swap of its driver to SLVT took off only a few ps. The project's scripts on the same data: scan shift
 and the four-state reset simulation pass; flat timing passes both modes at both corners (setup +7.4 ps SS,

@@ -10,8 +10,9 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 The design is not signed off. Both levels are routed from a clean checkout by `make signoff` (run 20),
 with GDS and hand-off views; the top's GDS holds the eight slice layouts. The slice gives SIGNOFF PASS.
-The top gives SIGNOFF FAIL on a stale pending row, with 25 checks passed: setup and hold meet the clock
-in both modes after a timing trim by Vt swaps, and DRC and LVS are clean. Open at the top: one pin over
+The top's run in `make signoff` gave SIGNOFF FAIL only on a pending row that its timing had made stale;
+with the row removed, a full run on the same build gives SIGNOFF OPEN, 27 checks passed: setup and hold
+meet the clock in both modes after a timing trim by Vt swaps, and DRC and LVS are clean. Open at the top: one pin over
 the slew limit, and power and IR drop, which the command does not measure because the locked limits give
 the top a power for the SRAM that sits only inside the slices (see "Open items"). Flat timing passes at
 both corners in both modes, and the flat clock report meets skew, insertion and the hold-buffer share. The
