@@ -234,44 +234,14 @@ module fdb_tb;
     end
   end
 
-  // Clock from +period_ns
-  initial begin
-    int high_ps;
-    int low_ps;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      ;
-    high_ps = int'(period_ns * 500.0);
-    low_ps = int'(period_ns * 1000.0) - high_ps;
-    forever begin
-      #(low_ps * 0.001);
-      clk = 1'b1;
-      #(high_ps * 0.001);
-      clk = 1'b0;
-    end
-  end
+  `include "tb/fdb_tb_helpers.svh"
 
-  // Reporting
-  function automatic void fail(string message);
-    errors++;
-    $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 20)
-      finish_run();
-  endfunction
-
-  function automatic void finish_run();
-    if (finished)
-      return;
-    finished = 1;
+  // Report clients whose ready stayed up at the outstanding limit
+  function automatic void report_ready_limits();
     for (int c = 0; c < CLIENTS; c++)
       if (ready_at_limit[c] > 0)
         $display("ERROR: client%0d_req_ready was 1 with 16 or more outstanding in %0d cycles, %0d at most",
                  c, ready_at_limit[c], most_outstanding[c]);
-    $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors in %s", errors, test_name);
-    $finish;
   endfunction
 
   function automatic string request_text(int id);
@@ -292,10 +262,7 @@ module fdb_tb;
       for (int c = 0; c < CLIENTS; c++)
         step_client(c);
       step_config();
-      if (cycle > cycle_limit) begin
-        fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
-        finish_run();
-      end
+      check_watchdog();
     end
   end
 
@@ -306,14 +273,7 @@ module fdb_tb;
       reset_request = 0;
       reset_low_cycle = cycle;
     end
-    if (reset_remaining > 0) begin
-      rst_n = 1'b0;
-      reset_remaining--;
-      if (reset_remaining == 0)
-        reset_high_cycle = cycle + 1;
-    end else begin
-      rst_n = 1'b1;
-    end
+    drive_reset();
 
     // The block is in reset from 3 cycles after rst_n is sampled low
     if (cycle == reset_low_cycle + 4) begin
@@ -365,19 +325,13 @@ module fdb_tb;
   endfunction
 
   function automatic int free_tag(int c);
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      bit used;
-      logic [5:0] tag;
-      tag = 6'(tag_next[c]);
-      tag_next[c] = (tag_next[c] + 1) % 64;
-      used = 0;
-      foreach (outstanding[c][i])
-        if (requests[outstanding[c][i]].tag == tag)
-          used = 1;
-      if (!used)
-        return int'(tag);
-    end
-    return 0;
+    bit held[64];
+    int tag;
+    foreach (outstanding[c][i])
+      held[requests[outstanding[c][i]].tag] = 1;
+    tag = first_free_tag(tag_next[c], held);
+    tag_next[c] = (tag + 1) % 64;
+    return tag;
   endfunction
 
   function automatic int find_outstanding(int c, logic [5:0] tag);
@@ -858,54 +812,10 @@ module fdb_tb;
     return 60'(random.next());
   endfunction
 
-  // Low 16 key bits for each change of the CRC. The CRC is affine in the key,
-  // and its last 16 input bits reach all 16 CRC bits, so the table is complete.
-  int tail_of[65536];
-  bit tails_ready = 0;
-
-  function automatic void build_tails();
-    logic [15:0] column[16];
-    logic [15:0] base;
-    bit          seen[65536];
-    int          filled;
-    base = key_crc(60'd0);
-    for (int i = 0; i < 16; i++)
-      column[i] = key_crc(60'd1 << i) ^ base;
-    foreach (seen[v])
-      seen[v] = 0;
-    filled = 0;
-    for (int v = 0; v < 65536; v++) begin
-      logic [15:0] change;
-      change = 16'd0;
-      for (int i = 0; i < 16; i++)
-        if (v[i])
-          change ^= column[i];
-      if (!seen[change])
-        filled++;
-      seen[change] = 1;
-      tail_of[change] = v;
-    end
-    if (filled != 65536)
-      fail("CRC table for key placement is incomplete");
-    tails_ready = 1;
-  endfunction
-
   // A random key whose set number is set
   function automatic logic [59:0] key_at(int set);
     logic [59:0] key;
-    logic [15:0] crc;
-    logic [15:0] target;
-    logic [11:0] place;
-    if (!tails_ready)
-      build_tails();
-    place = 12'(set);
-    key = random_key();
-    key[15:0] = 16'd0;
-    crc = key_crc(key);
-    target = {4'(random.next()), place[7:0], place[8], place[11:9]};
-    key[15:0] = 16'(tail_of[crc ^ target]);
-    if (set_number(key) != set)
-      fail($sformatf("key %h placed in set %0d, wanted %0d", key, set_number(key), set));
+    key = placed_key(set, -1);
     set_load[set]++;
     return key;
   endfunction
@@ -913,16 +823,7 @@ module fdb_tb;
   // A random key with a given VLAN whose set number is set
   function automatic logic [59:0] vlan_key_at(int set, logic [11:0] vlan);
     logic [59:0] key;
-    logic [11:0] place;
-    if (!tails_ready)
-      build_tails();
-    place = 12'(set);
-    key = random_key();
-    key[59:48] = vlan;
-    key[15:0] = 16'd0;
-    key[15:0] = 16'(tail_of[key_crc(key) ^ {4'(random.next()), place[7:0], place[8], place[11:9]}]);
-    if (set_number(key) != set)
-      fail($sformatf("key %h placed in set %0d, wanted %0d", key, set_number(key), set));
+    key = placed_key(set, int'(vlan));
     set_load[set]++;
     return key;
   endfunction
@@ -1602,6 +1503,44 @@ module fdb_tb;
              local_max);
     $display("FIGURE idle_remote_latency_cycles %0d", remote_max);
     $display("FIGURE idle_local_latency_cycles %0d", local_max);
+    bank_bursts();
+  endtask
+
+  // Offer learns that change nothing between lookups, back to back from the
+  // local client of each bank. Such a learn writes nothing, so it takes no read
+  // cycle from the requests behind it and every answer leaves one cycle after
+  // the one before. The first answer takes the idle 8 cycles and the others 9,
+  // because the response queue bypasses its places only while its output
+  // register is empty. Each request is in a set of its own, so the set
+  // interlock holds nothing back.
+  task automatic bank_bursts();
+    for (int slice = 0; slice < CLIENTS; slice++)
+      for (int bank = 0; bank < 2; bank++) begin
+        logic [59:0] stored[2];
+        int          first;
+        for (int k = 0; k < 2; k++) begin
+          stored[k] = bank_key(slice, bank, 1);
+          client_do(slice, OP_LEARN, stored[k], 12'h310 + 12'(k));
+        end
+        idle_cycles(4);
+        first = requests.size();
+        for (int k = 0; k < 8; k++) begin
+          void'(issue(slice, OP_LEARN, stored[k % 2], 12'h310 + 12'(k % 2), MODE_CHECK));
+          void'(issue(slice, OP_LOOKUP, bank_key(slice, bank, 1), 12'h0, MODE_CHECK));
+        end
+        for (int id = first; id < requests.size(); id++) begin
+          int latency;
+          int expected;
+          wait_answer(id);
+          latency = int'(requests[id].answer_cycle - requests[id].start_cycle);
+          expected = id == first ? 8 : 9;
+          if (latency != expected)
+            fail($sformatf("burst on bank %0d of slice %0d: %s answered after %0d cycles, expected %0d", bank, slice,
+                           request_text(id), latency, expected));
+        end
+        idle_cycles(3);
+      end
+    $display("latency: bursts of unchanged learns and lookups on all 16 banks answered in 8 and then 9 cycles");
   endtask
 
   // Sustained traffic of all clients; returns the window's rates
@@ -1798,6 +1737,93 @@ module fdb_tb;
     $display("hotspot: %0d requests on the hot key", hot_requests.size());
     $display("FIGURE hotspot_slowest_client_responses_per_500_cycles %0d", slowest);
     check_hot_key(set);
+    starve_ring();
+  endtask
+
+  // Slices in the order in which both rings pass them
+  localparam int RING_ORDER[CLIENTS] = '{0, 2, 4, 6, 7, 5, 3, 1};
+
+  // A key whose home is a given slice
+  function automatic logic [59:0] home_key(int slice);
+    return key_at(slice * 512 + random.below(512));
+  endfunction
+
+  // Offer one remote lookup from each client with the block idle, and expect the
+  // idle latency exactly. A reservation mark left on the ring holds injections.
+  task automatic idle_probe(string where);
+    for (int position = 0; position < CLIENTS; position++) begin
+      int c;
+      int id;
+      int latency;
+      c = RING_ORDER[position];
+      idle_cycles(1 + random.below(24));
+      id = issue(c, OP_LOOKUP, home_key(RING_ORDER[(position + 1) % CLIENTS]), 12'h0, MODE_CHECK);
+      wait_answer(id);
+      latency = int'(requests[id].answer_cycle - requests[id].start_cycle);
+      if (latency != 33)
+        fail($sformatf("%s: idle remote lookup of client %0d took %0d cycles, expected 33", where, c, latency));
+    end
+  endtask
+
+  // Starve each slice in turn. Every client but the home's learns keys of one
+  // bank of the next slice on the ring with random ports, so nearly every learn
+  // writes and the bank takes one request every two cycles. The ring backs up
+  // through the slice just before the home, which then sees transit in every
+  // cycle and injects only into the slots that its reservation empties. Shared
+  // fairly, the 112 requests that seven clients can hold take about 224 cycles,
+  // and the bound of 500 leaves room for the reservation itself. A slice that
+  // never reserves waits for the whole phase.
+  localparam int STARVE_CYCLES = 900;
+  localparam int STARVE_BOUND = 500;
+
+  task automatic starve_ring();
+    foreach (ready_percent[c])
+      ready_percent[c] = 100;
+    traffic_learn_percent = 100;
+    traffic_port_percent = 0;
+    traffic_mode = MODE_CHECK;
+    for (int position = 0; position < CLIENTS; position++) begin
+      int starved;
+      int home;
+      int first;
+      int late;
+      int longest[CLIENTS];
+      starved = RING_ORDER[position];
+      home = RING_ORDER[(position + 1) % CLIENTS];
+      for (int c = 0; c < CLIENTS; c++) begin
+        client_keys[c].delete();
+        longest[c] = 0;
+        if (c != home)
+          for (int k = 0; k < 16; k++)
+            client_keys[c].push_back(bank_key(home, position % 2, 3));
+      end
+
+      // Saturate the bank, then drain
+      first = requests.size();
+      traffic_on = 1;
+      idle_cycles(STARVE_CYCLES);
+      traffic_on = 0;
+      wait_idle(10000);
+
+      // Check that every client was served
+      late = 0;
+      for (int id = first; id < requests.size(); id++) begin
+        int c;
+        int latency;
+        c = requests[id].client;
+        latency = int'(requests[id].answer_cycle - requests[id].start_cycle);
+        longest[c] = latency > longest[c] ? latency : longest[c];
+        if (latency > STARVE_BOUND) begin
+          late++;
+          if (late <= 3)
+            fail($sformatf("hotspot: %s answered after %0d cycles with bank %0d of slice %0d saturated, at most %0d expected",
+                           request_text(id), latency, position % 2, home, STARVE_BOUND));
+        end
+      end
+      $display("hotspot: bank %0d of slice %0d saturated, longest wait of slice %0d %0d cycles, of all %0d", position % 2,
+               home, starved, longest[starved], longest.max()[0]);
+      idle_probe($sformatf("after saturating bank %0d of slice %0d", position % 2, home));
+    end
   endtask
 
   function automatic int first_learner(int ids[$]);
@@ -2453,6 +2479,7 @@ module fdb_tb;
     endcase
     wait_idle(10000);
     idle_cycles(64);
+    report_ready_limits();
     finish_run();
   end
 

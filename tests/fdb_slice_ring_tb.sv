@@ -213,79 +213,16 @@ module fdb_slice_ring_tb;
   int          injections[2];
   int          foreign_passed[2];
 
-  // Clock from +period_ns
-  initial begin
-    int high_ps;
-    int low_ps;
-    if ($value$plusargs("period_ns=%f", period_ns))
-      ;
-    high_ps = int'(period_ns * 500.0);
-    low_ps = int'(period_ns * 1000.0) - high_ps;
-    forever begin
-      #(low_ps * 0.001);
-      clk = 1'b1;
-      #(high_ps * 0.001);
-      clk = 1'b0;
-    end
-  end
-
-  // Reporting
-  function automatic void fail(string message);
-    errors++;
-    $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 20)
-      finish_run();
-  endfunction
-
-  function automatic void finish_run();
-    if (finished)
-      return;
-    finished = 1;
-    $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors in %s", errors, test_name);
-    $finish;
-  endfunction
+  `include "tb/fdb_tb_helpers.svh"
 
   function automatic string ring_name(int r);
     return r == REQUEST_RING ? "reqring" : "respring";
   endfunction
 
-  // Low 16 key bits for each change of the CRC, as the CRC is affine in the key
-  int tail_of[65536];
-
-  function automatic void build_tails();
-    logic [15:0] column[16];
-    logic [15:0] base;
-    base = key_crc(60'd0);
-    for (int i = 0; i < 16; i++)
-      column[i] = key_crc(60'd1 << i) ^ base;
-    for (int v = 0; v < 65536; v++) begin
-      logic [15:0] change;
-      change = 16'd0;
-      for (int i = 0; i < 16; i++)
-        if (v[i])
-          change ^= column[i];
-      tail_of[change] = v;
-    end
-  endfunction
-
   // A random key in a given set, with a given VLAN when vlan is not negative
   function automatic logic [59:0] key_at(int set, int vlan);
     logic [59:0] key;
-    logic [15:0] target;
-    logic [11:0] place;
-    place = 12'(set);
-    key = 60'(random.next());
-    if (vlan >= 0)
-      key[59:48] = 12'(vlan);
-    key[15:0] = 16'd0;
-    target = {4'(random.next()), place[7:0], place[8], place[11:9]};
-    key[15:0] = 16'(tail_of[key_crc(key) ^ target]);
-    if (set_number(key) != set)
-      fail($sformatf("key %h placed in set %0d, wanted %0d", key, set_number(key), set));
+    key = placed_key(set, vlan);
     set_used[set] = 1;
     key_busy[key] = 0;
     return key;
@@ -336,23 +273,13 @@ module fdb_slice_ring_tb;
           drive_link(r);
         end
       end
-      if (cycle > cycle_limit) begin
-        fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
-        finish_run();
-      end
+      check_watchdog();
     end
   end
 
   // Hold rst_n low, then wait for the clear with every valid and ready at 0
   function automatic void step_reset();
-    if (reset_remaining > 0) begin
-      rst_n = 1'b0;
-      reset_remaining--;
-      if (reset_remaining == 0)
-        reset_high_cycle = cycle + 1;
-    end else begin
-      rst_n = 1'b1;
-    end
+    drive_reset();
     if (live || cycle < 4)
       return;
     if (client_resp_valid || reqring_out_valid || respring_out_valid || reqring_in_credit || respring_in_credit)
@@ -524,19 +451,13 @@ module fdb_slice_ring_tb;
   endfunction
 
   function automatic int free_tag();
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      bit used;
-      logic [5:0] tag;
-      tag = 6'(tag_next);
-      tag_next = (tag_next + 1) % 64;
-      used = 0;
-      foreach (client_outstanding[i])
-        if (client_requests[client_outstanding[i]].tag == tag)
-          used = 1;
-      if (!used)
-        return int'(tag);
-    end
-    return 0;
+    bit held[64];
+    int tag;
+    foreach (client_outstanding[i])
+      held[client_requests[client_outstanding[i]].tag] = 1;
+    tag = first_free_tag(tag_next, held);
+    tag_next = (tag + 1) % 64;
+    return tag;
   endfunction
 
   // Client: response side, then request side
@@ -1033,7 +954,6 @@ module fdb_slice_ring_tb;
     own_code = 4'(slice + 1);
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd17 + 64'(slice));
     model = new();
-    build_tails();
     $display("test %s seed %0d slice %0d period %0.3f ns", test_name, seed, slice, period_ns);
 
     // Split the other slices into request sources and transit destinations

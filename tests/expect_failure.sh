@@ -1,0 +1,27 @@
+# Failure expectation of the check scripts
+# The caller sets check to its own name and passed and failed to 0.
+
+# Expect a nonzero exit and every named FAIL line in the log
+expect_failure() {
+  local name=$1 log=$2 code=$3
+  shift 3
+  local missing=0
+  if [ "$code" -eq 0 ]; then
+    echo "$check: $name passed a faulty input"
+    missing=1
+  fi
+  for pattern in "$@"; do
+    if ! grep -qE "^  FAIL  $pattern" "$log"; then
+      echo "$check: $name did not report: $pattern"
+      missing=1
+    fi
+  done
+  if [ $missing -eq 0 ]; then
+    echo "$check: $name failed as it must (exit $code, $(grep -c '^  FAIL ' "$log") FAIL lines)"
+    grep -E '^  FAIL ' "$log"
+    passed=$((passed + 1))
+  else
+    tail -n 5 "$log"
+    failed=$((failed + 1))
+  fi
+}
