@@ -9,10 +9,12 @@ RESTAMP := $(shell python3 scripts/restamp.py 1>&2)
 endif
 
 include flow/flow.mk
+include flow/views.mk
+include flow/budget.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early ci-grid
 
 # Build both levels through placement

@@ -1,7 +1,11 @@
 #!/usr/bin/env bash
-# Flat clock report at the slow corner, with the fast corner for information
+# Flat clock report at both corners
 set -uo pipefail
 cd "$(dirname "$0")/.."
+root=${BUILD_ROOT:-build}
+export FLAT_TOP_OUT=${FLAT_TOP_OUT:-$root/signoff/fdb_top}
+export FLAT_SLICE_OUT=${FLAT_SLICE_OUT:-$root/signoff/fdb_slice}
+export SLICE_VIEWS=${SLICE_VIEWS:-$root/fdb_slice/views}
 report=${CLOCK_REPORT_FILE:-build/reports/clock_report.txt}
 limit=${FLAT_TIMEOUT:-3600}
 work=$(dirname "$report")
@@ -42,5 +46,8 @@ fi
 
 # Print the summary
 grep -E '^  (total|top|u_slice[0-9]+) ' "$work/clock_report_slow.txt" | head -10
-grep -E '^  (PASS|FAIL) +(skew|insertion|hold buffer share) total' "$work/clock_report_slow.log"
+for corner in slow fast; do
+  grep -E '^  (PASS|FAIL) +(skew|insertion|hold buffer share) total' "$work/clock_report_$corner.log" | sed "s/\$/  $corner/"
+done
+grep -E '^  (PASS|FAIL) +slice latency' "$work/clock_report_slow.log"
 echo "clock_report: PASS (report in $report)"

@@ -3,10 +3,17 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "build/reports/clock_report_$flat_corner.txt"}]
-set judged [expr {$flat_corner eq "slow"}]
 set skew_limit 100
 set insertion_limit 595
 set hold_share_limit 10
+
+# Slice latency in each placement against the budget's figure, in ps
+# The tolerance is half the 10 ps by which the slice pins may differ, so that
+# an error in the figure stays below the pins' own mismatch.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/fdb_slice/views"}]
+set latency_file [expr {[info exists ::env(SLICE_LATENCY_FILE)] ? $::env(SLICE_LATENCY_FILE) : "$slice_views/fdb_slice_clock_latency.txt"}]
+set latency_tolerance 5
+set latency_judged [expr {$flat_corner eq "slow"}]
 
 # Repair names every hold buffer it inserts hold<N>
 set hold_pattern {^hold\d+$}
@@ -17,22 +24,10 @@ proc say {{text ""}} {
   puts $text
 }
 
-# Judge a figure at the slow corner, print it at the fast one
-proc figure {name value relation limit unit} {
-  if {$::judged} {
-    verdict $name $value $relation $limit $unit
-    lappend ::lines [lindex $::flat_checks end]
-  } else {
-    say [format "  info  %-44s %10.1f %s" $name $value $unit]
-  }
-}
-
-proc arrival {pin side} {
-  set value [get_property $pin arrival_${side}_rise]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    error "[get_full_name $pin] has no clock arrival ($value)"
-  }
-  return $value
+# Judge a figure and keep its verdict in the report
+proc figure {name value relation limit unit {where ""}} {
+  verdict $name $value $relation $limit $unit $where
+  lappend ::lines [lindex $::flat_checks end]
 }
 
 if {[catch {
@@ -56,7 +51,7 @@ if {[catch {
   set port_late [arrival $clock_port max]
   set groups [concat top $slices total]
   foreach group $groups {
-    dict set sinks $group {registers {} srams {} insertion {}}
+    dict set sinks $group {registers {} srams {} insertion {} register_insertion {}}
   }
   set gates 0
   foreach pin [all_registers -clock_pins] {
@@ -73,6 +68,9 @@ if {[catch {
       dict with sinks $group {
         lappend $kind $latency
         lappend insertion $late
+        if {$kind eq "registers"} {
+          lappend register_insertion $late
+        }
       }
     }
   }
@@ -83,7 +81,8 @@ if {[catch {
   if {$gates} {
     say "  $gates clock gates are no sinks and are left out"
   }
-  say [format "  %-9s %7s %6s %8s %8s %8s %8s %8s %8s %9s" level registers srams earliest latest skew "reg min" "reg max" "sram max" insertion]
+  say [format "  %-9s %7s %6s %8s %8s %8s %8s %8s %8s %9s %9s %9s" level registers srams earliest latest skew "reg min" "reg max" \
+    "sram max" "ins min" "ins mean" "ins max"]
   foreach group $groups {
     dict with sinks $group {
       set all [concat $registers $srams]
@@ -93,8 +92,11 @@ if {[catch {
       set register_max [tcl::mathfunc::max {*}$registers]
       set sram_max [expr {[llength $srams] ? [format %.1f [tcl::mathfunc::max {*}$srams]] : "-"}]
       set worst_insertion [tcl::mathfunc::max {*}$insertion]
-      say [format "  %-9s %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8s %9.1f" $group [llength $registers] [llength $srams] \
-        $earliest $latest [expr {$latest - $earliest}] $register_min $register_max $sram_max $worst_insertion]
+      set least_insertion [tcl::mathfunc::min {*}$insertion]
+      set mean_insertion [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
+      say [format "  %-9s %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8s %9.1f %9.1f %9.1f" $group [llength $registers] [llength $srams] \
+        $earliest $latest [expr {$latest - $earliest}] $register_min $register_max $sram_max $least_insertion $mean_insertion \
+        $worst_insertion]
       dict set results $group skew [expr {$latest - $earliest}]
       dict set results $group insertion $worst_insertion
       dict set results $group register_min $register_min
@@ -104,22 +106,15 @@ if {[catch {
       }
     }
   }
+  say "  Insertion (ins) counts over registers and SRAMs alike."
   say ""
 
   # Compare with the plan's own budgets
   say "Plan budgets (information only)"
+  set slice_pins [slice_pin_arrivals $slices]
   set pin_arrivals {}
   foreach slice $slices {
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects [get_nets $slice/clk]] {
-      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
-        lappend loads [expr {[arrival $pin max] - $port_late}]
-      }
-    }
-    if {![llength $loads]} {
-      error "no cell takes the clock inside $slice"
-    }
-    lappend pin_arrivals [tcl::mathfunc::max {*}$loads]
+    lappend pin_arrivals [lindex [dict get $slice_pins $slice] 1]
     say [format "  %-9s clock at its first cells %6.1f ps (300), SRAMs lead its earliest register by %5.1f ps (20 to 30)" \
       $slice [lindex $pin_arrivals end] [dict get $results $slice sram_lead]]
   }
@@ -127,6 +122,47 @@ if {[catch {
   say [format "  slice clock pins within %.1f ps of each other (10)" $pin_spread]
   say [format "  registers of all levels within %.1f ps (40)" \
     [expr {[dict get $results total register_max] - [dict get $results total register_min]}]]
+  say ""
+
+  # Measure each slice's own latency in its placement
+  # The budget's figure is the late arrival at the registers of the slice
+  # alone, so each placement is measured on the late arrival too, from its pin.
+  say "Slice latency in each placement, late arrival in ps"
+  say "  Pin is the arrival at the slice's clk pin from the clk port, and the latency is the arrival at"
+  say "  the slice's registers (SRAMs left out) less that at its pin."
+  set budget_latency ""
+  set latency_error ""
+  if {!$latency_judged} {
+    say "  Budget: given at the slow corner only, so this corner is for information"
+  } elseif {[catch {
+    set file [open [need_file $latency_file]]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^mean_ps ([0-9.]+)$} $text -> budget_latency]} {
+      error "no mean_ps line in $latency_file"
+    }
+    say [format "  Budget: %.1f ps from %s, each placement's mean within %d ps of it" $budget_latency $latency_file \
+      $latency_tolerance]
+  } latency_error]} {
+    set latency_error [lindex [split $latency_error \n] 0]
+    say "  Budget: none ($latency_error)"
+  }
+  say [format "  %-9s %8s %8s %8s %8s %8s %8s" level pin "pin slew" "lat min" "lat mean" "lat max" "off"]
+  foreach slice $slices {
+    lassign [dict get $slice_pins $slice] - pin slew
+    set latencies [lmap time [dict get $sinks $slice register_insertion] {expr {$time - $pin}}]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set off -
+    if {$budget_latency ne ""} {
+      set off [format %+.1f [expr {$mean - $budget_latency}]]
+    }
+    say [format "  %-9s %8.1f %8.1f %8.1f %8.1f %8.1f %8s" $slice $pin $slew [tcl::mathfunc::min {*}$latencies] $mean \
+      [tcl::mathfunc::max {*}$latencies] $off]
+    dict set results $slice placement_latency $mean
+  }
+  set means [lmap slice $slices {dict get $results $slice placement_latency}]
+  say [format "  The placements' means lie within %.1f ps of each other." \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
   say ""
 
   # Sum the cell area and the hold buffers of each level
@@ -194,13 +230,30 @@ if {[catch {
   }
   # The target is a share of the total cell area; each instance's own
   # share is printed beside it
-  if {$judged} {
-    foreach group $groups {
-      if {$group eq "total"} {
-        figure "hold buffer share total" [dict get $results total hold_share] <= $hold_share_limit %
-      } else {
-        say [format "  info  %-44s %10.1f %%" "hold buffer share $group" [dict get $results $group hold_share]]
-      }
+  foreach group $groups {
+    if {$group eq "total"} {
+      figure "hold buffer share total" [dict get $results total hold_share] <= $hold_share_limit %
+    } else {
+      say [format "  info  %-44s %10.1f %%" "hold buffer share $group" [dict get $results $group hold_share]]
+    }
+  }
+
+  # Judge each placement's latency against the budget at the slow corner
+  # A missing budget fails these figures alone, so the others still stand.
+  if {$latency_judged && $budget_latency eq ""} {
+    set line "  FAIL  slice latency of the placements, no budget to judge against: $latency_error"
+    puts $line
+    lappend lines $line
+    lappend flat_checks $line
+    incr flat_failures
+  }
+  foreach slice $slices {
+    set mean [dict get $results $slice placement_latency]
+    if {!$latency_judged} {
+      say [format "  info  %-44s %10.1f ps" "slice latency $slice" $mean]
+    } elseif {$budget_latency ne ""} {
+      figure "slice latency $slice off the budget" [format %.1f [expr {abs($mean - $budget_latency)}]] <= $latency_tolerance ps \
+        [format "mean %.1f ps against %.1f" $mean $budget_latency]
     }
   }
 } message]} {
@@ -218,5 +271,5 @@ if {$flat_failures} {
   puts "clock_report $flat_corner: FAIL ($flat_failures of [llength $flat_checks] figures missed)"
   exit 1
 }
-puts "clock_report $flat_corner: [expr {$judged ? "PASS ([llength $flat_checks] figures)" : "done, for information"}]"
+puts "clock_report $flat_corner: PASS ([llength $flat_checks] figures)"
 exit 0

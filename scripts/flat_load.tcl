@@ -258,3 +258,41 @@ proc owner {name} {
   }
   return top
 }
+
+# Read the rising edge's arrival at a pin, early (min) or late (max)
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "[get_full_name $pin] has no clock arrival ($value)"
+  }
+  return $value
+}
+
+# Find the clock at each slice's clk pin: arrival from the clk port, early
+# and late, and the late rising slew
+# A hierarchical pin has no arrival of its own, so the cells that its net
+# reaches inside the slice stand for it: the slice's root buffers, which
+# stand on the pin.
+proc slice_pin_arrivals {slices} {
+  set clock_port [sta::get_port_pin_error port [get_ports clk]]
+  set port_early [arrival $clock_port min]
+  set port_late [arrival $clock_port max]
+  set result {}
+  foreach slice $slices {
+    set early {}
+    set late {}
+    set slews {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $slice/clk]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend early [expr {[arrival $pin min] - $port_early}]
+        lappend late [expr {[arrival $pin max] - $port_late}]
+        lappend slews [get_property $pin slew_max_rise]
+      }
+    }
+    if {![llength $late]} {
+      error "no cell takes the clock inside $slice"
+    }
+    dict set result $slice [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$slews]]
+  }
+  return $result
+}

@@ -108,6 +108,10 @@ step clock-report make clock-report
 step figures make figures
 step figures-fail make check-figures-fail
 
+# Write the hand-off views and the budget file
+step views make views
+step budget make budget
+
 echo "signoff_all: verdicts"
 cat "$verdicts"
 exit $status

@@ -2,35 +2,14 @@
 # Figure scripts on faulty inputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
-work=build/flat/faulty
+work=${CHECK_WORK:-build/flat/faulty}
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
 failed=0
 
-# Expect a nonzero exit and every named FAIL line in the output
-expect_failure() {
-  local name=$1 log=$2 code=$3
-  shift 3
-  local missing=0
-  if [ "$code" -eq 0 ]; then
-    echo "check_figures_fail: $name passed a faulty input"
-    missing=1
-  fi
-  for pattern in "$@"; do
-    if ! grep -qE "^  FAIL  $pattern" "$log"; then
-      echo "check_figures_fail: $name did not report: $pattern"
-      missing=1
-    fi
-  done
-  if [ $missing -eq 0 ]; then
-    echo "check_figures_fail: $name failed as it must (exit $code, $(grep -c '^  FAIL ' "$log") FAIL lines)"
-    passed=$((passed + 1))
-  else
-    tail -5 "$log"
-    failed=$((failed + 1))
-  fi
-}
+check=check_figures_fail
+source tests/expect_failure.sh
 
 # Write the hand-written faulty flat case
 flat_case=$work/flat_faulty
@@ -66,14 +45,16 @@ expect_failure "clock report time-out" $work/clock_timeout.log $code
 unset FLAT_TOP_OUT FLAT_SLICE_OUT
 
 # Write the faulty slice and top
-slice_source=build/fdb_slice/final/fdb_slice.odb
-top_source=build/fdb_top/final/fdb_top.odb
-[ -f "$slice_source" ] || slice_source=build/fdb_slice/3_3_detail_place.odb
-[ -f "$top_source" ] || top_source=build/fdb_top/3_3_detail_place.odb
-echo "check_figures_fail: faulty copies of $slice_source and $top_source"
-if ! FAULTY_OUT=$work FAULTY_SLICE_SOURCE=$slice_source FAULTY_TOP_SOURCE=$top_source \
+root=${BUILD_ROOT:-build}
+placed_source=$root/fdb_slice/3_3_detail_place.odb
+slice_source=$root/fdb_slice/final/fdb_slice.odb
+top_source=$root/fdb_top/final/fdb_top.odb
+[ -f "$slice_source" ] || slice_source=$placed_source
+[ -f "$top_source" ] || top_source=$root/fdb_top/3_3_detail_place.odb
+echo "check_figures_fail: faulty copies of $placed_source, $slice_source and $top_source"
+if ! FAULTY_OUT=$work FAULTY_SLICE_SOURCE=$slice_source FAULTY_PLACED_SOURCE=$placed_source FAULTY_TOP_SOURCE=$top_source \
     timeout 600 openroad -no_init -no_splash -exit tests/cases/figures_faulty.tcl > $work/copies.log 2>&1 \
-    || [ ! -s $work/fdb_slice.odb ] || [ ! -s $work/fdb_top.odb ]; then
+    || [ ! -s $work/fdb_slice.odb ] || [ ! -s $work/fdb_slice_placed.odb ] || [ ! -s $work/fdb_top.odb ]; then
   tail -5 $work/copies.log
   echo "check_figures_fail: could not write the faulty copies"
   failed=$((failed + 1))
@@ -81,19 +62,19 @@ else
   grep -E "^(Swapped|Added|Moved)" $work/copies.log
 
   # Measure them with a drop of 3.3% at u_slice5
-  echo "check_figures_fail: physical figures on the faulty copies"
-  FIGURES_SLICE_ODB=$work/fdb_slice.odb FIGURES_TOP_ODB=$work/fdb_top.odb \
+  echo "check_figures_fail: physical figures on the faulty copies, the placed slice over 53%"
+  FIGURES_SLICE_ODB=$work/fdb_slice.odb FIGURES_PLACED_ODB=$work/fdb_slice_placed.odb FIGURES_TOP_ODB=$work/fdb_top.odb \
     FLAT_TOP_OUT=tests/cases/figures_faulty/fdb_top FLAT_SLICE_OUT=tests/cases/figures_faulty/fdb_slice \
     timeout 600 openroad -no_init -no_splash -exit scripts/physical_figures.tcl > $work/figures.log 2>&1
   expect_failure "physical figures" $work/figures.log $? \
-    "slice utilisation" "SLVT share of cells, slice" "SLVT share of cells, all" "widest channel" "cells in the channels" \
+    "slice utilisation, placed" "SLVT share of cells, slice" "SLVT share of cells, all" "widest channel" "cells in the channels" \
     "flat static drop VDD"
 
   # Spoil one line of the top's voltage file
   echo "check_figures_fail: physical figures with an unreadable voltage"
   cp -r tests/cases/figures_faulty/fdb_top $work/garbled
   sed -i '3s/,[^,]*$/,unreadable/' $work/garbled/ir/VDD.voltage.csv
-  FIGURES_SLICE_ODB=$work/fdb_slice.odb FIGURES_TOP_ODB=$work/fdb_top.odb \
+  FIGURES_SLICE_ODB=$work/fdb_slice.odb FIGURES_PLACED_ODB=$work/fdb_slice_placed.odb FIGURES_TOP_ODB=$work/fdb_top.odb \
     FLAT_TOP_OUT=$work/garbled FLAT_SLICE_OUT=tests/cases/figures_faulty/fdb_slice \
     timeout 600 openroad -no_init -no_splash -exit scripts/physical_figures.tcl > $work/figures_garbled.log 2>&1
   expect_failure "physical figures, unreadable voltage" $work/figures_garbled.log $? ".*cannot read the line"

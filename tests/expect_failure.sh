@@ -1,17 +1,23 @@
 # Failure expectation of the check scripts
 # The caller sets check to its own name and passed and failed to 0.
 
-# Expect a nonzero exit and every named FAIL line in the log
+# Expect a nonzero exit and every named line in the log
+# A pattern that begins with PASS or FAIL names a whole verdict line, any
+# other the text of a FAIL line.
 expect_failure() {
   local name=$1 log=$2 code=$3
   shift 3
-  local missing=0
+  local missing=0 line
   if [ "$code" -eq 0 ]; then
     echo "$check: $name passed a faulty input"
     missing=1
   fi
   for pattern in "$@"; do
-    if ! grep -qE "^  FAIL  $pattern" "$log"; then
+    case $pattern in
+      PASS*|FAIL*) line="^  $pattern" ;;
+      *) line="^  FAIL  $pattern" ;;
+    esac
+    if ! grep -qE "$line" "$log"; then
       echo "$check: $name did not report: $pattern"
       missing=1
     fi

@@ -25,8 +25,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Swapped $swapped slice cells to SLVT"
+odb::write_db $db $out/fdb_slice.odb
 
-# Add 600 um2 of unconnected buffers, about 3% of the core
+# Add 600 um2 of unconnected buffers to the placed slice, about 3% of the core
+set db [read_copy $::env(FAULTY_PLACED_SOURCE)]
+set block [[$db getChip] getBlock]
 set buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,8 +40,8 @@ for {set index 0} {$index < $count} {incr index} {
   $inst setLocation [$core xMin] [$core yMin]
   $inst setPlacementStatus PLACED
 }
-puts "Added $count buffers of [format %.3f $buffer_area] um2 to the slice"
-odb::write_db $db $out/fdb_slice.odb
+puts "Added $count buffers of [format %.3f $buffer_area] um2 to the placed slice"
+odb::write_db $db $out/fdb_slice_placed.odb
 
 # Move u_slice2 down by 8 um, which widens the channel above it
 set db [read_copy $::env(FAULTY_TOP_SOURCE)]

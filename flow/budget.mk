@@ -1,0 +1,11 @@
+# Slice budget for chip integration
+
+.PHONY: budget check-budget-fail
+
+# Write the slice clock latency, the slice clock pin arrivals and the port budgets to build/views/fdb_budget.txt
+budget:
+	scripts/budget.sh
+
+# Run the budget on faulty inputs, which must fail
+check-budget-fail:
+	tests/check_budget_fails.sh
