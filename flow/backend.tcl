@@ -150,3 +150,30 @@ proc report_clock_stage {stage} {
   }
   close $file
 }
+
+# Load a placed stage for repair against its clock tree
+# With clock_tree_built set, the SDC measures the registers' mean clock
+# arrival on the tree, and the port budgets count from it.
+proc load_repair_stage {odb} {
+  read_corner_libraries
+  read_db $::stage_dir/$odb
+  set_parasitics
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+}
+
+# Load a routed stage with its extraction at both corners
+proc load_extracted_route {odb spef} {
+  read_corner_libraries
+  read_db $::stage_dir/$odb
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::stage_dir/$spef
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  report_corner_stage "detailed route"
+}

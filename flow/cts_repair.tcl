@@ -3,18 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
 # Load both corners and the tree
-read_corner_libraries
-read_db $stage_dir/4_1_cts.odb
-set_parasitics
-estimate_parasitics -placement
-
-# Read the constraints against the built tree
-# With clock_tree_built set, the SDC measures the registers' mean clock
-# arrival on this tree, and the port budgets count from it.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+load_repair_stage 4_1_cts.odb
 estimate_parasitics -placement
 report_corner_stage "clock tree"
 

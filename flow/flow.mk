@@ -68,7 +68,7 @@ $(SLICE_BUILD)/3_2_resize.odb: $(SLICE_BUILD)/3_1_global_place.odb flow/resize.t
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/resize.tcl RUN_LOG_NAME_STEM=3_2_resize
 	python3 scripts/restamp.py record $@ $^
 
-$(SLICE_BUILD)/3_3_detail_place.odb: $(SLICE_BUILD)/3_2_resize.odb flow/detail_place.tcl
+$(SLICE_BUILD)/3_3_detail_place.odb: $(SLICE_BUILD)/3_2_resize.odb flow/detail_place.tcl flow/fences.tcl
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/detail_place.tcl RUN_LOG_NAME_STEM=3_3_detail_place
 	python3 scripts/restamp.py record $@ $^
 
@@ -128,7 +128,7 @@ $(TOP_BUILD)/3_2_resize.odb: $(TOP_BUILD)/3_1_global_place.odb flow/resize.tcl f
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/resize.tcl RUN_LOG_NAME_STEM=3_2_resize
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/3_3_detail_place.odb: $(TOP_BUILD)/3_2_resize.odb flow/detail_place.tcl
+$(TOP_BUILD)/3_3_detail_place.odb: $(TOP_BUILD)/3_2_resize.odb flow/detail_place.tcl flow/fences.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/detail_place.tcl RUN_LOG_NAME_STEM=3_3_detail_place
 	python3 scripts/restamp.py record $@ $^
 

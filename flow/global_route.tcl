@@ -3,14 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
 # Load both corners and the repaired tree
-read_corner_libraries
-read_db $stage_dir/4_2_repair.odb
-set_parasitics
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+load_repair_stage 4_2_repair.odb
 
 # Set the routing layers
 # Signals and the clock stay below the level's top layer, M6 in a slice.
@@ -45,7 +38,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

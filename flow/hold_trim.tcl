@@ -3,15 +3,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
 # Load both corners with the extracted parasitics
-read_corner_libraries
-read_db $stage_dir/5_2_route.odb
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $stage_dir/5_2_route.spef
-}
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-report_corner_stage "detailed route"
+load_extracted_route 5_2_route.odb 5_2_route.spef
 
 # Speed up the clock of each register that misses hold
 # An inserted hold buffer would need a new route, and the router then
@@ -48,6 +40,36 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 
   }
 }
 puts "Clock buffers swapped to SLVT: $swapped"
+
+# Speed up the driver of each net over the slew target
+# The routed slice of run 22 read 321 to 323 ps at three load pins, on a
+# tie net and on a net of wide fanout. The driver's SLVT twin drives the
+# same wire faster and the routing stands. A swap that lowers no slew or
+# costs setup or hold anywhere is undone.
+source $::env(FLOW_DIR)/vt_swap.tcl
+set slew_target 300.0
+set swaps {}
+foreach miss [slew_misses] {
+  lassign $miss name slew
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [sta::find_pin $name]] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    puts [format "Slew at %s: %.1f ps, no cell drives it" $name $slew]
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set twin [twin_master [$inst getMaster] L SL]
+  if {$twin ne "NULL"} {
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    try_swap $inst $twin "slew at $name" {
+      expr {[get_property [sta::find_pin $name] slew_max] < $slew - 1.0
+            && [sta::worst_slack_cmd max] >= $setup_before
+            && [sta::worst_slack_cmd min] >= $hold_before}
+    }
+  }
+  puts [format "Slew at %s: %.1f ps" $name [get_property [sta::find_pin $name] slew_max]]
+}
+puts "Pins over the slew target after the trim: [llength [slew_misses]]"
 report_corner_stage "hold trim"
 
 save_stage 5_3_trim.odb

@@ -17,7 +17,7 @@ ORFS_TOP_REPAIR = $(ORFS_TOP_BACKEND) SDC_FILE=$(CURDIR)/$(TOP_FLOW_SDC)
 cts-top: $(TOP_BUILD)/4_1_cts.odb
 repair-top: $(TOP_BUILD)/4_2_repair.odb
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb flow/fdb_top/clock_tree.tcl flow/fdb_top/config.mk $(FLOW_COMMON) flow/backend.tcl
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb $(SLICE_LATENCY) flow/fdb_top/clock_tree.tcl flow/fences.tcl flow/fdb_top/config.mk $(FLOW_COMMON) flow/backend.tcl
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	python3 scripts/restamp.py record $@ $^
 
@@ -27,11 +27,21 @@ $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/b
 	python3 scripts/restamp.py record $@ $^
 
 # Top routing
+# The long nets' wire sets their slew, and their extracted slew read up to
+# 1.8 times the global route's estimate near the target (run 20), so nets
+# whose pins span over 120 um are repaired again to 150 ps.
+TOP_ROUTE_HOLD_MARGIN = 6
+TOP_LONG_NET_SPAN     = 120
+TOP_LONG_NET_SLEW     = 150
+
 global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/global_route.tcl flow/fdb_top/trunk_rule.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
-	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/global_route.tcl flow/backend.tcl flow/fdb_top/long_nets.tcl \
+                          flow/fences.tcl flow/fdb_top/trunk_rule.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
+	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/long_nets.tcl RUN_LOG_NAME_STEM=5_1_long_nets \
+	  LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) LONG_NET_SLEW=$(TOP_LONG_NET_SLEW)
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/trunk_rule.tcl RUN_LOG_NAME_STEM=5_1_trunk_rule
 	python3 scripts/restamp.py record $@ $^
 
@@ -48,7 +58,7 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/extract.tcl
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_trim.tcl flow/backend.tcl $(TOP_SDC)
+$(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_trim.tcl flow/vt_swap.tcl flow/backend.tcl $(TOP_SDC)
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_trim.tcl RUN_LOG_NAME_STEM=5_3_trim
 	python3 scripts/restamp.py record $@ $^
 

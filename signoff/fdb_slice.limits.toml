@@ -31,3 +31,8 @@ uncertainty_ns = [0.010, 0.030]
 # SRAM power for the drop analysis
 [power]
 macro_mw.fakeram_256x64 = 1.5
+
+# outline fixed at RTL freeze: 117.396 x 177.120 um, drawn at 53% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 20793.2

@@ -64,10 +64,6 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# SRAM power for the drop analysis
-[power]
-macro_mw.fakeram_256x64 = 1.5
-
 # sustained throughput over the eight clients, requests per 1000 cycles
 [[goal]]
 figure = "bench_requests_per_kcycle"

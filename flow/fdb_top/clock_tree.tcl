@@ -268,27 +268,7 @@ foreach entry $gate_pins {
 # Legalise the trunk and keep it in place
 # A buffer that lands in a station fence joins it, because the detailed
 # placer would otherwise push it out and break the symmetry of the arms.
-proc adopt_into_fences {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    set adopted 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr adopted
-      }
-    }
-    if {$adopted} {
-      puts "Fence [$region getName] takes $adopted more cells"
-    }
-  }
-}
+source $::env(FLOW_DIR)/fences.tcl
 proc legalise {} {
   global_connect
   adopt_into_fences
@@ -359,8 +339,13 @@ proc slice_arrivals {} {
 # buffers in front of the group's tap driver.
 set pin_arrivals [dict values [slice_arrivals]]
 set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
-set target [expr {$pin_mean + $::env(SLICE_CLOCK_LATENCY)}]
-puts "Register target: [format %.1f $target] ps (slice pins [format %.1f $pin_mean] ps, slice latency $::env(SLICE_CLOCK_LATENCY) ps)"
+set latency_file [open $::env(SLICE_VIEW_DIR)/fdb_slice_clock_latency.txt]
+if {![regexp -line {^mean_ps ([0-9.]+)$} [read $latency_file] -> slice_latency]} {
+  error "no mean_ps in $::env(SLICE_VIEW_DIR)/fdb_slice_clock_latency.txt"
+}
+close $latency_file
+set target [expr {$pin_mean + $slice_latency}]
+puts "Register target: [format %.1f $target] ps (slice pins [format %.1f $pin_mean] ps, slice latency $slice_latency ps)"
 set delay_cell $::env(CLOCK_TAP_CELL)
 set delay_count 0
 set added {}

@@ -44,11 +44,10 @@ export PIN_LAYERS     = M5 M7
 
 # Clock tree
 # The trunk is built by script down the spine and the tool builds only the
-# trees below its taps. SLICE_CLOCK_LATENCY is the slice's own latency from
-# its clock pin to the mean of its registers at the slow corner, read on the
-# routed slice with its extracted parasitics and no driving cell, and the
-# top's registers are matched to it. CLOCK_DELAY_STEP is a first guess of
-# one delay buffer, which the script then measures.
+# trees below its taps. The top's registers are matched to the slice's own
+# latency, which scripts/slice_latency.tcl writes into the slice views from
+# the final slice. CLOCK_DELAY_STEP is a first guess of one delay buffer,
+# which the script then measures.
 export CLOCK_TRUNK_CELL       = BUFx24_ASAP7_75t_L
 export CLOCK_BRANCH_CELL      = BUFx12f_ASAP7_75t_L
 export CLOCK_TAP_CELL         = BUFx4_ASAP7_75t_L
@@ -57,7 +56,6 @@ export CLOCK_REPEATER_SPACING = 200
 export CLOCK_DELAY_STEP       = 25
 export CLOCK_TRIM_CELLS       = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
                                 BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-export SLICE_CLOCK_LATENCY    = 195
 
 # Routing
 # Clock nets route on M6 and M7, so that the trunk takes M7 down the spine.

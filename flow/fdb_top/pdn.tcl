@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Find the slice straps
 # The slice's supply pins are its M6 straps, VDD and VSS half a pitch apart.
 # The top's M8 straps over a slice are laid out in the slice's own frame so
-# that each lies over an M6 strap of its net in every row.
+# that each lies over an M6 strap of its net.
 set slice_master [[ord::get_db] findMaster fdb_slice]
 set strap_pitch 5.4
 set m8_width 1.6
@@ -60,6 +60,12 @@ set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 # Vias through V6 and V7 take a wider cut pitch than pdngen's default to
 # meet their spacing rules, and M8 to M9 vias likewise for the stream-out
 # of the wires.
+# M9 straps every 2.7 um, VDD and VSS in turn, so that each 16 um bump pad
+# covers three straps of its rail. M9 is thin, and with one or two straps
+# under a pad the drop crowded round the feed points (2.85% on run 20's
+# top, against 2%).
+set m9_pitch 5.4
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -68,7 +74,8 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$strap_pitc
   -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 3.8 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $m8_width -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $m8_width -spacing [expr {$m9_pitch / 2 - $m8_width}] \
+  -pitch $m9_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -78,11 +85,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the slices
 # M7 straps over each slice cross its M6 straps and drop onto them. The
-# top's M8 straps over the slice cross the M7 straps, and its M9 straps
-# cross the M8 straps.
+# top's M8 straps over the slice cross the M7 straps, one over each M6
+# strap, and its M9 straps cross the M8 straps.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells fdb_slice -halo {1 1 1 1}
 add_pdn_stripe -grid slice -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid slice -layer M8 -width $m8_width -spacing $m8_spacing -pitch [expr {2 * $strap_pitch}] \
+add_pdn_stripe -grid slice -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch \
   -offset $m8_offset -starts_with $starts_with
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch {0.34 0.08}

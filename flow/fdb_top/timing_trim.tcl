@@ -8,19 +8,12 @@
 # every other figure as it was or within its target.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
+source $::env(FLOW_DIR)/vt_swap.tcl
 
 # Load both corners with the extracted parasitics
 # The flow's SDC is the functional one with scan_enable free, so that the
 # shift paths are timed beside the functional ones.
-read_corner_libraries
-read_db $stage_dir/5_2_route.odb
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $stage_dir/5_2_route.spef
-}
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-report_corner_stage "detailed route"
+load_extracted_route 5_2_route.odb 5_2_route.spef
 
 # Targets, in ps
 # Sign-off's slew limit is the libraries' 320 ps. The finish stage reads
@@ -30,14 +23,6 @@ set slew_target 300.0
 
 set db [ord::get_db]
 set swaps {}
-
-# The twin of a master in another Vt, or NULL
-proc twin_master {master from to} {
-  if {![regsub "_${from}\$" [$master getName] "_${to}" name]} {
-    return NULL
-  }
-  return [$::db findMaster $name]
-}
 
 # The worst slack over both corners, in ps
 proc worst_slack {min_max} {
@@ -137,41 +122,6 @@ proc endpoint_slack {name min_max} {
     error "no endpoint $name"
   }
   return [get_property $pin slack_$min_max]
-}
-
-# The input pins over the slew target, with the worst slew of each
-proc slew_misses {} {
-  global slew_target
-  set misses {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $slew_target} {
-      lappend misses [list [get_full_name $pin] $slew]
-    }
-  }
-  return [lsort -real -decreasing -index 1 $misses]
-}
-
-# Swap a cell to a twin, and keep the swap only if the check passes
-# The check is a script that returns 1 to keep the swap.
-proc try_swap {inst twin reason check} {
-  set master [$inst getMaster]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $twin
-  set keep [uplevel 1 $check]
-  if {!$keep} {
-    $inst swapMaster $master
-  }
-  $inst setDoNotTouch $kept
-  if {$keep} {
-    lappend ::swaps [list [$inst getName] [$master getName] [$twin getName] $reason]
-    puts "Swapped [$inst getName] from [$master getName] to [$twin getName]: $reason"
-  }
-  return $keep
 }
 
 # Mend one endpoint by swapping cells to their twins, one at a time
