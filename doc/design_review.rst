@@ -19,14 +19,15 @@ show. The last three rows come from a second review, and the specification carri
      - Serious
      - Eight-flit receive buffers, which allow 8/7 and let a slice inject into a single free slot. The
        credit loop is stated register by register, and a register added to it needs a larger buffer.
-     - ``workload``, ring model
+     - ``workload``, and the model run ``ring``, which checks the loop at the model's size (three
+       registers and two to three places) rather than the eight places over seven cycles
    * - Reservation worked by withholding transit. With all slices reserving and holding one credit, or
        with one free place just downstream of a reserving slice that needs two, no slice forwards transit
        and no credit returns. The ring stops, then the banks, then all clients.
      - Serious
      - Transit is never held. A waiting slice writes its number into the reservation field that travels
        with the ring, and the others hold only their own injections.
-     - Ring model, ``hotspot``
+     - Model run ``ring``, started from the filled rings, and ``hotspot``
    * - A configuration read answer takes four response flits, but the arbiter reserved one place in the
        bank output buffer. Under remote load a read granted to maintenance loses flits and the
        configuration unit waits for ever, and waiting for four free places starves the read instead.
@@ -39,13 +40,13 @@ show. The last three rows come from a second review, and the specification carri
        neither flush nor sweep repairs it.
      - Serious
      - A learn that hits a static entry writes nothing and answers ``STATIC``.
-     - ``directed_table``, bank model
+     - ``directed_table``, model run ``bank``
    * - Software reads a set and writes static K into way 3 while a learn of K takes way 2. The set holds K
        twice, and a one-hot hit select returns the OR of two ports.
      - Serious
      - Writes and deletes name the key, and the home bank compares all four ways in the same
        read-modify-write as a learn. Hit select takes the lowest matching way.
-     - ``config_race``, bank model
+     - ``config_race``, model run ``bank``
    * - Registers spread over 50 ps with the SRAMs 50 ps ahead of the earliest register give 100 ps of flat
        skew, and 110 ps with the mismatch between slice clock pins.
      - Serious
@@ -76,7 +77,8 @@ show. The last three rows come from a second review, and the specification carri
      - Serious
      - No exemption for a reserving slice. A slice injects only when the passing field is empty or holds
        its own number, and it reserves again only after all its earlier marks are cleared.
-     - ``hotspot``, ring model
+     - ``hotspot`` (every answer within 500 cycles), model run ``ring_hotspot``, and model run
+       ``ring_exempt``, which must fail
    * - A reset shorter than the three-cycle reset pipeline leaves ready at 1 when ``rst_n`` rises. A
        request accepted in the first cycle after is then discarded by the reset still on its way.
      - Serious
@@ -88,4 +90,4 @@ show. The last three rows come from a second review, and the specification carri
      - Serious
      - Victim choice and ``FULL`` apply only to learns and writes. A delete that finds no key changes nothing and
        answers ``NOT_FOUND``.
-     - ``directed_config`` on a full set, bank model
+     - ``directed_config`` on a full set, model run ``bank``

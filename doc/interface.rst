@@ -1,11 +1,12 @@
 Haslemere-FDB interface
 =======================
 
-This guide gives what you see at the ports of ``fdb_top`` and ``fdb_slice``, the formats of requests,
-responses, ring flits and configuration packets, the exact latencies, and the outcome wherever two
-requests meet on one key, set, bank, ring link or configuration entry. Everything a testbench needs to
-check the design is stated here once. The block's structure and the reasons behind it are in the
-Haslemere-FDB specification.
+Haslemere-FDB is the MAC forwarding database of a campus switch. Its table is split over eight slices,
+which are joined by a request ring and a response ring. Each of eight clients sends lookups and learns to
+its own slice, and a configuration port writes, reads, deletes and flushes entries and paces the age
+sweep. This guide gives what you see at the ports of ``fdb_top`` and ``fdb_slice``, fully enough for you to
+check the design from it. The block's structure and the reasons behind it are in the Haslemere-FDB
+specification.
 
 Every port is synchronous to the rising edge of ``clk``. There is one clock domain.
 
@@ -39,8 +40,8 @@ Port                        Dir    Width   Meaning
 =========================== ====== ======= ==================================================================
 
 Every output is driven by a register, and every input is captured by a register, so each port has a
-full cycle outside the block less its budget. All handshakes follow the same rule: a transfer happens in
-a cycle in which valid and ready are both 1. A valid, once raised, must stay raised with its data unchanged
+full cycle outside the block less its budget. On every handshake a transfer happens in a cycle in which
+valid and ready are both 1. A valid, once raised, must stay raised with its data unchanged
 until the transfer. The block keeps to the same rule on its outputs.
 
 Scan chains 0 to 31 run through the slices, four a slice (slice s holds chains 4s to 4s + 3), and chains 32
@@ -62,9 +63,9 @@ Bits      Field   Meaning
 [47:0]    mac     MAC address of the key
 ========= ======= ===================================================================
 
-The key is bits [59:0], the VLAN above the MAC. A client may have at most 16 requests outstanding; ready
-stays 0 while it has 16 (a request is outstanding from its transfer until its response has been taken).
-Tags are the client's own business: the block does not check them for uniqueness.
+The key is bits [59:0], with the VLAN above the MAC. A request is outstanding from its transfer until its
+response has been taken. A client may have at most 16 requests outstanding, and ready stays 0 while it
+has 16. Tags belong to the client, and the block does not check them for uniqueness.
 
 Client response
 ---------------
@@ -86,7 +87,7 @@ Status     Name         Meaning
 0          ``OK``       Lookup served, or learn stored or refreshed (or left alone when nothing changed)
 1          ``STATIC``   Learn found the key as a static entry and changed nothing
 2          ``FULL``     Learn missed and every way of the set is static, so nothing was stored
-3          ``ERROR``    Reserved op; nothing was changed, hit and dest are 0
+3          ``ERROR``    Reserved op. Nothing was changed, and hit and dest are 0
 ========== ============ =================================================================================
 
 For a lookup, ``hit`` and ``dest`` give the entry's destination. For a learn that hits, ``dest`` is the
@@ -132,8 +133,8 @@ Configuration packets
 ---------------------
 
 A packet is a header beat, marked by ``cfg_in_first``, and the data beats that its command needs. Its last
-beat is marked by ``cfg_in_last``; a one-beat packet has both marks on the header. Bits [63:60] of the header
-give the command.
+beat is marked by ``cfg_in_last``, and a one-beat packet has both marks on the header. Bits [63:60] of the
+header give the command.
 
 ========= ============== ======= ====================================================================================
 Command   Name           Beats   Fields
@@ -167,7 +168,7 @@ Status       Name           Meaning
 0            ``OK``         Done
 2            ``FULL``       ``WRITE`` of an absent key to a set whose four ways are static
 3            ``NOT_FOUND``  ``DELETE`` of an absent key
-15           ``ERROR``      Malformed packet; the command field echoes the header as received
+15           ``ERROR``      Malformed packet. The command field echoes the header as received
 ============ ============== ===============================================================================
 
 =========== ===============================================================================
@@ -183,21 +184,6 @@ Beat 3      [11:0] destination, the rest 0
 set of each of its banks every ``interval`` cycles, in rising set order, wrapping from 255 to 0. A step waits
 while the bank's maintenance slot is busy, and the next step is counted from the end of that wait, so an
 interval shorter than the bank can serve (below 8 cycles under full load) gives the fastest sweep it allows.
-
-Reset and the clear
--------------------
-
-``rst_n`` is pipelined to every register with the same depth of 3 cycles, so the whole block enters reset
-3 cycles after ``rst_n`` is sampled low and leaves it 3 cycles after ``rst_n`` is sampled high. ``rst_n``
-must stay low for at least 8 cycles. A shorter pulse is not supported.
-
-From the third clock edge after ``rst_n`` is first sampled low, every ``_ready`` and ``_valid`` output is 0.
-In mode ``func`` the value of ``scan_out`` carries no meaning. Reset discards every request,
-response and configuration packet in flight; their responses never appear. After reset every bank writes
-zeros to all its sets, which takes 256 cycles, so the table is empty and the sweep is stopped.
-``client<N>_req_ready`` and ``cfg_in_ready`` stay 0 from reset until that clear has ended, and rise together
-for every client and the configuration port, at most 300 cycles after ``rst_n`` is sampled high. A request offered in the first cycle after ``rst_n`` rises simply waits for
-ready. A scan shift leaves every register undefined, so a reset must follow it before functional use.
 
 Latency
 -------
@@ -230,18 +216,18 @@ One client, two requests on one key                        Served in request ord
 One client, requests on different keys                     Order of service and of responses is free. Match by tag.
 Two clients, requests on one key                           Served one after the other in an order that is free. Each
                                                            sees the table as left by those served before it. A key is
-                                                           stored once whatever the order: two learns of one new key
-                                                           store it once, the second as a learn hit.
+                                                           stored once whatever the order, so two learns of one new
+                                                           key store it once, the second as a learn hit.
 Learn and configuration write on one key                   Order free. The key is stored once. A learn served after a
-                                                           static write answers ``STATIC``; a static write served after
-                                                           a learn overwrites that way.
+                                                           static write answers ``STATIC``, and a static write served
+                                                           after a learn overwrites that way.
 Learn and configuration delete on one key                  Order free. The key is either absent or stored by the learn.
 Learns on one set and a sweep step or flush of that set    Order free, per entry. A flush never removes an entry stored
                                                            after the flush visited its set.
-Requests of several clients on one bank                    Local and ring requests are taken in turns; the bank is
-                                                           never held by one source for ever.
+Requests of several clients on one bank                    Local and ring requests are taken in turns, and the bank
+                                                           is never held by one source for ever.
 Injections of several slices on one ring link              Transit flits go first. A slice that has waited 32 cycles
-                                                           reserves slots and is served; no slice starves.
+                                                           reserves slots and is served, so no slice starves.
 Configuration read of an entry during traffic              Returns the entry as it stood when its set was read.
 Two configuration packets                                  Served one at a time in arrival order.
 ========================================================== ============================================================
@@ -252,6 +238,22 @@ requests a cycle summed over the eight clients, and at least 0.2 for each client
 
 A request with a reserved op travels to its home like any other and is answered there, with the latency of
 a lookup.
+
+Reset and the clear
+-------------------
+
+``rst_n`` is pipelined to every register with the same depth of 3 cycles, so the whole block enters reset
+3 cycles after ``rst_n`` is sampled low and leaves it 3 cycles after ``rst_n`` is sampled high. ``rst_n``
+must stay low for at least 8 cycles. A shorter pulse is not supported.
+
+From the third clock edge after ``rst_n`` is first sampled low, every ``_ready`` and ``_valid`` output is 0.
+In mode ``func`` the value of ``scan_out`` carries no meaning. Reset discards every request, response and
+configuration packet in flight, and their responses never appear. After reset every bank writes zeros to
+all its sets, which takes 256 cycles, so the table is empty and the sweep is stopped.
+``client<N>_req_ready`` and ``cfg_in_ready`` stay 0 from reset until that clear has ended, and rise together
+for every client and the configuration port, at most 300 cycles after ``rst_n`` is sampled high. A
+request offered in the first cycle after ``rst_n`` rises simply waits for ready. A scan shift leaves every
+register undefined, so a reset must follow it before functional use.
 
 Slice ports
 -----------
@@ -274,7 +276,7 @@ Port                            Dir    Width   Meaning
 ``reqring_in_flit``             in     96      Request flit from the upstream neighbour
 ``reqring_in_valid``            in     1
 ``reqring_in_reserve``          in     4       Reservation field of the incoming slot
-``reqring_in_credit``           out    1       Credit returned upstream: one receive-buffer place freed
+``reqring_in_credit``           out    1       Credit returned upstream for a freed receive-buffer place
 ``reqring_out_flit``            out    96      Request flit to the downstream neighbour
 ``reqring_out_valid``           out    1
 ``reqring_out_reserve``         out    4
@@ -292,7 +294,7 @@ Port                            Dir    Width   Meaning
 ``scan_out``                    out    4
 =============================== ====== ======= ==================================================================
 
-The slice's client ports behave as the top's, one cycle nearer: the top adds one register each way.
+The slice's client ports behave as the top's, one cycle nearer, because the top adds one register each way.
 
 Ring flits
 ----------
@@ -309,10 +311,12 @@ Bits        Field     Request flit (96 bits)
 [89:87]     source    Requesting slice (0 for configuration commands)
 [86]        bank      Home bank
 [85:78]     set       Home set
-[77:72]     tag       Client tag. For configuration: write [0] static; read [1:0] way;
-                      other [1:0] 0 flush by port, 1 flush by VLAN, 2 sweep interval
+[77:72]     tag       Client tag. For configuration, [0] is the static bit of a write, [1:0] the way
+                      of a read, and for other commands [1:0] is 0 flush by port, 1 flush by VLAN
+                      or 2 sweep interval
 [71:60]     port      Learn's source port, or configuration write's destination
-[59:0]      key       Key. For a flush, [11:0] is the port or VLAN; for a sweep, [15:0] the interval
+[59:0]      key       Key. For a flush, [11:0] is the port or VLAN, and for a sweep [15:0] is the
+                      interval
 =========== ========= ==================================================================================
 
 =========== ========= ==================================================================================
@@ -333,7 +337,6 @@ It moves one slot a cycle with the ring, whether the slot carries a flit or not.
 cycle in which the field arriving at it is empty or holds its own number. A station that has waited 32 cycles
 to inject writes its number into every empty field that passes it until it has injected, then clears its
 number from the fields that come round, and reserves again only when all of them are cleared. Transit flits
-are never held, and injection needs two credits where transit needs one.
-Each slice starts with 8 credits on each of its outgoing links, one for each place of the neighbour's receive
-buffer (the input register included), and returns one credit for each flit that leaves its own receive
-buffer.
+are never held, and injection needs two credits where transit needs one. Each slice starts with 8 credits on
+each of its outgoing links, one for each place of the neighbour's receive buffer (the input register
+included), and returns one credit for each flit that leaves its own receive buffer.

@@ -1,10 +1,10 @@
 Reservation threshold and the client limit
 ==========================================
 
-Runs: the bench's ``workload`` run, ten seeds, on the RTL before and after commit f6b5e1f. The figures
-came from ``tests/run_bench.sh`` and ``fdb_tb +test=workload +seed=N``. Station counts came from a
-probe copy of the bench, kept outside the repository, that counted each station's reserving, pending,
-injecting and transit cycles over the 5,000 measured cycles.
+This record covers the bench's ``workload`` run over ten seeds, on the RTL before and after commit f6b5e1f.
+The figures came from ``tests/run_bench.sh`` and ``fdb_tb +test=workload +seed=N``. Station counts came
+from a probe copy of the bench, kept outside the repository, that counted each station's reserving,
+pending, injecting and transit cycles over the 5,000 measured cycles.
 
 Client limit
 ------------
@@ -48,7 +48,7 @@ hotspot slowest client         30             16 to 23       16 to 23
 ============================== ============== ============== ====================
 
 Over ten seeds the released RTL (32 cycles, QUEUE_DEPTH 8) gives 2,155 to 2,230 requests and 247 to 266
-for the slowest client. The hot-spot figure is responses per 500 cycles and has no limit of its own; the
+for the slowest client. The hot-spot figure is responses per 500 cycles and has no limit of its own. The
 run fails only when a client gets none.
 
 Not checked: the probe counted only stations, not bank queues, and no seed beyond ten was run.

@@ -63,7 +63,7 @@ Global route, before repair         -2.9   -4.2   15.2      -7.7      3,331   4.
 Global route, after repair          +1.5   0      16.2      4.8       3,651   4.2%    28,688 4,556
 =================================== ====== ====== ========= ========= ======= ======= ====== ========
 
-Setup is at the slow corner, where it is worst; the fast corner kept over 100 ps. The hold buffers take
+Setup is at the slow corner, where it is worst. The fast corner kept over 100 ps. The hold buffers take
 5.8% of the cell area at global route, and utilisation is 55.7%. Global routing needed two extra
 iterations to clear its overflow and ended with none (M2 29%, M3 36%, M4 22%, M5 8%, M6 3% of the
 derated tracks). At its parasitics the registers lie between 216.9 and 245.5 ps (mean 232.9) and the
@@ -100,7 +100,7 @@ Hold on the routed slice
 Two hold repairs on the extracted slice were tried and stopped. Both inserted 58 buffers at a margin of
 5 ps and routed the changed nets again on the routed database. The first let the legaliser move
 neighbours (504 nets to route again), the second locked every placed cell (116 nets). Each rerouted the
-whole die tile by tile, about 22 minutes an iteration on the shared machine, and each stopped in its third
+whole die tile by tile, about 22 minutes an iteration on a busy machine, and each stopped in its third
 iteration on pins that the repair had not touched::
 
     [ERROR DRT-1231] Pin u_maint.maint_key\[44\]$_DFFE_PP_/SE does not have access point
@@ -134,11 +134,12 @@ hold buffers (266 um2, 5.8% of the cell area). Global routing ended with no over
 with no marker. The register insertion meets the 220 ps budget on its mean and exceeds it by 5.7 ps at
 the last register. The SRAM branches were tuned on placement estimates, and extracted they come 27 to
 40 ps early at the slow corner, up to 10 ps beyond the 30 ps aimed at. Their clock pins see 63 to
-109 ps of slew at the typical corner in sign-off's timing, through the 42 um wire up each pin channel. Sign-off does not hold macro clock pins to its 60 ps limit, but the next
-clock tree should keep the last SRAM buffer at BUFx12f and add the delay ahead of it.
+109 ps of slew at the typical corner in sign-off's timing, through the 42 um wire up each pin channel.
+Sign-off does not hold macro clock pins to its 60 ps limit, but the next clock tree should keep the last
+SRAM buffer at BUFx12f and add the delay ahead of it.
 
 Runtimes: clock tree 2 min 30 s, repair 2 min 30 s, global route 8 min 50 s, detailed route 1 h 43 min
-(on a machine shared with a four-thread route of the top and sign-off runs), finish 1 min 40 s, views
+(beside a four-thread route of the top and sign-off runs on the same machine), finish 1 min 40 s, views
 1 min 50 s, extraction and trim 2 min 30 s. The two stopped hold repairs took 56 and 47 minutes.
 
 Not checked here: flat timing with the top, IR drop of the slice beyond sign-off's own run, and

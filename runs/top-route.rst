@@ -5,7 +5,7 @@ These runs take ``fdb_top`` from its placed database (run 8) through its own clo
 the tree, global and detailed routing and the finish stage. Every stage runs at four threads in mode
 ``func`` with both corners loaded from the repair onwards. Until the slice was routed, its timing views
 were written from the slice's first clock-tree database into the top's own build folder (called interim
-views below), because the views of the placed slice have no tree: their clock pin loads 1,264 fF and the
+views below), because the views of the placed slice have no tree. Their clock pin loads 1,264 fF, and the
 registers behind it have an ideal clock. The interim views give a clock pin of 4.8 fF and a clock tree path
 of 166 to 245 ps at the slow corner. Figures on them are estimates for the final top.
 
@@ -129,7 +129,7 @@ Without the buffers that timing-driven placement had left on the long nets, the 
 and hold repair added 4,741 buffers (9.6% of the top's cell area, against 2,056 in run 10).
 
 Detailed route ran at four threads from this global route. It reached 7,735 markers after the first
-pass and 98 after ten repair iterations, with about 20 minutes a pass by then; the run ended with the
+pass and 98 after ten repair iterations, with about 20 minutes a pass by then. The run ended with the
 session in the eleventh. The report of iteration 10 splits the markers in two groups::
 
     75  Rect Only       M2 to M6, core     clock_split_4_out, clock_split_3_out, clock_repeater_1_out ...
@@ -145,7 +145,6 @@ straps of the power grid end 0.055 um from the client pins on the same layer. Th
 moves each such pin along its edge to the nearest track that keeps 0.1 um from every strap
 (``flow/fdb_top/pin_clearance.tcl``). Both changes go into run 14, which also runs the top's back end
 at eight threads.
-
 
 Run 14: trunk rule on M7 alone
 ------------------------------
@@ -208,14 +207,14 @@ sign-off run (both modes, all groups)::
     ERROR power, ir    power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
 Bit 12 of each slice's client response is tied low inside the slice, so at the top its view gives the
-pin no arc from the clock: the bit is no constant there but an unclocked input to the top's response
+pin no arc from the clock. There the bit is no constant but an unclocked input to the top's response
 registers. The ``[[allow]]`` entry went, and a ``[[crossing]]`` entry of scheme ``static`` took its
-place; a partial run of ``structure`` and ``crossings`` then passed both. The slew misses sit on
+place. A partial run of ``structure`` and ``crossings`` then passed both. The slew misses sit on
 logic outputs and long nets that the flow repaired on global-route estimates. The locked limits give
 the top a power for the SRAM macro, which sits only inside the slices, so the command stops before it
-measures power or drop at the top; this stays open. The DRC markers are the M6 and M7 landings of the
+measures power or drop at the top. This stays open. The DRC markers are the M6 and M7 landings of the
 via stacks from the top's 1.6 um M8 straps down to the M5 straps of the spine (a VSS M8 strap at
-y = 659.27 to 660.87 um over an M5 strap at x = 129.84 um) and to the M6 straps of the slices; the grid
+y = 659.27 to 660.87 um over an M5 strap at x = 129.84 um) and to the M6 straps of the slices. The grid
 needs narrow M7 straps between them. The run took 88 minutes at eight jobs, most of it in DRC (437 of
 2,184 windows), and wrote its figures to ``runs/signoff.csv``.
 
@@ -236,14 +235,14 @@ pass::
 
     [ERROR DRT-1231] Pin gen_link\[3\].u_station.respring_out_flit\[21\]$_DFF_P_/SE does not have access point
 
-The flow's detailed placement keeps no site between cells, so a new buffer could abut a register and
-cover the access to its scan enable pin, whose net the ECO had not touched. A second attempt gave each
-added or resized cell a site of padding on both sides, by instance name, and stopped on the same pin;
-names with brackets may have matched nothing there. The last attempt pads the cells through their
-database objects, repairs slew and capacitance first (66 cells resized, 79 buffers) and routes again the nets of every pin within
-0.5 um of a changed cell (1,792 nets for 284 changed cells), which covers that scan enable net. Its route
-held 6,614 markers after the second pass, at about 20 minutes a pass, and was stopped there for lack of
-time. The finish stage therefore still reads the detailed route of run 15.
+The flow's detailed placement keeps no site between cells, so a new buffer could abut a register and cover
+the access to its scan enable pin, whose net the ECO had not touched. A second attempt gave each added or
+resized cell a site of padding on both sides, by instance name, and stopped on the same pin. Names with
+brackets may have matched nothing there. The last attempt pads the cells through their database objects,
+repairs slew and capacitance first (66 cells resized, 79 buffers) and routes again the nets of every pin
+within 0.5 um of a changed cell (1,792 nets for 284 changed cells), which covers that scan enable net. Its
+route held 6,614 markers after the second pass, at about 20 minutes a pass, and was stopped there for lack
+of time. The finish stage therefore still reads the detailed route of run 15.
 
 The three setup misses that the ECO left are the ``scan_out`` ports of the slices in row 1::
 
@@ -255,7 +254,7 @@ The slice's clock pin sits at about 300 ps, so its chains take 380 to 410 ps fro
 ``scan_out``, because each chain ends at the register that the stitch by location reached last, far from
 the spine edge. The top then has about 200 ps for 340 um to the north edge. Repair found no buffering
 that helps (``makeBufferedNet failed``). Ending each chain at a register beside its pin, or a pipeline
-register on each chain at the top, would close these paths; both need a new slice or top netlist.
+register on each chain at the top, would close these paths. Both need a new slice or top netlist.
 
 Runs 17 and 18: right-angle grid, guard bands and the scan pins of the inner rows
 ---------------------------------------------------------------------------------
@@ -263,7 +262,7 @@ Runs 17 and 18: right-angle grid, guard bands and the scan pins of the inner row
 Run 17 answered each miss of run 15 in the flow and started again from the floorplan:
 
 - The grid crosses every layer at right angles. Over a slice, 0.544 um M7 straps cross the slice's M6
-  straps and the 1.6 um M8 straps cross the M7 straps; in the spine and the bands, 0.288 um M6 straps
+  straps and the 1.6 um M8 straps cross the M7 straps. In the spine and the bands, 0.288 um M6 straps
   cross the M5 straps and M7 and M8 follow. ``flow/fdb_top/strap_width.tcl`` then finds no supply shape
   on M6 or M7 wider than 0.64 um across its direction, where run 15's grid had 4,146 (the via pads that
   the sign-off DRC counted as 808 markers).
@@ -271,19 +270,20 @@ Run 17 answered each miss of run 15 in the flow and started again from the floor
   reached 14 register inputs across the spine at 0.58 ns.
 - The reset pipeline's second and third stages join the station fence nearest the middle of the die
   (6.8 um from it).
-- The repair after the tree and the repair at global route read ``constraints/fdb_top_flow.sdc``: 240 ps
-  of slew and 40 ps more hold on the top's scan inputs and the configuration inputs. On run 15's global
-  route, read again, the hold path from ``scan_in[34]`` estimated -1.1 ps against -37.0 ps extracted: the
-  estimate gave the input's 9 fF wire 74 ps where the extraction gave 47, and the capture clock 7 ps less.
+- The repair after the tree and the repair at global route read ``constraints/fdb_top_flow.sdc``, which
+  sets 240 ps of slew and 40 ps more hold on the top's scan inputs and the configuration inputs. On run
+  15's global route, read again, the hold path from ``scan_in[34]`` estimated -1.1 ps against -37.0 ps
+  extracted, because the estimate gave the input's 9 fF wire 74 ps where the extraction gave 47, and the
+  capture clock 7 ps less.
 
-Run 17's tree and repair matched run 15's (setup -269.3 ps on placement estimates, the ``scan_out`` ports
-again; hold +23.1 ps slow, +6.0 ps fast; 5,053 hold buffers, 10.2% of the top's cell area). It was
-stopped in global route, because the ``scan_out`` and flat ``scan_in`` misses of run 15 could be cut at
-the pins. The last registers of slice chains lie at the spine edge, 23 to 62 um from the scan pins
-(routed slice, run 12), so the 360 ps from the slice's clock pin to ``scan_out`` is mostly the slice's own
-clock latency. What the top can shorten is its own wire: a slice's scan pins sit near the south end of its
-spine edge, 340 um from the north edge for slices 2 and 3 and 250 um from the south edge for slice 4
-(whose ``scan_in[19]`` missed flat setup by 15.6 ps), but about 50 um above the channel below it.
+Run 17's tree and repair matched run 15's. Setup was -269.3 ps on placement estimates, again on the
+``scan_out`` ports, hold was +23.1 ps slow and +6.0 ps fast, and 5,053 hold buffers took 10.2% of the top's
+cell area. The run was stopped in global route, because the ``scan_out`` and flat ``scan_in`` misses of run
+15 could be cut at the pins. The last registers of slice chains lie at the spine edge, 23 to 62 um from the
+scan pins (routed slice, run 12), so the 360 ps from the slice's clock pin to ``scan_out`` is mostly the
+slice's own clock latency. What the top can shorten is its own wire. A slice's scan pins sit near the south
+end of its spine edge, 340 um from the north edge for slices 2 and 3 and 250 um from the south edge for
+slice 4 (whose ``scan_in[19]`` missed flat setup by 15.6 ps), but about 50 um above the channel below it.
 
 Run 18 brought the scan pins of slices 2 to 5 out through those channels, on M4 at the die's west and east
 edges. Placement gained at once (detailed placement -33.8 ps against -275.2 ps in run 17). Global route
@@ -311,8 +311,8 @@ Run 19 took run 18's clock tree and started again at the repair that follows it,
 the 32 side pins moved to the spine's edges (``input3139`` for ``scan_in[10]`` at (117.9, 389.6) um, for
 example). Global route took 6:33 minutes with no rule taken off, and its repair ended at -4.7 ps setup
 (the reset fanout) and +6.0 ps hold. Detailed route ended with no marker. The finish stage's own report on
-the extracted parasitics gave setup -11.9 ps (SS) and hold -0.7 ps (FF); 24,428 cells, 3,734.6 um2,
-SLVT 5.2%, 5,176 hold buffers (10.1% of the top's cell area).
+the extracted parasitics gave setup -11.9 ps (SS) and hold -0.7 ps (FF). The top had 24,428 cells in
+3,734.6 um2, 5.2% of them SLVT, and 5,176 hold buffers (10.1% of the top's cell area).
 
 ``SIGNOFF_RECORD=1 make signoff`` then ran end to end for the first time: the slice's passing run was
 reused on unchanged inputs, and the top's full run gave::
@@ -324,19 +324,19 @@ reused on unchanged inputs, and the top's full run gave::
     electrical  slew/func/SS: 16 pins over; worst _13332_/A 0.3795 ns
     power, ir   power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
-DRC is clean: the only DRC item that failed was the pending row that it had made stale, which is now
-removed. The ``scan_out`` setup misses of run 15 (-32.6 ps) and its input hold misses (-34.4 ps) are gone;
-what is left is the reset fanout to the client 7 boundary registers in the south band, 11.9 ps short
+DRC is clean. The only DRC item that failed was the pending row that it had made stale, which is now
+removed. The ``scan_out`` setup misses of run 15 (-32.6 ps) and its input hold misses (-34.4 ps) are gone.
+What is left is the reset fanout to the client 7 boundary registers in the south band, 11.9 ps short
 with the reset's last stages at the middle of the spine (19.9 ps in run 15), one fast-corner hold path of
 0.5 ps into slice 6, and 16 slews over the limit at SS on long station and client nets (224 in run 15).
 
-The project's scripts on the same data: scan shift passes on both final netlists; flat timing passes both
-corners of mode shift and the fast corner of mode func, and misses setup at SS in mode func by 11.9 ps on
-the same reset fanout (hold +20.5 ps SS, +2.8 ps FF; across the slice boundary +37.0 and +6.7 ps), where
-run 15 missed by 72.9 ps on ``scan_in[9]``; the flat clock report gives skew 69.5 ps, insertion 547.1 ps and
-a hold-buffer share of 6.2% over all levels, but 10.1% at the top alone (listed miss); the figures give
-SLVT 4.3% over all, channels of 9.89 um with no cells, the slice's utilisation of 55.68% (listed miss) and
-no flat drop, since the top's drop does not run.
+The project's scripts were run on the same data. Scan shift passes on both final netlists. Flat timing
+passes both corners of mode shift and the fast corner of mode func, and misses setup at SS in mode func by
+11.9 ps on the same reset fanout, where run 15 missed by 72.9 ps on ``scan_in[9]``. Its hold is +20.5 ps at
+SS and +2.8 ps at FF, and +37.0 and +6.7 ps across the slice boundary. The flat clock report gives skew
+69.5 ps, insertion 547.1 ps and a hold-buffer share of 6.2% over all levels, but 10.1% at the top alone
+(listed miss). The physical figures give SLVT 4.3% over all, channels of 9.89 um with no cells, the slice's
+utilisation of 55.68% (listed miss) and no flat drop, since the top's drop does not run.
 
 Run 20: rebuild from a clean checkout, timing trim by Vt swaps
 --------------------------------------------------------------
@@ -347,7 +347,7 @@ markers after detailed route, and its full run gave SIGNOFF PASS with setup +12.
 run 12 did. Two changes to the top's repair came in from run 19: the slew target of the repair's SDC went
 from 240 to 200 ps, and the slices' scan inputs got a 10 ps hold guard band. At global route the repair
 inserted 1,392 buffers in 992 nets for slew and ended at -9.8 ps setup on the reset fanout (-4.7 ps in run
-19); the guard band changed nothing (5,176 hold buffers, as in run 19). Detailed route ended with no marker.
+19). The guard band changed nothing (5,176 hold buffers, as in run 19). Detailed route ended with no marker.
 
 On the extracted route the top missed setup at SS by 27.5 ps on the reset fanout and hold at FF by 1.2 ps
 on ``scan_in[27]`` into slice 6::
@@ -381,17 +381,22 @@ The sign-off command's full run on the trimmed top::
     electrical  slew/func/SS: 1 pins over; worst _13221_/A 0.3537 ns (TT 0.3416, FF 0.3352, both modes)
     power, ir   power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
 
-Setup (+7.4 ps at SS) and hold (+1.4 ps at FF) pass in both modes, so the slack row is removed; DRC, LVS,
+Setup (+7.4 ps at SS) and hold (+1.4 ps at FF) pass in both modes, so the slack row is removed. DRC, LVS,
 routing and the rest pass. A full run on the same build with the row removed gave::
 
-    SIGNOFF OPEN fdb_top (not signed off): 27 passed; open: power, ir, electrical The one slew left is ``_13221_/A``, the only load of net677, 200 um of wire
-(40.8 fF) from ``wire679`` in the south band at (229, 17) um to (155, 142) um: the slew is the wire's, and
-the swap of its driver to SLVT took off only a few ps. The project's scripts on the same data: scan shift
-and the four-state reset simulation pass; flat timing passes both modes at both corners (setup +7.4 ps SS,
-hold +20.5 ps SS and +2.9 ps FF; across the slice boundary hold +38.9 ps SS and +8.3 ps FF); the flat clock
-report gives skew 74.4 ps, insertion 546.9 ps and a hold-buffer share of 6.2% of the total cell area (the
-top's own 9.9%, 5,176 buffers); the figures give SLVT 4.4% over all (top 6.3%), channels of 9.89 um with no
-cells, the slice's utilisation of 55.68% (listed miss), and no flat drop, since the top's drop does not run.
+    SIGNOFF OPEN fdb_top (not signed off): 27 passed; open: power, ir, electrical
+
+The one slew left is at ``_13221_/A``, the only load of net677, which runs 200 um (40.8 fF) from
+``wire679`` in the south band at (229, 17) um to (155, 142) um. The slew is the wire's, and the swap of its
+driver to SLVT took off only a few ps.
+
+The project's scripts were run on the same data. Scan shift and the four-state reset simulation pass.
+Flat timing passes both modes at both corners, with setup +7.4 ps at SS, hold +20.5 ps at SS and +2.9 ps
+at FF, and hold across the slice boundary +38.9 ps at SS and +8.3 ps at FF. The flat clock report gives
+skew 74.4 ps, insertion 546.9 ps and a hold-buffer share of 6.2% of the total cell area (the top's own
+share is 9.9%, 5,176 buffers). The physical figures give SLVT 4.4% over all (top 6.3%), channels of
+9.89 um with no cells, the slice's utilisation of 55.68% (listed miss), and no flat drop, since the top's
+drop does not run.
 
 Run 21: slew ECO on the trimmed route, stopped with markers
 -----------------------------------------------------------
@@ -408,7 +413,7 @@ route with ``repair_design`` alone, against a 300 ps slew target for that sessio
 The register is in the south band at (171.3, 10.8) um, untouched by the ECO and by the trim. A second try
 with two sites of padding and the nets of every cell within 2 um of the new buffers routed again (38 nets)
 stopped on the same pin. The third dropped the wires of that register's five nets, its clock leaf among
-them, and routed again; the router passed the pin, but ended after its last iteration with 87 markers (82
+them, and routed again. The router passed the pin, but ended after its last iteration with 87 markers (82
 metal spacing, 54 on M2 and 27 on M1, 47 of them on clock nets such as
 ``clknet_0_clock_group_client_6_registers_out``, which carry the tree's double-spacing rule), after about
 35 minutes and 24 GB. The finish stage still reads the trimmed route of run 20, and the stage stays outside

@@ -58,7 +58,7 @@ proc read_part {name} {
   return $figures
 }
 
-# Read the mean_ps, min_ps, max_ps and registers lines of a latency file
+# Read a latency file
 proc read_latency_file {path} {
   set file [open [need_file $path]]
   set text [read $file]

@@ -109,7 +109,7 @@ if {[catch {
   say "  Insertion (ins) counts over registers and SRAMs alike."
   say ""
 
-  # Compare with the plan's own budgets
+  # Compare with the clock budgets
   say "Plan budgets (information only)"
   set slice_pins [slice_pin_arrivals $slices]
   set pin_arrivals {}
@@ -228,8 +228,9 @@ if {[catch {
   foreach group $groups {
     figure "insertion $group" [dict get $results $group insertion] <= $insertion_limit ps
   }
-  # The target is a share of the total cell area; each instance's own
-  # share is printed beside it
+  # Judge the hold buffer share
+  # The target is a share of the total cell area. Each instance's own share
+  # is printed beside it for information.
   foreach group $groups {
     if {$group eq "total"} {
       figure "hold buffer share total" [dict get $results total hold_share] <= $hold_share_limit %

@@ -120,7 +120,7 @@ proc read_flat_netlists {} {
   set leaves 0
   foreach cell [get_cells -hierarchical *] {
     # Each level is flat, so the slices are the only modules, and any
-    # other hierarchical instance is a black box for a missing cell
+    # other hierarchical instance is a black box for a missing cell.
     if {[get_property $cell is_hierarchical]} {
       if {[get_property $cell ref_name] ne "fdb_slice"} {
         error "[get_full_name $cell] ([get_property $cell ref_name]) links to no library cell"
@@ -268,11 +268,9 @@ proc arrival {pin side} {
   return $value
 }
 
-# Find the clock at each slice's clk pin: arrival from the clk port, early
-# and late, and the late rising slew
-# A hierarchical pin has no arrival of its own, so the cells that its net
-# reaches inside the slice stand for it: the slice's root buffers, which
-# stand on the pin.
+# Find the clock at each slice's clk pin
+# A hierarchical pin has no arrival of its own, so the slice's root buffers,
+# which stand on the pin, give its early and late arrival and its slew.
 proc slice_pin_arrivals {slices} {
   set clock_port [sta::get_port_pin_error port [get_ports clk]]
   set port_early [arrival $clock_port min]

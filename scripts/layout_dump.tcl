@@ -1,5 +1,6 @@
 # Instance boxes for the layout picture
-# Usage: openroad -exit -no_splash scripts/layout_dump.tcl with DB and OUT in the environment
+
+# Open the database named by DB and the output named by OUT
 read_db $::env(DB)
 set block [ord::get_db_block]
 set units [$block getDefUnits]

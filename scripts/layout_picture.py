@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
 # Layout picture from instance boxes
-"""Draw the boxes that layout_dump.tcl writes as a small PNG.
-
-Usage: layout_picture.py OUT.png WIDTH IN.csv [IN.csv ...] (several inputs are drawn side by side)
-Registers are coloured by the unit their name starts with, other cells are grey, macros dark grey and
-pins red.
-"""
 import struct
 import sys
 import zlib
 
+# Colour cells by the unit their name starts with
 UNITS = [
     ("u_bank0", (31, 119, 180)),
     ("u_bank1", (44, 160, 44)),
@@ -67,6 +62,7 @@ def write_png(path, width, height, pixels):
 
 
 def main():
+    # Read OUT.png WIDTH IN.csv [IN.csv ...], drawing several inputs side by side
     out, width, inputs = sys.argv[1], int(sys.argv[2]), sys.argv[3:]
     designs = [read(path) for path in inputs]
     gap = 10.0

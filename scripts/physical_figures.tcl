@@ -116,8 +116,8 @@ proc rail_drops {out} {
   return $drops
 }
 
-# Find the worst voltage at each instance in a voltage file: the lowest on
-# a power net, the highest on a ground net
+# Find the worst voltage at each instance in a voltage file
+# The worst is the lowest voltage on a power net and the highest on a ground net.
 proc instance_voltages {path net} {
   set file [open [need_file $path]]
   set header [split [string trim [gets $file]] ,]

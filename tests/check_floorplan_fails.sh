@@ -16,7 +16,7 @@ if ! BAD_SOURCE="$source" openroad -no_init -exit tests/cases/floorplan_bad_slic
   exit 1
 fi
 
-# Fault the settings too: 60% utilisation and routing to M7
+# Fault the settings too (60% utilisation, routing to M7)
 sed -e 's/^export CORE_UTILIZATION  = 53$/export CORE_UTILIZATION  = 60/' -e 's/^export MAX_ROUTING_LAYER = M6$/export MAX_ROUTING_LAYER = M7/' \
   flow/fdb_slice/config.mk > build/fdb_slice/bad/config.mk
 if cmp -s flow/fdb_slice/config.mk build/fdb_slice/bad/config.mk; then

@@ -7,8 +7,9 @@ export FLOW_DIR=$PWD/flow
 export TECH_LEF=${TECH_LEF:-$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef}
 status=0
 
-# Run the check on one case: its name, the exit it must give (pass or fail),
-# the line it must print, and what it means when it does otherwise
+# Run the check on one case
+# The arguments are the case's name, the exit it must give (pass or fail),
+# the line it must print, and the message for any other outcome.
 run_case() {
   local name=$1 expect=$2 line=$3 wrong=$4
   local log=build/tests/strap_$name.log

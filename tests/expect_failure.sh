@@ -1,9 +1,9 @@
 # Failure expectation of the check scripts
-# The caller sets check to its own name and passed and failed to 0.
 
 # Expect a nonzero exit and every named line in the log
-# A pattern that begins with PASS or FAIL names a whole verdict line, any
-# other the text of a FAIL line.
+# The caller must set check to its own name and passed and failed to 0. A
+# pattern that begins with PASS or FAIL names a whole verdict line, and any
+# other pattern names the text of a FAIL line.
 expect_failure() {
   local name=$1 log=$2 code=$3
   shift 3

@@ -186,7 +186,7 @@ def cell_model(name, cell, connected):
     lines += [f'  input {pin};' for pin in inputs + supplies]
     lines += [f'  output {pin};' for pin in outputs]
 
-    # Clock gate: latch open while the clock is low, then AND
+    # Model a clock gate as a latch open while the clock is low, then an AND
     if cell['icg']:
         if cell['icg'] != 'latch_posedge_precontrol' or set(inputs) != {'CLK', 'ENA', 'SE'} or outputs != ['GCLK']:
             raise Fail(f'{name}: clock gate of kind {cell["icg"]} has no model')
@@ -305,7 +305,7 @@ class Module:
         return self.ports[port]['bits'][index]
 
     def repeater(self, cell_type):
-        # A buffer or inverter: one input, one output that is that input or its inverse
+        # Match a buffer or inverter, whose one output is its one input or the inverse
         cell = self.cells.get(cell_type)
         if not cell or cell['ff'] or cell['latch'] or cell['icg'] or cell['statetable']:
             return None
@@ -321,7 +321,7 @@ class Module:
         return None
 
     def scan_flop(self, cell_type):
-        # A flop with SI and SE, and whether its output inverts the shifted bit
+        # Match a flop with SI and SE, and tell whether its output inverts the shifted bit
         cell = self.cells.get(cell_type)
         if not cell or not cell['ff'] or 'SI' not in cell['pins'] or 'SE' not in cell['pins']:
             return None
@@ -342,7 +342,7 @@ class Module:
         return outputs[0], shifted[0]
 
     def ends(self, bit, parity=0, seen=None):
-        # Chain ends reached from a bit through buffers and inverters
+        # Find the chain ends reached from a bit through buffers and inverters
         seen = seen if seen is not None else set()
         if bit in seen:
             return []

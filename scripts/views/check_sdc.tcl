@@ -7,7 +7,7 @@ set problems {}
 
 # Scan the text
 # A hand-off SDC must stand alone, so it may not source a file, call the
-# sign-off helper or keep a reference pin.
+# sign-off procedures or keep a reference pin.
 set handle [open $sdc r]
 set number 0
 set delays 0

@@ -112,6 +112,7 @@ foreach line $lines {
     incr count
   }
 }
+
 # Write the hand-off file
 set mode_files [join [dict get $mode_spec sdc] ", "]
 set handoff [open $output w]

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 # Faulty flat case for the figure scripts
-"""Write the hand-written faulty flat case (netlists and parasitics of a tiny top and slice) into a folder."""
 import sys
 from pathlib import Path
 
@@ -419,6 +418,7 @@ cfg_out_valid O
 
 
 def main():
+    # Write the netlists and parasitics of a tiny top and slice into the given folder
     target = Path(sys.argv[1])
     for name, text in FILES.items():
         path = target / name
