@@ -530,8 +530,16 @@ Skew over all register and SRAM clock pins, flat    70 ps or less, against the s
 
 A ring hop launches deep in the tree of one slice and captures near a tap of the top or deep in the tree
 of the next slice, and the one-cycle transit and the fixed round trip leave no stage to absorb the
-difference. The 40 ps window over all registers bounds it. The clock latency of the slice at its pin is
-written once to the budget file and holds in all eight placements.
+difference. The 40 ps window over all registers bounds it.
+
+The slice's clock latency at its pin is one figure. ``scripts/slice_latency.tcl`` reads it on the final
+slice with its extracted parasitics at the slow corner: the mean late arrival at the registers (SRAMs left
+out) behind the clock pin, with the 32 ps edge that the top's tree delivers at every slice pin and no
+driving cell. It is written into the slice views, the top's tree matches its own registers to it, the
+budget file hands it to the chip, and the flat clock report holds each of the eight placements to it within
+5 ps. A sharp edge at the pin reads 8 ps less (195.1 ps on run 20's slice, where the placements read 203.6
+to 203.9 ps) and the sign-off's BUFx2 driving cell 18 ps more (213 ps), so neither describes the slice in
+place. On run 22's slice the figure is 204.0 ps.
 
 The slice's tree is built in ``flow/fdb_slice/clock_tree.tcl``. Its root buffers stand on the clock pin,
 because a root placed 48 um inside let the port's driver charge that wire. The ten SRAM clock pins are
@@ -557,7 +565,10 @@ Power
 -----
 
 The slice has M1 and M2 rails and M5 and M6 straps, with a grid over each macro joining the M4 supply pins
-of the SRAM to M5. Its supply pins are its M6 straps. The top has an M8 and M9 mesh of 1.6 um straps.
+of the SRAM to M5. Its supply pins are its M6 straps. The top has an M8 and M9 mesh of 1.6 um straps. On M9
+a VDD and a VSS strap stand every 5.4 um across the die, so that each 16 um bump pad covers three straps of
+its rail. Over each slice an M8 strap lies over every M6 strap of the slice, and in the spine and bands the
+M8 pairs stand every 10.8 um.
 Between the mesh and the straps below it every layer crosses the one under it at right angles: over a
 slice, 0.544 um M7 straps cross the slice's M6 straps and the M8 straps cross the M7 straps; in the spine
 and the bands, the rails climb to M5 straps, 0.288 um M6 straps cross those, and M7 and M8 follow as over
@@ -565,7 +576,10 @@ the slices. M6 and M7 allow no shape wider than 0.64 um across their direction, 
 M8 strap straight down to an M5 or M6 strap left pads of the M8 strap's width on both (808 markers in the
 first routed top, run 15). ``flow/fdb_top/pdn.tcl`` checks the widths of every supply shape on M6 and M7
 after building the grid and stops on any wider one. The drop is fed from bumps on M9 at a pitch of 50 um
-for each rail.
+for each rail, the VSS array half a pitch off the VDD array in x and y, with 96 VDD and 75 VSS pads on the
+die. Each pad feeds the M9 straps of its rail that lie wholly under it, at points 4 um apart, which
+``scripts/bump_sources.py`` writes for the sign-off configuration. M9 is thin, and with one or two straps
+under each pad the drop crowded round the feed points (2.85% on VDD in run 20's top, against the top's 2%).
 
 The static drop of each rail is shared between the levels, because their drops add.
 
@@ -622,7 +636,17 @@ inputs and the configuration inputs, which reach registers clocked late to match
 hold than sign-off, and the slices' scan inputs to 10 ps more (run 19: -0.5 ps at FF on ``scan_in[27]``,
 6.5 ps below its estimate). Sign-off, the timing trim, the timing ECO and the hand-off SDC read the
 functional and shift constraints alone. Each tie cell in the top's netlist drives one load, so that no
-constant net crosses the spine.
+constant net crosses the spine, and the slice splits its tie nets the same way before detailed route.
+
+A long net's slew is set by its wire, and on the 91 signal nets over 150 um of run 20's top the extracted
+slew read 0.57 to 2.48 times the global route's estimate (one net 199.7 ps estimated and 353.7 ps routed).
+After the repair at global route, the nets whose pins span more than 120 um are therefore repaired again to
+150 ps, with every other net held (``flow/fdb_top/long_nets.tcl``).
+
+The slice's repair at global route holds hold to a 12 ps margin. Extraction read the slice's worst hold
+path 6.5 ps below its estimate in run 11, and flat timing reads hold inside a block 4 to 6 ps below the
+block alone, so the margin covers both. The slice's trim swaps the driver of a net over 300 ps of slew to
+its SLVT twin.
 
 The routed top's last setup, slew and hold misses on its extracted route are mended by Vt swaps
 (``flow/fdb_top/timing_trim.tcl``, stage ``5_3_trim``, which the finish stage reads). On a path that misses
