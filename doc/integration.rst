@@ -115,12 +115,13 @@ slices. Your tree must therefore balance to the mean of the top's registers. Clo
 exchange data with the block so that they see the edge when the block's registers do on average, which is
 472.0 ps at SS and 317.4 ps at FF after the edge at ``clk`` (run 20). The sign-off of run 20 puts every port
 register within 17.2 ps of that mean. The specification's limits are 100 ps of skew and 595 ps of insertion
-over the whole block, and run 20 gives 74.4 ps and 546.9 ps at SS.
+over the whole block, and run 20 gave 74.4 ps and 546.9 ps at SS (run 24: 67.2 ps and 547.5 ps).
 
-The slice's own clock latency, from its clock pin to the mean of its registers at SS, is stated once in
-the budget file (``build/views/fdb_budget.txt``, written by ``make budget``). For the slice of run 20 it is
-195.1 ps. The same file lists the arrival at each pin of the slice, and the top's tree matches its own
-registers to that latency in all eight placements.
+The slice's own clock latency, from its clock pin to the mean of its registers at SS with the 32 ps edge
+that the top's tree delivers at the pin, is stated once in the budget file (``build/views/fdb_budget.txt``,
+written by ``make budget``). For the slice of run 22 it is 204.0 ps. The same file lists the arrival at
+each pin of the slice, the top's tree matches its own registers to that latency, and the flat clock report
+holds each of the eight placements to it within 5 ps.
 
 Port budgets
 ------------
@@ -143,8 +144,9 @@ The clock is 941 ps in mode ``func`` and 10 ns in mode ``shift``, with 30 ps of 
 uncertainty and 5% early and late derates. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
 loads 10 fF in the hand-off SDC, and your drivers and loads must be no worse.
 
-The hand-off SDC sets each port delay against a reference pin, the register clock pin whose arrival is
-nearest the mean of the registers that the session times at that corner. With the slices read from their
+The project's SDC sets each port delay against a reference pin, the register clock pin whose arrival is
+nearest the mean of the registers that the session times at that corner. The hand-off SDC has those delays
+resolved to numbers, so there is one for each mode and corner. With the slices read from their
 views that is the mean of the top's registers (472.0 ps at SS, run 20), and in a flat session it is the
 mean over both levels (489.7 ps). For the chip this means the following:
 
@@ -200,16 +202,18 @@ are on M4, M5 and M7. M8 and M9 carry the top's supply mesh of 1.6 um straps. Th
 ``VDD`` and ``VSS`` are its M9 straps, which take the chip's bumps.
 
 The chip must provide bumps for each rail at a pitch of 50 um in both directions, with pads of 16 um,
-the ``VSS`` array offset from the ``VDD`` array by half a pitch (25 um) in x and in y. Over the die of run 20
-that is 96 ``VDD`` pads centred at (11.8 + 50i, 14.0 + 50j) um and 75 ``VSS`` pads at (38.8 + 50i,
-39.0 + 50j) um. The drop analysis of the top feeds each pad into the M9 straps of its rail under it, at the
-points listed in the ``[power]`` sources of ``signoff/fdb_top.toml``, and the straps are built by
+the ``VSS`` array offset from the ``VDD`` array by half a pitch (25 um) in x and in y. Over the die that is
+96 ``VDD`` pads centred at (12.0 + 50i, 14.04 + 50j) um and 75 ``VSS`` pads at (37.0 + 50i, 39.04 + 50j) um.
+On M9 a ``VDD`` and a ``VSS`` strap stand every 5.4 um, so each pad covers three straps of its rail. The
+drop analysis of the top feeds each pad into those straps at points 4 um apart, which
+``scripts/bump_sources.py`` writes into ``signoff/fdb_top_bumps.toml``, and the straps are built by
 ``flow/fdb_top/pdn.tcl``.
 
 The static IR drop of each rail is the specification's 3%, split into 1% in the slice and 2% in the top,
 measured from the bumps (section Power). The drop in the package and the bumps is not part of it, and you
-must budget it on top of the block's 3%. The slice drops 0.27% (1.9 mV) at 55.4 mW of workload power
-(run 11), with each SRAM taken at 1.5 mW. The top's power and drop are not measured yet.
+must budget it on top of the block's 3%. The slice drops 0.27% (1.9 mV) at 55.5 mW of workload power
+(run 22), with each SRAM taken at 1.5 mW. The whole block takes 462.5 mW, and the top drops 1.03% on VDD
+and 1.20% on VSS, or 1.11% and 1.47% flat, slice included (run 24).
 
 Scan
 ----
@@ -280,10 +284,10 @@ every file.
 Level        Views
 ============ ========================================================================================
 Slice        LEF abstract, GDS, Liberty at the slow, fast and typical corners, netlist, SPEF at each
-             corner, SDC for each mode
-Top          GDS with the eight slice layouts merged, netlist, SPEF at each corner, SDC for each mode,
-             LEF abstract and Liberty of the whole block
-Budget       The slice's clock latency and the arrival at each slice pin
+             corner, SDC for each mode and corner
+Top          GDS with the eight slice layouts merged, netlist, SPEF at each corner, SDC for each mode
+             and corner, LEF abstract and Liberty of the whole block
+Budget       The slice's clock latency, the arrival at each slice pin and each slice port's budget
 ============ ========================================================================================
 
 ============ ============================ ==============================================================
@@ -305,6 +309,6 @@ Two parts of these views rest on estimates:
 Sign-off status
 ---------------
 
-The block is not signed off. The README of the repository gives every target against its measured figure and
-the run it comes from (section Targets and measured results), and lists what is still open (section Open
-items). Each open check also stands in ``signoff/pending`` with its figure.
+The block is signed off at release 1.0 (runs 22 and 24). The README of the repository gives every
+target against its measured figure and the run it comes from (section Targets and measured results), and
+lists the weaknesses that remain (section Open items).

@@ -20,7 +20,9 @@ route, so its figures are those after the repair that follows the tree (placemen
 the flow's figures after its repair at global route. Run 19 gives the sign-off command's figures from the
 first end-to-end ``make signoff`` (hold is the worst at any corner). Run 20 rebuilt both levels from a clean
 checkout on a new machine and gives the sign-off command's figures from its ``make signoff``, after the
-top's timing trim; the slice's full run on the rebuild gave the figures of run 12 again.
+top's timing trim; the slice's full run on the rebuild gave the figures of run 12 again. Run 22 gives the slice's sign-off figures,
+run 23 the flow's figures of the top after its timing trim (not signed off, because the slice's views
+changed after it), and run 24 the sign-off command's figures of the top from the release's ``make signoff``.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -45,6 +47,9 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 19, port buffers at spine   fdb_top   make signoff     -11.9   -12.5  -0.5   0         0     24,428   3,735
 20, rebuild, timing trim    fdb_top   make signoff     +7.4    0      +1.4   0         0     25,008   3,813
 21, slew ECO                fdb_top   ECO route        --      --     --     --        87    25,010   --
+22, slice hold margin, ties fdb_slice make signoff     +8.8    0      +1.4   0         0     30,786   4,708
+23, grid, long nets         fdb_top   GDS, trim        +12.5   0      +2.4   0         0     25,186   3,865
+24, release                 fdb_top   make signoff     +3.7    0      +3.2   0         0     25,206   3,869
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -58,3 +63,6 @@ Records
   the hold trim of the routed slice by a Vt swap of one clock buffer.
 - ``top-route.rst``: runs 9, 10 and 13 to 21, the top's clock trunk by script, its global and
   detailed route, the finish, its first full sign-off run and the timing ECO.
+- ``closure.rst``: runs 22 to 24, the analyses of the top's static drop and of its long nets, the slice
+  rebuilt with a hold margin and split tie nets, and the top rebuilt with the new grid and the long-net
+  repair, which is the release run.

@@ -103,3 +103,55 @@ the slice views (203.8 ps). The long-net stage inserted 323 buffers in 235 nets.
 marker, and the timing trim left setup at +12.5 ps and hold at +2.4 ps, with no pin over 320 ps (the
 worst, ``wire1064/A``, at 315.5 ps). The tie split of run 22 changed the slice's timing views, so this
 top was built again on them (run 24) and was not signed off.
+
+Run 24: top on run 22's slice, the release run
+----------------------------------------------
+
+The top was built again from synthesis on run 22's views. The long-net stage inserted buffers on the long
+nets as in run 23, the route ended with no marker, and the trim took setup from -21.1 ps after the route
+to +3.7 ps by four clock buffer swaps above the launching registers of ``gen_client[7].u_request.in_ready``
+and took hold to +2.5 ps at FF, with no pin left over 300 ps of slew. ``make signoff`` on a clean checkout
+of commit 7ceb6db then gave::
+
+    SIGNOFF PASS fdb_slice: 28 passed (reused run 22, unchanged inputs)
+    SIGNOFF PASS fdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat_timing: PASS (4 runs)
+    clock_report: PASS
+    physical_figures: PASS (9 figures)
+
+=============================== ================== ==================
+Top                             Run 20             Run 24
+=============================== ================== ==================
+Setup, SS                       +7.4 ps            +3.7 ps
+Hold, FF                        +1.4 ps            +3.2 ps
+Pins over 0.32 ns of slew       1 (0.354 ns)       none
+Power                           not measured       462.5 mW
+Static drop, VDD and VSS        not measured       1.03% and 1.20%
+Flat drop, VDD and VSS          not measured       1.11% and 1.47%
+Flat skew and insertion, SS     74.4 and 546.9 ps  67.2 and 547.5 ps
+Hold-buffer share, total        6.2%               8.9%
+Cells, routed                   25,008             25,206
+=============================== ================== ==================
+
+The slice latency in the eight placements reads 202.7 to 203.8 ps against the figure of 204.0 ps. The
+release runs on the same checkout (``--release``) gave SIGNOFF PASS at both levels: the slice with 29 of
+30 and 19 of 20 mutants caught by its own bench, the top with 29 of 30 and 19 of 20. The first attempt
+at both full runs failed only on pending rows that the new layout had made stale (power, drop and slew of
+the top), and was run again once they were removed.
+
+The flat clock report of run 24 at the slow corner (``make clock-report``, latency in ps)::
+
+  level     registers  srams earliest   latest     skew  reg min  reg max sram max   ins min  ins mean   ins max
+  top          4457      0    462.2    504.1     41.8    462.2    504.1        -     492.9     516.0     540.4
+  u_slice0     6261     10    446.3    508.0     61.7    484.2    508.0    458.7     476.0     534.9     547.5
+  u_slice7     6261     10    443.2    504.9     61.7    481.2    504.9    455.6     472.8     531.7     544.3
+  total       54545     80    440.8    508.0     67.2    462.2    508.0    458.7     470.2     530.4     547.5
+  PASS  slice latency u_slice2 off the budget               1.3 ps  (at most 5)  mean 202.7 ps against 204.0
+  PASS  hold buffer share total                             8.9 %   (at most 10)  slow
+
+and the budget file of run 24 (``make budget``)::
+
+  slice_clock_latency_mean        204.0 ps
+  slice_clock_latency_min         188.6 ps
+  slice_clock_latency_max         216.5 ps
+  clock_pin_slew                   32.0 ps

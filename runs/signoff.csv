@@ -25,14 +25,15 @@ fdb_top,bench_idle_local_latency_cycles,8
 fdb_top,bench_idle_remote_latency_cycles,33
 fdb_top,bench_requests_per_kcycle,2197
 fdb_top,bench_slowest_client_requests_per_kcycle,251
-fdb_top,cell_area_um2,3812.79
+fdb_top,cell_area_um2,3868.83
 fdb_top,core_area_um2,213689
 fdb_top,die_area_um2,213821
 fdb_top,excepted_endpoints,0
 fdb_top,exceptions,2
-fdb_top,hold_slack_ns,0.001416
+fdb_top,hold_slack_ns,0.003162
 fdb_top,period_ns,0.941
-fdb_top,setup_slack_ns,0.007442
+fdb_top,power_mw,462.533
+fdb_top,setup_slack_ns,0.003653
 fdb_top,synth_cells,14531
 fdb_top,timed_endpoints,22238
-fdb_top,wire_length_um,563329
+fdb_top,wire_length_um,564089
