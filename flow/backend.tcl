@@ -151,6 +151,19 @@ proc report_clock_stage {stage} {
   close $file
 }
 
+# Repair hold with the kit's delay cells
+# The synthesis list keeps every *xp* cell out, and with it the HB delay
+# cells, so the repair would add delay with BUFx2 alone: about 11 ps at the
+# fast corner in 0.073 um2, where HB4xp67 gives 28 ps in 0.102 um2. The
+# LVT delay cells are let in for the hold repair alone, so synthesis, the
+# other repairs and the Vt shares stay as they are.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 # Load a placed stage for repair against its clock tree
 # With clock_tree_built set, the SDC measures the registers' mean clock
 # arrival on the tree, and the port budgets count from it.

@@ -7,6 +7,11 @@ load_repair_stage 4_1_cts.odb
 estimate_parasitics -placement
 report_corner_stage "clock tree"
 
+# Order the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+report_corner_stage "scan order"
+
 # Buffer the ports
 # Every switching port gets a buffer of its own, so that the port drives
 # one input and the outside sees one load. The clock port keeps its tree.
@@ -16,7 +21,7 @@ buffer_ports -inputs -outputs
 # Hold keeps 6 ps over the SDC, because flat timing across both levels read
 # 4 to 6 ps less hold inside a block than the block alone.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 6
+repair_hold 6
 
 # Legalise and connect the new cells
 global_connect

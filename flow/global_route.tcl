@@ -32,13 +32,13 @@ if {[check_antennas]} {
 # Repair at global-route parasitics
 estimate_parasitics -global_routing
 report_corner_stage "global route"
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_hold $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -17,7 +17,7 @@ $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_3_detail_place.odb flow/fdb_slice/c
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	python3 scripts/restamp.py record $@ $^
 
-$(SLICE_BUILD)/4_2_repair.odb: $(SLICE_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl
+$(SLICE_BUILD)/4_2_repair.odb: $(SLICE_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/backend.tcl
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
 	python3 scripts/restamp.py record $@ $^
 
@@ -26,12 +26,18 @@ $(SLICE_BUILD)/4_2_repair.odb: $(SLICE_BUILD)/4_1_cts.odb flow/cts_repair.tcl fl
 # estimate (run 11), and flat timing reads hold inside a block 4 to 6 ps
 # below the block alone, so the repair's hold margin covers both.
 SLICE_ROUTE_HOLD_MARGIN = 12
+
+# A net of 80 loads read 336 ps of slew at FF extracted, where its
+# global-route estimate had passed it under 320 ps, so the repair there
+# holds every net to 20% under the limit.
+SLICE_ROUTE_SLEW_MARGIN = 20
+
 global-route-slice: $(SLICE_BUILD)/5_1_grt.odb
 route-slice: $(SLICE_BUILD)/5_2_route.odb
 
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_2_repair.odb flow/global_route.tcl flow/backend.tcl flow/fdb_slice/tie_split.tcl
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt \
-	  ROUTE_HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN)
+	  ROUTE_HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN) ROUTE_SLEW_MARGIN=$(SLICE_ROUTE_SLEW_MARGIN)
 	$(ORFS_SLICE_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/tie_split.tcl RUN_LOG_NAME_STEM=5_1_tie_split
 	python3 scripts/restamp.py record $@ $^
 

@@ -21,7 +21,7 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail_place.odb $(SLICE_LATENCY) flo
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/backend.tcl flow/fdb_top/port_buffers.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
+$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/scan_reorder.tcl flow/backend.tcl flow/fdb_top/port_buffers.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
 	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/port_buffers.tcl RUN_LOG_NAME_STEM=4_2_port_buffers
 	python3 scripts/restamp.py record $@ $^
@@ -30,16 +30,20 @@ $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/b
 # The long nets' wire sets their slew, and their extracted slew read up to
 # 1.8 times the global route's estimate near the target (run 20), so nets
 # whose pins span over 120 um are repaired again to 150 ps.
-TOP_ROUTE_HOLD_MARGIN = 6
 TOP_LONG_NET_SPAN     = 120
 TOP_LONG_NET_SLEW     = 150
+
+# The routed top read fast-corner hold up to 3.5 ps under the margin of its
+# repair at global route (6 ps there, +2.5 ps signed off), and the target is
+# 3 ps, so the repair holds 10 ps.
+TOP_ROUTE_HOLD_MARGIN = 10
 
 global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/global_route.tcl flow/backend.tcl flow/fdb_top/long_nets.tcl \
                           flow/fences.tcl flow/fdb_top/trunk_rule.tcl $(TOP_SDC) $(TOP_FLOW_SDC)
-	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) ROUTE_SLEW_MARGIN=0
 	$(ORFS_TOP_REPAIR) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/long_nets.tcl RUN_LOG_NAME_STEM=5_1_long_nets \
 	  LONG_NET_SPAN=$(TOP_LONG_NET_SPAN) LONG_NET_SLEW=$(TOP_LONG_NET_SLEW)
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/trunk_rule.tcl RUN_LOG_NAME_STEM=5_1_trunk_rule
