@@ -14,7 +14,7 @@ include flow/budget.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture hold-classes integration-notes scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early ci-grid
 
 # Build both levels through placement
@@ -49,6 +49,25 @@ flat-timing:
 # Report skew, insertion and hold-buffer share per instance, flat
 clock-report:
 	scripts/clock_report.sh
+
+# Classify the hold cells of both final levels by the pins their chains end on
+hold-classes: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
+	mkdir -p build/reports
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
+	  HOLD_ODB=$(CURDIR)/$(SLICE_FINAL)/fdb_slice.odb HOLD_SPEF=$(CURDIR)/$(SLICE_FINAL)/fdb_slice_fast.spef \
+	  HOLD_REPORT=$(CURDIR)/build/reports/hold_classes_fdb_slice.txt
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
+	  HOLD_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb HOLD_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_fast.spef \
+	  HOLD_REPORT=$(CURDIR)/build/reports/hold_classes_fdb_top.txt
+
+# Write the integration notes from the figures of a finished make signoff
+# RUN names the runs and RELEASE the release, as the notes give them.
+integration-notes: $(TOP_FINAL)/fdb_top.odb
+	test -n "$(RUN)" && test -n "$(RELEASE)"
+	mkdir -p build/reports
+	DB=$(TOP_FINAL)/fdb_top.odb OUT=build/reports/integration_layout.json \
+	  openroad -no_init -no_splash -exit scripts/integration_layout.tcl
+	python3 scripts/integration_notes.py --run '$(RUN)' --release '$(RELEASE)'
 
 # Report slice utilisation, SLVT share, channels between slices and the flat static drop
 figures:

@@ -107,6 +107,7 @@ step flat-timing make flat-timing
 step clock-report make clock-report
 step figures make figures
 step figures-fail make check-figures-fail
+step hold-classes make hold-classes
 
 # Write the hand-off views and the budget file
 step views make views
