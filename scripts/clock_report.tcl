@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "build/reports/clock_report_$flat_corner.txt"}]
 set skew_limit 100
 set insertion_limit 595
-set hold_share_limit 10
+# Hold cells may take 10% of the total cell area by the specification, and
+# the block is held to 5% so that a later change keeps room
+set hold_share_limit 5
 
 # Slice latency in each placement against the budget's figure, in ps
 # The tolerance is half the 10 ps by which the slice pins may differ, so that
@@ -81,8 +83,8 @@ if {[catch {
   if {$gates} {
     say "  $gates clock gates are no sinks and are left out"
   }
-  say [format "  %-9s %7s %6s %8s %8s %8s %8s %8s %8s %9s %9s %9s" level registers srams earliest latest skew "reg min" "reg max" \
-    "sram max" "ins min" "ins mean" "ins max"]
+  say [format "  %-9s %7s %6s %8s %8s %8s %8s %8s %8s %8s %9s %9s %9s" level registers srams earliest latest skew "reg min" \
+    "reg mean" "reg max" "sram max" "ins min" "ins mean" "ins max"]
   foreach group $groups {
     dict with sinks $group {
       set all [concat $registers $srams]
@@ -90,13 +92,14 @@ if {[catch {
       set latest [tcl::mathfunc::max {*}$all]
       set register_min [tcl::mathfunc::min {*}$registers]
       set register_max [tcl::mathfunc::max {*}$registers]
+      set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
       set sram_max [expr {[llength $srams] ? [format %.1f [tcl::mathfunc::max {*}$srams]] : "-"}]
       set worst_insertion [tcl::mathfunc::max {*}$insertion]
       set least_insertion [tcl::mathfunc::min {*}$insertion]
       set mean_insertion [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
-      say [format "  %-9s %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8s %9.1f %9.1f %9.1f" $group [llength $registers] [llength $srams] \
-        $earliest $latest [expr {$latest - $earliest}] $register_min $register_max $sram_max $least_insertion $mean_insertion \
-        $worst_insertion]
+      say [format "  %-9s %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8s %9.1f %9.1f %9.1f" $group [llength $registers] \
+        [llength $srams] $earliest $latest [expr {$latest - $earliest}] $register_min $register_mean $register_max $sram_max \
+        $least_insertion $mean_insertion $worst_insertion]
       dict set results $group skew [expr {$latest - $earliest}]
       dict set results $group insertion $worst_insertion
       dict set results $group register_min $register_min
@@ -203,7 +206,7 @@ if {[catch {
       }
     }
   }
-  say "Hold buffers (instances named hold<N>), area in um2 without SRAMs"
+  say "Hold cells (every instance that the hold repair names hold<N>, whatever its type), area in um2 without SRAMs"
   if {[llength $unlike]} {
     say "  [llength $unlike] other instances start with hold and are not counted, such as [lindex $unlike 0]"
   }

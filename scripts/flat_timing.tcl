@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 set report_dir [expr {[info exists ::env(FLAT_REPORT_DIR)] ? $::env(FLAT_REPORT_DIR) : "build/reports/flat_timing"}]
 set run ${flat_mode}_${flat_corner}
+
+# Hold keeps 3 ps at every corner, because the eight placements put a
+# slice's registers up to 1.3 ps off its latency figure and the slice's
+# port paths meet the top's drivers only here
+set hold_margin 3
 puts "Flat timing, mode $flat_mode, corner $flat_corner"
 puts "Top from $flat_top_out, slice from $flat_slice_out"
 
@@ -88,10 +93,10 @@ if {[catch {
   puts "Figures, mode $flat_mode, corner $flat_corner"
   verdict "setup WNS $run" [ps $setup_worst] >= 0 ps
   verdict "setup TNS $run" [ps $setup_total] >= 0 ps "$setup_failing failing endpoints"
-  verdict "hold worst slack $run" [ps $hold_worst] >= 0 ps
+  verdict "hold worst slack $run" [ps $hold_worst] >= $hold_margin ps
   verdict "hold TNS $run" [ps $hold_total] >= 0 ps "$hold_failing failing endpoints"
   verdict "setup across slice boundary $run" [format %.1f [dict get $crossing_worst max]] >= 0 ps
-  verdict "hold across slice boundary $run" [format %.1f [dict get $crossing_worst min]] >= 0 ps
+  verdict "hold across slice boundary $run" [format %.1f [dict get $crossing_worst min]] >= $hold_margin ps
 } message]} {
   puts "  FAIL  $message"
   puts "flat_timing $run: FAIL (the check could not run)"

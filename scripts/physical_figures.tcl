@@ -11,7 +11,12 @@ set top_odb [expr {[info exists ::env(FIGURES_TOP_ODB)] ? $::env(FIGURES_TOP_ODB
 set top_out [expr {[info exists ::env(FLAT_TOP_OUT)] ? $::env(FLAT_TOP_OUT) : "$build_root/signoff/fdb_top"}]
 set slice_out [expr {[info exists ::env(FLAT_SLICE_OUT)] ? $::env(FLAT_SLICE_OUT) : "$build_root/signoff/fdb_slice"}]
 set slice_count [expr {[info exists ::env(FLAT_SLICES)] ? $::env(FLAT_SLICES) : 8}]
-set utilisation_limit 53.0
+# Slice utilisation at placement: the specification's 53%, within one point
+# The frozen outline moves in steps of one 2.16 um row pair on its height,
+# which is 0.65 points of utilisation, so the 53% is held as 52.0% to 54.0%
+# and the unrounded figure is judged.
+set utilisation_target 53.0
+set utilisation_tolerance 1.0
 set slvt_limit 25.0
 set channel_limit 10.0
 set ir_limit 3.0
@@ -180,7 +185,8 @@ if {[catch {
   puts "holds that goal. The clock tree, the port buffers and the hold buffers are added after placement"
   puts "inside the frozen outline, and the hold buffers are held by their own target of 10% of the total"
   puts "cell area (flat clock report). The routed figure is given for information. The placed figure"
-  puts "is judged to one decimal place, which is finer than the specification's whole 53%."
+  puts "is judged unrounded against 53% within one point, because the outline's height moves in steps"
+  puts "of 2.16 um, 0.65 points of utilisation."
 
   # Count the top's cells and find the slices
   set top [read_block $top_odb]
@@ -301,7 +307,10 @@ if {[catch {
 
   # Judge the figures
   puts "Figures"
-  verdict "slice utilisation, placed" [format %.1f $utilisation] <= $utilisation_limit % [format "%.2f%% before rounding" $utilisation]
+  verdict "slice utilisation, placed, low" [format %.4f $utilisation] >= [expr {$utilisation_target - $utilisation_tolerance}] % \
+    "53% within one point, unrounded"
+  verdict "slice utilisation, placed, high" [format %.4f $utilisation] <= [expr {$utilisation_target + $utilisation_tolerance}] % \
+    "53% within one point, unrounded"
   puts [format "  info  %-40s %9.2f %%" "slice utilisation, routed" $routed_utilisation]
   verdict "SLVT share of cells, slice" [format %.2f $slice_share] <= $slvt_limit %
   verdict "SLVT share of cells, top" [format %.2f $top_share] <= $slvt_limit %
