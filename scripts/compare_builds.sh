@@ -29,7 +29,7 @@ def_digest() {
 
 # Print a text result without the date that its writer stamps on it
 undated() {
-  grep -v -E '^\*DATE|^[[:space:]]*date[[:space:]]*:' "$1"
+  grep -v -E '^\*DATE|^[[:space:]]*date[[:space:]]*:|^# [A-Z][a-z]{2} [A-Z][a-z]{2} +[0-9]+ [0-9:]+ [0-9]{4}$' "$1"
 }
 
 for level in fdb_slice fdb_top; do
@@ -41,12 +41,14 @@ for level in fdb_slice fdb_top; do
     continue
   fi
   differs=""
+  compared=0
   for stage in $stages; do
     if [ ! -f "$second/$level/$stage" ]; then
       echo "$level $stage: missing in $second"
       status=1
       continue
     fi
+    compared=$((compared + 1))
     a=$(def_digest "$first/$level/$stage" "$work/a_${level}_$stage.def") || { status=1; continue; }
     b=$(def_digest "$second/$level/$stage" "$work/b_${level}_$stage.def") || { status=1; continue; }
     if [ "$a" = "$b" ]; then
@@ -68,6 +70,10 @@ for level in fdb_slice fdb_top; do
       [ -n "$differs" ] || differs=$text
     fi
   done
-  echo "$level: first stage that differs: ${differs:-none}"
+  if [ $compared -eq 0 ]; then
+    echo "$level: no stage compared"
+  else
+    echo "$level: first stage that differs: ${differs:-none} ($compared stages compared)"
+  fi
 done
 exit $status
