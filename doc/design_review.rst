@@ -91,3 +91,62 @@ show. The last three rows come from a second review, and the specification carri
      - Victim choice and ``FULL`` apply only to learns and writes. A delete that finds no key changes nothing and
        answers ``NOT_FOUND``.
      - ``directed_config`` on a full set, model run ``bank``
+
+Findings on release 1.0
+-----------------------
+
+A clean rebuild of release 1.0 and a trace of its hold cells gave the findings below. The 1.1 build (runs
+29 and 30) carries each fix, and the README names the run that measures it. That build is not released,
+because flat timing misses setup by 7.7 ps (README, Open items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - Hold cells took 8.9% of the total cell area, three quarters of the slice's on scan chain links
+       between flops of different clock leaves, and all were ``BUFx2`` because the flow's list of cells
+       not to use leaves out the kit's delay cells.
+     - Moderate
+     - Chains are walked leaf by leaf after the tree (``flow/scan_reorder.tcl``), and the hold repair
+       takes the LVT delay cells ``HB1xp67`` to ``HB4xp67``.
+     - ``make hold-classes`` (tables in ``runs/hold-closure.rst``), the flat clock report's hold share
+       against 5%, ``make scan-shift`` on the reordered chains
+   * - Fast-corner hold was +0.76 ps in the slice and +2.5 ps at the top and flat, under the 1.3 ps by
+       which a placement's registers can differ from the slice's latency figure.
+     - Moderate
+     - The top's repair at global route holds 10 ps. Flat timing judges hold against 3 ps.
+     - Sign-off of each level (slice +7.8 ps, top +7.4 ps), ``make flat-timing`` (+6.4 ps)
+   * - Two clean builds differed by up to 1.7 ps of slack and 26 cells.
+     - Minor
+     - The stages are compared by DEF (``scripts/compare_builds.sh``). The README and the specification,
+       section Repeatability, state what repeats and what does not.
+     - The comparison of the release build with the development build, recorded in
+       ``runs/hold-closure.rst``
+   * - The placed slice utilisation passed only by rounding (53.04% against at most 53.0).
+     - Minor
+     - The specification's 53% is held within one point, 52.0% to 54.0%, and the unrounded figure is
+       judged.
+     - ``make figures``
+   * - A clean ``make signoff`` took over six hours, longer than a working session.
+     - Minor
+     - The README gives the run time of the release build on the current machine.
+     - The release build's log
+   * - The integration notes quoted run 20 for a release built in runs 22 and 24.
+     - Moderate
+     - The notes are generated from a template by ``scripts/integration_notes.py`` from the release
+       build's databases and reports.
+     - ``make integration-notes``
+   * - The notes said that each SRAM counts 1.5 mW, where the sign-off adds that to what the SRAM's
+       Liberty states and each SRAM counts about 4.5 mW.
+     - Moderate
+     - The README, the specification's section Power and the integration notes give the sign-off's power
+       by group and say that the static drop is judged at the higher SRAM current.
+     - Sign-off power figures of both levels
+   * - The release was named by a tag that is not in the repository.
+     - Minor
+     - The README keeps a release table with the commit, date, runs and verdicts of each release.
+     - README, section Releases

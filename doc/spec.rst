@@ -406,13 +406,15 @@ height is a multiple of 2.16 um so that the rows (0.27 um) and the M4 tracks (0.
 macros placed flush with the edges.
 
 The 53% of the specification is the utilisation at which the outline is drawn from the netlist, and the
-frozen outline holds it as a locked goal. Utilisation is therefore judged, to one decimal place, on the
-placed slice (``3_3_detail_place.odb``, after scan insertion and before the clock tree), which reads 53.0%
-in run 20.
-The clock tree, the port buffers and the hold buffers are added after placement inside the frozen
-outline, so the routed slice is fuller (55.7% in run 20). Cells added after placement are held by their
-own target instead: hold buffers take at most 10% of the total cell area, which the flat clock report
-judges. The figure script prints this rule with the routed figure beside the placed one, for information.
+frozen outline holds it as a locked goal. The outline can change only by whole sites in width and by
+row pairs of 2.16 um in height, and one row pair is 0.65 points of utilisation, so the 53% is held within
+one point: 52.0% to 54.0%, judged unrounded on the placed slice (``3_3_detail_place.odb``, after scan
+insertion and before the clock tree), which reads 53.04%.
+The clock tree, the port buffers and the hold cells are added after placement inside the frozen
+outline, so the routed slice is fuller. Cells added after placement are held by their own target
+instead: hold cells take at most 5% of the total cell area (the specification allows 10%), which the flat
+clock report judges. The figure script prints this rule with the routed figure beside the placed one, for
+information.
 
 Utilisation counts standard cells and macros over the core, without fill or decap.
 
@@ -513,7 +515,7 @@ delay added to match the registers of the slices.
 Inside the slice the tree starts at the clock pin at the centre of the spine edge. The ten SRAM clock pins
 hang on a higher level of the tree so that they arrive 20 to 30 ps before the earliest register of the
 slice. The read, compare and select path, which is the worst setup path of the slice, gains that time, and
-the SRAM inputs, which need 50 ps of hold, need fewer hold buffers. The path from the queue head into the
+the SRAM inputs, which need 50 ps of hold, need fewer hold cells. The path from the queue head into the
 SRAM inputs gives up the same time.
 
 =================================================== =============================================================
@@ -591,7 +593,11 @@ Top         2%
 Flat        3%, the sum and the specification's limit
 =========== =================================================
 
-Each SRAM macro is taken at 1.5 mW.
+The specification takes each SRAM macro at 1.5 mW. The sign-off command adds that figure to what the
+SRAM's Liberty states, 1.345 pJ on each clock edge whether or not ``ce_in`` is high (about 2.9 mW at
+1.0625 GHz) and its leakage, so each SRAM counts about 4.5 mW. The static drop is therefore judged at an
+SRAM current three times the specification's, and the drop at 1.5 mW would be lower. The README gives the
+sign-off's power of each level by group.
 
 Constraints
 -----------
@@ -645,8 +651,17 @@ After the repair at global route, the nets whose pins span more than 120 um are 
 
 The slice's repair at global route holds hold to a 12 ps margin. Extraction read the slice's worst hold
 path 6.5 ps below its estimate in run 11, and flat timing reads hold inside a block 4 to 6 ps below the
-block alone, so the margin covers both. The slice's trim swaps the driver of a net over 300 ps of slew to
-its SLVT twin.
+block alone, so the margin covers both. The top's repair at global route holds 10 ps, because its routed
+hold came out up to 3.5 ps under the margin there and fast-corner hold must keep 3 ps at sign-off. The
+slice's repair at global route also holds every net's slew 20% under the limit, because a net of 80 loads
+read 336 ps at FF extracted after its estimate had passed (run 26). The slice's trim swaps the driver of a
+net over 300 ps of slew to its SLVT twin.
+
+Every hold repair inserts the kit's delay cells as well as buffers: the synthesis list of cells not to
+use leaves out every ``*xp*`` cell and with it ``HB1xp67`` to ``HB4xp67``, and the repair lets their LVT
+versions in for itself alone. At FF and light load ``HB4xp67_ASAP7_75t_L`` gives 28.5 ps in 0.102 um²,
+where ``BUFx2_ASAP7_75t_L`` gives about 11 ps in 0.073 um², so a hold cell gives 1.85 times the delay for
+its area. The delay cells are LVT, so the SLVT share does not change.
 
 The routed top's last setup, slew and hold misses on its extracted route are mended by Vt swaps
 (``flow/fdb_top/timing_trim.tcl``, stage ``5_3_trim``, which the finish stage reads). On a path that misses
@@ -666,15 +681,31 @@ A net whose slew its wire sets needs a buffer and a new route of its pieces: sta
 only run (run 21) ended with 87 router markers, so it is not in the finish chain.
 
 LVT is the base flavour. SLVT is used only where repair needs it and stays at or below 25% of the cells.
-Hold buffers take at most 10% of the total cell area, over both levels. The flat clock report gives each
-instance's own share beside the total, for information.
+Hold cells (every cell that the hold repair inserts, whatever its type) take at most 5% of the total cell
+area over both levels, half the specification's 10%, so that a later change has room. The flat clock report
+judges the total and gives each instance's own share beside it. Fast-corner hold keeps at least 3 ps in
+both modes at each level's sign-off and in flat timing, because the eight placements put a slice's
+registers up to 1.3 ps off its latency figure and the slice's port paths meet the top's drivers only in
+flat timing. ``make hold-classes`` counts every chain of hold cells by the pins it ends on and splits the
+deficit of sample paths into skew, derates, library hold time and uncertainty.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Every stage runs at a pinned thread count (placement 4, the slice's back end 8, the top's 12), and a
+stage is rebuilt when the content of its inputs changes. ``scripts/compare_builds.sh`` compares two builds
+stage by stage by the DEF that each database writes, because the database files themselves differ in
+bytes between runs with equal DEF. The README gives the outcome for the release build.
 
 Scan
 ----
 
 Each slice has four chains and the top four more, 36 in all, each on a pair of top ports.
 The flow swaps the flops for SDFH scan flops after the floorplan and stitches the chains by location after
-global placement. SDFH has only an inverted output. Each flop inverts the shifted data, and a bit comes
+global placement. Once the clock tree stands, each chain keeps its flops and its ports and is walked again
+clock leaf by clock leaf (``flow/scan_reorder.tcl``): the leaves in the order of the first walk, the flops
+of a leaf in their first order. A link between two flops of one leaf sees no skew beyond its wire, so the
+links that need hold cells fall from 4,217 to 802 in a slice. SDFH has only an inverted output. Each flop inverts the shifted data, and a bit comes
 out of a chain inverted when the length of the chain is odd. The test enable of each clock gate is
 ``scan_enable``, so that gated registers shift.
 
@@ -850,7 +881,7 @@ keep-outs, pin sides, macro orientation, chains and routing layers).
    * - Insertion
      - The insertion from the top clock port to each sink meets the limit of `Clock`_.
    * - Hold-buffer share
-     - Hold buffers stay within their share of `Constraints`_.
+     - Hold cells stay within their share of `Constraints`_.
    * - Utilisation
      - The slice meets the utilisation of `Floorplan`_.
    * - SLVT share

@@ -22,7 +22,10 @@ first end-to-end ``make signoff`` (hold is the worst at any corner). Run 20 rebu
 checkout on a new machine and gives the sign-off command's figures from its ``make signoff``, after the
 top's timing trim; the slice's full run on the rebuild gave the figures of run 12 again. Run 22 gives the slice's sign-off figures,
 run 23 the flow's figures of the top after its timing trim (not signed off, because the slice's views
-changed after it), and run 24 the sign-off command's figures of the top from the release's ``make signoff``.
+changed after it), and run 24 the sign-off command's figures of the top from the release's ``make signoff``. Run 25 rebuilt
+release 1.0 on this machine and gives the flow's figures on the extracted route for the slice and after the
+long-net repair for the top. Runs 26 to 28 give the sign-off command's figures (run 27's stopped in DRC,
+so its DRC column is the router's markers), and runs 29 and 30 the release build's ``make signoff``.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -50,6 +53,13 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 22, slice hold margin, ties fdb_slice make signoff     +8.8    0      +1.4   0         0     30,786   4,708
 23, grid, long nets         fdb_top   GDS, trim        +12.5   0      +2.4   0         0     25,186   3,865
 24, release                 fdb_top   make signoff     +3.7    0      +3.2   0         0     25,206   3,869
+25, release 1.0 rebuilt     fdb_slice GDS and views    +8.8    0      +0.4   0         0     30,786   4,708
+25, release 1.0 rebuilt     fdb_top   global route     -15.1   -66.7  +5.7   0         --    25,206   3,869
+26, scan by leaf, HB cells  fdb_slice sign-off         +7.4    0      +8.6   0         0     26,252   4,411
+27, top on run 26's slice   fdb_top   sign-off to DRC  +2.6    0      +8.0   0         0     21,917   3,694
+28, slew margin             fdb_slice sign-off         +2.5    0      +7.8   0         0     26,263   4,414
+29, 1.1 build               fdb_slice make signoff     +2.5    0      +7.8   0         0     26,263   4,414
+30, 1.1 build               fdb_top   make signoff     +3.7    0      +7.4   0         0     21,920   3,695
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -66,3 +76,6 @@ Records
 - ``closure.rst``: runs 22 to 24, the analyses of the top's static drop and of its long nets, the slice
   rebuilt with a hold margin and split tie nets, and the top rebuilt with the new grid and the long-net
   repair, which is the release run.
+- ``hold-closure.rst``: runs 25 to 30, the hold cells of release 1.0 by class and what sets their deficit,
+  the chains walked by clock leaf, the delay cells, the slew margin of the slice's repair, the release
+  build and the comparison of builds.

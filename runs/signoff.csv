@@ -6,18 +6,18 @@ fdb_slice,bench_idle_local_latency_cycles,8
 fdb_slice,bench_idle_remote_latency_cycles,33
 fdb_slice,bench_requests_per_kcycle,2197
 fdb_slice,bench_slowest_client_requests_per_kcycle,251
-fdb_slice,cell_area_um2,4707.68
+fdb_slice,cell_area_um2,4413.6
 fdb_slice,core_area_um2,20793.2
 fdb_slice,die_area_um2,20793.2
 fdb_slice,excepted_endpoints,0
 fdb_slice,exceptions,2
-fdb_slice,hold_slack_ns,0.001375
+fdb_slice,hold_slack_ns,0.007805
 fdb_slice,period_ns,0.941
-fdb_slice,power_mw,55.5409
-fdb_slice,setup_slack_ns,0.008822
+fdb_slice,power_mw,55.4305
+fdb_slice,setup_slack_ns,0.002455
 fdb_slice,synth_cells,23522
 fdb_slice,timed_endpoints,26952
-fdb_slice,wire_length_um,229027
+fdb_slice,wire_length_um,248512
 fdb_top,bench_config_reads_answered,82
 fdb_top,bench_cycles,5425
 fdb_top,bench_hotspot_slowest_client_responses_per_500_cycles,17
@@ -25,15 +25,15 @@ fdb_top,bench_idle_local_latency_cycles,8
 fdb_top,bench_idle_remote_latency_cycles,33
 fdb_top,bench_requests_per_kcycle,2197
 fdb_top,bench_slowest_client_requests_per_kcycle,251
-fdb_top,cell_area_um2,3868.83
+fdb_top,cell_area_um2,3694.86
 fdb_top,core_area_um2,213689
 fdb_top,die_area_um2,213821
 fdb_top,excepted_endpoints,0
 fdb_top,exceptions,2
-fdb_top,hold_slack_ns,0.003162
+fdb_top,hold_slack_ns,0.007362
 fdb_top,period_ns,0.941
-fdb_top,power_mw,462.533
-fdb_top,setup_slack_ns,0.003653
+fdb_top,power_mw,461.464
+fdb_top,setup_slack_ns,0.003681
 fdb_top,synth_cells,14531
 fdb_top,timed_endpoints,22238
-fdb_top,wire_length_um,564089
+fdb_top,wire_length_um,571627

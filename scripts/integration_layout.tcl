@@ -3,7 +3,7 @@
 # Open the top's database named by DB and write the JSON named by OUT
 read_db $::env(DB)
 set block [ord::get_db_block]
-set units [double [$block getDefUnits]]
+set units [expr {double([$block getDefUnits])}]
 proc um {value} {
   global units
   return [format %.3f [expr {$value / $units}]]

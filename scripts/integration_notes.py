@@ -134,6 +134,9 @@ def pin_table(facts, die):
 
 # Clock
 
+BUDGET_LATENCY = r'^\s+slice_clock_latency_mean\s+([\d.]+) ps'
+
+
 def clock_figures(slow_path, fast_path, budget_path):
     figures = {}
     rows = []
@@ -175,28 +178,59 @@ def clock_figures(slow_path, fast_path, budget_path):
             figures['placement_max'] = number(max(placements))
     figures['latency_table'] = table(('Registers (ps)', 'Corner', 'Least', 'Mean', 'Greatest'), rows)
     budget = read(budget_path)
-    figures['slice_latency'] = search(r'^\S*latency\S*\s+([\d.]+)', budget, budget_path).group(1) \
-        if re.search(r'^\S*latency\S*\s+([\d.]+)', budget, re.MULTILINE) else \
-        search(r'mean_ps\s+([\d.]+)', budget, budget_path).group(1)
+    figures['slice_latency'] = search(BUDGET_LATENCY, budget, budget_path).group(1)
     return figures
 
 
 # Sign-off figures
 
+def rail_drops(report, path):
+    drops = {}
+    for item in report.get('checks', {}).get('ir', {}).get('items', []):
+        match = re.match(r'drop/(\S+)$', item.get('name', ''))
+        if match:
+            value = re.match(r'([0-9.eE+-]+) %', item.get('text', ''))
+            if not value:
+                raise Missing(f'cannot read the drop of {match.group(1)} in {path}')
+            drops[match.group(1)] = float(value.group(1))
+    if 'VDD' not in drops or 'VSS' not in drops:
+        raise Missing(f'{path} lacks the drop of VDD or VSS')
+    return drops
+
+
 def signoff_figures(slice_path, top_path, figures_path):
-    figures = {}
+    reports = {}
     for level, path in (('slice', slice_path), ('top', top_path)):
         report = json.loads(read(path))
         if report.get('verdict') != 'PASS':
             raise Missing(f'{path} has verdict {report.get("verdict")}, not PASS')
-        values = report.get('figures', {})
-        figures[f'{level}_report_figures'] = values
+        reports[level] = report
+    rows = []
+    keys = ('power_mw', 'macro_power_mw', 'clock_power_mw', 'sequential_power_mw', 'combinational_power_mw',
+            'leakage_power_mw')
+    for level, label, count in (('slice', 'Slice (macros: its ten SRAMs)', 1), ('top', 'Whole block (macros: the eight slices)', 8)):
+        values = reports[level]['figures']
+        missing = [key for key in keys if key not in values]
+        if missing:
+            raise Missing(f'the {level} report lacks {", ".join(missing)}')
+        logic = values['power_mw'] - values['macro_power_mw']
+        rows.append((label, number(values['power_mw']), number(values['macro_power_mw']), number(logic),
+                     number(values['clock_power_mw']), number(values['sequential_power_mw']),
+                     number(values['combinational_power_mw']), number(values['leakage_power_mw'], 2)))
+    slice_values = reports['slice']['figures']
+    figures = {
+        'power_table': table(('Power (mW)', 'Total', 'Macros', 'Own logic', 'Clock', 'Sequential', 'Combinational',
+                              'Leakage'), rows),
+        'sram_mw': number(slice_values['macro_power_mw'] / 10),
+        'slice_drop': f'{slice_values["ir_drop_pct"]:.2f}% ({slice_values["ir_drop_mv"]:.1f} mV)',
+    }
+    top_drops = rail_drops(reports['top'], top_path)
+    figures['top_drop_vdd'] = f'{top_drops["VDD"]:.2f}%'
+    figures['top_drop_vss'] = f'{top_drops["VSS"]:.2f}%'
     text = read(figures_path)
     for net in ('VDD', 'VSS'):
-        match = search(rf'^\s+{net}\s+.*?([\d.]+) %.*flat', text, figures_path) \
-            if re.search(rf'^\s+{net}\s+.*flat', text, re.MULTILINE) else None
-        if match:
-            figures[f'flat_drop_{net.lower()}'] = match.group(1)
+        match = search(rf'PASS\s+flat static drop {net}\s+([\d.]+)', text, figures_path)
+        figures[f'flat_drop_{net.lower()}'] = f'{float(match.group(1)):.2f}%'
     return figures
 
 
@@ -260,16 +294,18 @@ def main():
     parser.add_argument('--clock-fast', default='build/reports/clock_report_fast.txt')
     parser.add_argument('--budget', default='build/views/fdb_budget.txt')
     parser.add_argument('--trace', default='build/scan_sim/top/trace.json')
-    parser.add_argument('--values', default='build/reports/integration_values.json',
-                        help='sign-off figures (power, drop, port skew) gathered by the make rule')
+    parser.add_argument('--release', required=True, help='the sentence that gives the sign-off status of the build')
+    parser.add_argument('--slice-report', default='build/signoff/fdb_slice/report.json')
+    parser.add_argument('--top-report', default='build/signoff/fdb_top/report.json')
+    parser.add_argument('--figures', default='build/reports/physical_figures.txt')
     arguments = parser.parse_args()
     try:
-        figures = {'run': arguments.run}
+        figures = {'run': arguments.run, 'release': arguments.release}
         layout, facts = layout_figures(arguments.layout)
         figures.update(layout)
         figures.update(clock_figures(arguments.clock_slow, arguments.clock_fast, arguments.budget))
         figures.update(scan_figures(arguments.trace, facts))
-        figures.update(json.loads(read(arguments.values)))
+        figures.update(signoff_figures(arguments.slice_report, arguments.top_report, arguments.figures))
         template = read(arguments.template)
         wanted = set(re.findall(r'\{(\w+)\}', template))
         missing = sorted(wanted - set(figures))
