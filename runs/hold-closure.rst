@@ -165,8 +165,8 @@ met the same guard with ``BUFx2`` cells of about 25 ps at SS and passed flat set
 stays in as a listed miss. Its fix (faster cells for the guarded inputs, or a repair that reads the flat
 reference) needs a new top and did not fit in this session.
 
-The slice's release run (``--release``, its own output folder) passed with 29 checks. The top's had not
-finished when this record was written.
+The release runs (``--release``, each with its own output folder) passed at both levels: the slice with
+29 checks and the top with 30.
 
 Repeatability
 -------------

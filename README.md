@@ -12,15 +12,15 @@ Release 1.0 is the block that is signed off. Release 1.1, which recovers hold-ce
 built but not released: on a clean checkout of commit c56ac16, `make signoff` (runs 29 and 30, 2 h 31 min
 on this machine of 15 cores beside other runs) gives SIGNOFF PASS for the slice (28 passed) and the top
 (29 passed), and every project script passes but flat timing, which misses setup by 7.7 ps at SS on five
-endpoints from the configuration inputs (see Open items). The slice's release run
-(`signoff run signoff/fdb_slice.toml --release`) passes with 29 checks. The RTL is frozen (see below).
+endpoints from the configuration inputs (see Open items). The release runs
+(`signoff run signoff/NAME.toml --release`) pass at both levels (slice 29 checks, top 30). The RTL is frozen (see below).
 
 ## Releases
 
 | Release | Commit | Date | Runs | Slice | Top | Flat timing |
 |---|---|---|---|---|---|---|
 | 1.0 | 7bad53f (figures from 7ceb6db, whose build and sign-off inputs it keeps) | 2026-12-23 | 22, 24 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
-| 1.1 build, not released | c56ac16 | 2026-12-23 | 29, 30 | SIGNOFF PASS, release run PASS | SIGNOFF PASS | FAIL, setup -7.7 ps |
+| 1.1 build, not released | c56ac16 | 2026-12-23 | 29, 30 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | FAIL, setup -7.7 ps |
 
 Release 1.0 stays buildable from its commit. `scripts/compare_builds.sh` compares two builds stage by
 stage by their DEF: the 1.1 build's slice repeated the development build of the same flow in every stage
@@ -159,7 +159,6 @@ purple). Both are from the 1.1 build (runs 29 and 30).
   later, and the path loses the rest there. A fix needs the top rebuilt (its guard band on those inputs met
   with faster cells, or the repair reading the flat reference) and was not started, because the release
   build ended too late for another top build in this session. Release 1.1 is therefore not released.
-- The top's release run (`--release`) on the 1.1 build had not finished when this was written.
 - Setup margins are thinner in 1.1: slice +2.5 ps and top +3.7 ps at SS (1.0: +8.8 and +3.7).
 - The input ports still hold most of the top's hold cells (1,475 of 1,541), one or two delay cells each,
   because the top's port registers are clocked 26 to 32 ps after the mean arrival that the port budgets
