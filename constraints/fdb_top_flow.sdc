@@ -17,16 +17,31 @@ set_max_transition 200 [current_design]
 # Hold guard band on the inputs into late top registers
 # The top's own scan inputs and the configuration inputs reach registers
 # that are clocked up to 90 ps after the mean arrival, to match the slices.
-# Their hold slack read up to 41 ps less extracted than estimated, so the
-# repair holds them to 40 ps more than sign-off.
-set_input_delay {*}$outside -min -40 \
+# On the 1.1 top (run 30), the fast-corner hold slack from these ports read
+# 9 to 22 ps less extracted than at the global route's estimate, where
+# elsewhere it read about 3 ps less. With the repair's 10 ps margin at
+# global route, a guard of 20 ps leaves them at least 8 ps signed off.
+# The 40 ps that stood here came from the placement estimates of run 15;
+# it was met with delay cells that are four times slower at SS than at FF,
+# and cost the configuration inputs their setup in flat timing.
+set_input_delay {*}$outside -min -20 \
   [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] cfg_in_valid cfg_in_first cfg_in_last cfg_in_data*}]
+
+# Setup guard band on the configuration inputs
+# Flat timing counts the input budgets from the mean clock arrival of all
+# registers, the slices' included, which was 16.9 ps later at SS than the
+# top's own mean (run 30: the same path from cfg_in_valid read +9.2 ps at
+# the top's sign-off and -7.7 ps flat). The repairs give these inputs a
+# budget 20 ps longer, so that their setup is repaired against the later
+# mean, and the hold repair, which keeps the setup slack that it sees,
+# adds no delay that flat timing would miss.
+set_input_delay {*}$outside -max [expr {$config_delay + 20}] $config_inputs
 
 # Hold guard band on the scan inputs of the slices
 # The scan inputs of the slices run from the die's edges to their port
 # buffers and on to the slices' pins. One of them (scan_in[27] into slice
 # 6) read 6.5 ps less hold extracted than estimated (run 19, -0.5 ps at
 # FF), so the repair holds them to 10 ps more than sign-off; the top's own
-# scan inputs keep their 40 ps.
+# scan inputs keep the guard above.
 set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -40 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
