@@ -18,9 +18,10 @@ set_max_transition 200 [current_design]
 # The top's own scan inputs and the configuration inputs reach registers
 # that are clocked up to 90 ps after the mean arrival, to match the slices.
 # On the 1.1 top (run 30), the fast-corner hold slack from these ports read
-# 9 to 22 ps less extracted than at the global route's estimate, where
-# elsewhere it read about 3 ps less. With the repair's 10 ps margin at
-# global route, a guard of 20 ps leaves them at least 8 ps signed off.
+# 9 to 22 ps less extracted than at the global route's estimate (23.6 and
+# 28.5 ps on scan_in[34] and scan_in[35]), where elsewhere it read about
+# 3 ps less. The repair's 10 ps margin at global route and a guard of 20 ps
+# cover that; run 31 kept at least 9.9 ps from these ports extracted.
 # The 40 ps that stood here came from the placement estimates of run 15;
 # it was met with delay cells that are four times slower at SS than at FF,
 # and cost the configuration inputs their setup in flat timing.

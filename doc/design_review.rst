@@ -95,9 +95,9 @@ show. The last three rows come from a second review, and the specification carri
 Findings on release 1.0
 -----------------------
 
-A clean rebuild of release 1.0 and a trace of its hold cells gave the findings below. The 1.1 build (runs
-29 and 30) carries each fix, and the README names the run that measures it. That build is not released,
-because flat timing misses setup by 7.7 ps (README, Open items).
+A clean rebuild of release 1.0 and a trace of its hold cells gave the findings below. Release 1.1 (runs
+32 and 33) carries each fix, and the README names the run that measures it. The first 1.1 build (runs 29
+and 30) added the last finding of the table, which release 1.1 mends.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ because flat timing misses setup by 7.7 ps (README, Open items).
        which a placement's registers can differ from the slice's latency figure.
      - Moderate
      - The top's repair at global route holds 10 ps. Flat timing judges hold against 3 ps.
-     - Sign-off of each level (slice +7.8 ps, top +7.4 ps), ``make flat-timing`` (+6.4 ps)
+     - Sign-off of each level (slice +7.8 ps, top +7.6 ps), ``make flat-timing`` (+6.7 ps)
    * - Two clean builds differed by up to 1.7 ps of slack and 26 cells.
      - Minor
      - The stages are compared by DEF (``scripts/compare_builds.sh``). The README and the specification,
@@ -150,3 +150,13 @@ because flat timing misses setup by 7.7 ps (README, Open items).
      - Minor
      - The README keeps a release table with the commit, date, runs and verdicts of each release.
      - README, section Releases
+   * - The first 1.1 build missed flat setup by 7.7 ps on five endpoints from ``cfg_in_valid``: the top's
+       flow constraints asked 40 ps more hold on the configuration inputs than sign-off, the repair met it
+       with a delay cell four times slower at SS than at FF, and flat timing counts the input budget from
+       a mean 16.9 ps later than the top's own.
+     - Serious
+     - The hold guard band on those inputs is 20 ps, from the measured error of the global route's
+       estimate there (9 to 29 ps), and the configuration inputs get a 20 ps setup guard band in the
+       repairs (``constraints/fdb_top_flow.sdc``).
+     - ``make flat-timing`` (setup +8.1 ps, run 33), the top's sign-off (hold +7.6 ps), the probe tables
+       in ``runs/hold-closure.rst``

@@ -638,9 +638,15 @@ The top's repair after the clock tree and its repair at global route read ``cons
 the functional constraints with guard bands against the flow's parasitic estimates, which the routed tops
 of runs 15 and 19 measured against their extracted routes. Repair holds every net to 200 ps of slew against
 the libraries' 320 ps (240 ps in run 19 left 16 pins over 320 ps extracted). It holds the top's own scan
-inputs and the configuration inputs, which reach registers clocked late to match the slices, to 40 ps more
+inputs and the configuration inputs, which reach registers clocked late to match the slices, to 20 ps more
 hold than sign-off, and the slices' scan inputs to 10 ps more (run 19: -0.5 ps at FF on ``scan_in[27]``,
-6.5 ps below its estimate). Sign-off, the timing trim, the timing ECO and the hand-off SDC read the
+6.5 ps below its estimate). On the top of run 30, hold from the first group read 9 to 29 ps less extracted
+than at the global route's estimate, which the repair's 10 ps margin at global route and the 20 ps cover
+(run 31 kept at least 9.9 ps from those ports); the 40 ps that run 15 had set was met with delay cells that are four times slower at SS than at
+FF, and cost those inputs their setup in flat timing. The configuration inputs also get a budget 20 ps
+longer for setup, because flat timing counts the input budgets from the mean clock arrival of all
+registers, which was 16.9 ps later at SS than the top's own mean in run 30. The hold repair keeps the setup
+slack that it sees, so it adds no delay there that flat timing would miss. Sign-off, the timing trim, the timing ECO and the hand-off SDC read the
 functional and shift constraints alone. Each tie cell in the top's netlist drives one load, so that no
 constant net crosses the spine, and the slice splits its tie nets the same way before detailed route.
 
@@ -695,7 +701,11 @@ Repeatability
 Every stage runs at a pinned thread count (placement 4, the slice's back end 8, the top's 12), and a
 stage is rebuilt when the content of its inputs changes. ``scripts/compare_builds.sh`` compares two builds
 stage by stage by the DEF that each database writes, because the database files themselves differ in
-bytes between runs with equal DEF. The README gives the outcome for the release build.
+bytes between runs with equal DEF. The README gives the outcome for the release build. The slice has
+repeated in every stage across three builds (runs 28, 29 and 32). The top's detailed route did not: runs
+31 and 33 had equal DEF up to global route and differed in the detailed route's wiring, with the same
+cells and netlist. The flow read their worst slacks within 1.3 ps of each other after the route and after
+the trim, where SS setup and FF hold were equal, and the sign-off read their FF hold 0.7 ps apart (``runs/hold-closure.rst``, section Repeatability).
 
 Scan
 ----

@@ -1,6 +1,8 @@
 # Top flow from clock tree to the assembled GDS
 
-# Every backend stage runs at twelve threads, so that runs repeat exactly
+# Every backend stage runs at twelve threads, so that runs repeat. Two builds
+# (runs 31 and 33) repeated up to global route, and their detailed routes
+# wired some nets differently with equal cells and netlist.
 TOP_BACKEND_CORES = 12
 ORFS_TOP_BACKEND  = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES)
 TOP_FINAL   = $(TOP_BUILD)/final

@@ -25,7 +25,9 @@ run 23 the flow's figures of the top after its timing trim (not signed off, beca
 changed after it), and run 24 the sign-off command's figures of the top from the release's ``make signoff``. Run 25 rebuilt
 release 1.0 on this machine and gives the flow's figures on the extracted route for the slice and after the
 long-net repair for the top. Runs 26 to 28 give the sign-off command's figures (run 27's stopped in DRC,
-so its DRC column is the router's markers), and runs 29 and 30 the release build's ``make signoff``.
+so its DRC column is the router's markers), runs 29 and 30 the first 1.1 build's ``make signoff``, run 31
+the ``make signoff`` of the top rebuilt with new guard bands on run 29's slice, and runs 32 and 33 the
+release build of 1.1.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -60,6 +62,9 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 28, slew margin             fdb_slice sign-off         +2.5    0      +7.8   0         0     26,263   4,414
 29, 1.1 build               fdb_slice make signoff     +2.5    0      +7.8   0         0     26,263   4,414
 30, 1.1 build               fdb_top   make signoff     +3.7    0      +7.4   0         0     21,920   3,695
+31, top guard bands         fdb_top   make signoff     +8.5    0      +8.3   0         0     21,895   3,691
+32, 1.1 release             fdb_slice make signoff     +2.5    0      +7.8   0         0     26,263   4,414
+33, 1.1 release             fdb_top   make signoff     +8.5    0      +7.6   0         0     21,895   3,691
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -76,6 +81,7 @@ Records
 - ``closure.rst``: runs 22 to 24, the analyses of the top's static drop and of its long nets, the slice
   rebuilt with a hold margin and split tie nets, and the top rebuilt with the new grid and the long-net
   repair, which is the release run.
-- ``hold-closure.rst``: runs 25 to 30, the hold cells of release 1.0 by class and what sets their deficit,
-  the chains walked by clock leaf, the delay cells, the slew margin of the slice's repair, the release
-  build and the comparison of builds.
+- ``hold-closure.rst``: runs 25 to 33, the hold cells of release 1.0 by class and what sets their deficit,
+  the chains walked by clock leaf, the delay cells, the slew margin of the slice's repair, the first 1.1
+  build and its flat setup miss, the top's guard bands measured and set again, the release build and the
+  comparison of builds.

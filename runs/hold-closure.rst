@@ -1,9 +1,10 @@
-Hold closure: runs 25 to 30
+Hold closure: runs 25 to 33
 ===========================
 
 Release 1.0 closed hold with cell count: 5,717 hold buffers in each slice and about 5,000 at the top, all
 ``BUFx2_ASAP7_75t_L``, 8.9% of the total cell area. Release 1.1 takes that at its causes. Runs 25 to 28 were
-built on this machine with the thread counts of the flow, and runs 29 and 30 are the release build.
+built on this machine with the thread counts of the flow. Runs 29 and 30 are the first release build,
+which missed flat setup; run 31 mends that at the top, and runs 32 and 33 are the release build of 1.1.
 
 Run 25: release 1.0 rebuilt
 ---------------------------
@@ -161,12 +162,93 @@ The flat session counts the input delay from a slice register (536.3 ps), the me
 where the top's sign-off counts it from the mean of the top's registers, so the path has about 17 ps less
 flat. The flow's constraints hold the configuration inputs 40 ps beyond sign-off's hold (a guard band from
 run 15), and the repair met that with a delay cell that takes 28 ps at FF and 118 ps at SS. Release 1.0
-met the same guard with ``BUFx2`` cells of about 25 ps at SS and passed flat setup by 3.3 ps. The miss
-stays in as a listed miss. Its fix (faster cells for the guarded inputs, or a repair that reads the flat
-reference) needs a new top and did not fit in this session.
+met the same guard with ``BUFx2`` cells of about 25 ps at SS and passed flat setup by 3.3 ps. Runs 31
+to 33 mend it.
 
 The release runs (``--release``, each with its own output folder) passed at both levels: the slice with
 29 checks and the top with 30.
+
+Run 31: the top's guard bands
+-----------------------------
+
+The guard bands of the top's flow constraints were measured again on run 30's top. A probe loaded the
+routed top of run 30 with the functional constraints alone, routed it globally again and read each guarded
+port's worst fast-corner hold at the global route's estimate, then read the same ports on the sign-off
+extraction (ps)::
+
+    port              hold, estimate  hold, extracted  difference  setup SS, extracted
+    cfg_in_valid            54.3            44.1           10.2          9.2
+    cfg_in_first            42.2            28.5           13.7         33.0
+    cfg_in_last             65.2            55.2           10.0         24.8
+    cfg_in_data[0]          78.1            68.8            9.3         58.7
+    cfg_in_data[7]          78.6            66.2           12.4         71.3
+    cfg_in_data[15]         76.5            54.8           21.7         62.5
+    cfg_in_data[31]         74.9            64.1           10.8         56.2
+    scan_in[32]             67.0            56.0           11.0         77.7
+    scan_in[33]             55.3            44.5           10.8         97.2
+    scan_in[34]             75.9            52.4           23.6        107.4
+    scan_in[35]             73.0            44.5           28.5        122.4
+
+So the global route's estimate reads hold on these ports 9 to 29 ps better than the extraction, where the
+top's worst hold elsewhere lost about 3 ps, and every port kept 28 ps or more, against the 3 ps target:
+the 40 ps guard band asked far more than the error. The same setup path from ``cfg_in_valid`` read 9.2 ps
+at the top's sign-off and -7.7 ps flat, because the flat mean lies 16.9 ps later at SS. Two changes in
+``constraints/fdb_top_flow.sdc``, read only by the top's repairs after the tree and at global route:
+
+- the hold guard band on the configuration inputs and the top's own scan inputs falls from 40 to 20 ps,
+  which with the 10 ps margin at global route covers the largest difference above;
+- the configuration inputs get a setup budget 20 ps longer, so that the repairs see the flat mean's loss,
+  and the hold repair, which keeps the setup slack that it sees, puts no delay there that flat timing
+  would miss.
+
+The top was rebuilt from the repair after the tree on, on the slice of run 29, and ``make signoff`` ran
+on it (the slice's run reused, since its inputs were unchanged). The repair after the tree inserted 1,454
+hold cells (run 30: 1,500), and the routed top had 21,895 cells with 1,498 hold cells, all ``HB4xp67``.
+The top's sign-off run gave SIGNOFF PASS with 30 checks: setup +8.5 ps at SS, hold +8.3 ps at FF in both
+modes, 461.4 mW and 1.20% of static drop on VSS. Every project script passed, flat timing included::
+
+      PASS  setup WNS func_slow                                 8.0 ps  (at least 0)
+      PASS  hold worst slack func_slow                         25.3 ps  (at least 3)
+      PASS  hold worst slack func_fast                          6.7 ps  (at least 3)
+      PASS  setup across slice boundary func_slow              41.4 ps  (at least 0)
+
+The guarded ports on the routed top (flow extraction, ps)::
+
+    port              hold FF   setup SS        port              hold FF   setup SS
+    cfg_in_valid        16.9      58.5          cfg_in_data[31]     34.3     137.7
+    cfg_in_first        22.2      44.1          scan_in[32]         23.9     164.8
+    cfg_in_last         42.2      86.5          scan_in[33]         44.5      96.1
+    cfg_in_data[0]      19.9     104.9          scan_in[34]         19.9     189.5
+    cfg_in_data[7]      14.7     196.4          scan_in[35]          9.9     216.4
+    cfg_in_data[15]     16.1     168.4
+
+The hold cells stay at 2.9% of the total cell area (top 4.14%), and the top's classes barely moved: 734
+cells before the input port buffers, 694 on other logic, 63 on scan links, 7 elsewhere.
+
+Runs 32 and 33: the release build of 1.1
+-----------------------------------------
+
+The release build ran on a clean checkout with an empty build folder in two steps, as the stamps allow. The
+slice's stages were built first (``make finish-slice views-slice``, 1 h 1 min, beside run 31's top), and
+``SIGNOFF_RECORD=1 make signoff`` then ran on commit 27d9bb4, reused those stages by their content,
+signed off the slice, built the top from synthesis and ran every script: 2 h 15 min, beside run 31's
+sign-off for part of it. The slice (run 32) gave SIGNOFF PASS with 28 checks and run 29's figures (setup
++2.5 ps at SS, hold +7.8 ps at FF, 26,263 cells, 55.4 mW). The top (run 33) gave SIGNOFF PASS with 29
+checks (the record check writes in a recording run): setup +8.5 ps at SS, hold +7.6 ps at FF in both
+modes, 21,895 cells, 1,498 hold cells, 461.4 mW, drop 1.20% on VSS and 1.04% on VDD. Scan shift, the
+reset simulation, flat timing, the clock report, the figures with their failing cases, the hold classes,
+the views and the budget passed::
+
+      PASS  setup WNS func_slow                                 8.1 ps  (at least 0)
+      PASS  hold worst slack func_slow                         25.3 ps  (at least 3)
+      PASS  hold worst slack func_fast                          6.7 ps  (at least 3)
+      PASS  setup across slice boundary func_slow              41.5 ps  (at least 0)
+      level        cells       area     hold  hold area   share
+      top          21895     3690.8     1498      152.9   4.14%
+      total       231999    38999.6    10970     1119.6   2.87%
+
+The release runs (``--release``, each with its own output folder) passed: the slice with 29 checks and
+the top with 30.
 
 Repeatability
 -------------
@@ -192,3 +274,20 @@ same slice cell count (30,786) but a slice latency of 203.5 ps against 204.0 and
 Equal cells after the repair at global route point to its detailed route or a later slice stage, and the
 top follows from the slice's views. That build's databases are not here, so the stage that first differed
 on that machine is not known.
+
+Runs 32 and 33 against runs 29 and 31, which were built from the same sources but for the top's flow
+constraints (the slice) and from the same sources (the top)::
+
+    fdb_slice: first stage that differs: none (12 stages compared)
+    fdb_top 5_1_grt.odb: same DEF
+    fdb_top 5_2_route.odb: DEF differs (119706 lines)
+    fdb_top 5_3_trim.odb: DEF differs (119706 lines)
+    fdb_top final/fdb_top.v: same
+    fdb_top final/fdb_top_slow.spef: differs
+    fdb_top: first stage that differs: 5_2_route.odb (12 stages compared)
+
+So the slice repeats in every stage, and the top repeats up to global route, but its detailed route at 12
+threads does not: the wiring of some nets differs (the cells, their places and the netlist are equal).
+The flow read the two routes' worst slacks within 1.3 ps of each other (hold at FF +8.3 and +7.6 ps after
+the route), and the sign-off read setup +8.5 ps at SS in both and hold +8.3 and +7.6 ps at FF. Why the
+router differs at a fixed thread count was not found; the README's figures are run 33's.

@@ -8,23 +8,31 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Routed slice and routed top](runs/layout.png)
 
-Release 1.0 is the block that is signed off. Release 1.1, which recovers hold-cell area at its causes, is
-built but not released: on a clean checkout of commit c56ac16, `make signoff` (runs 29 and 30, 2 h 31 min
-on this machine of 15 cores beside other runs) gives SIGNOFF PASS for the slice (28 passed) and the top
-(29 passed), and every project script passes but flat timing, which misses setup by 7.7 ps at SS on five
-endpoints from the configuration inputs (see Open items). The release runs
-(`signoff run signoff/NAME.toml --release`) pass at both levels (slice 29 checks, top 30). The RTL is frozen (see below).
+Release 1.1 is the block that is signed off. It recovers hold-cell area at its causes: hold cells take
+2.9% of the total cell area (1.0: 8.9%) and fast-corner hold keeps at least 6.7 ps at every level and flat.
+On a clean checkout of commit 27d9bb4 with an empty build folder, `make signoff` (runs 32 and 33, after
+the slice's stages were built first on the same checkout) gives SIGNOFF PASS for the slice (28 passed)
+and the top (29 passed; a recording run leaves out the record check), and every project script passes,
+flat timing included. The release runs (`signoff run signoff/NAME.toml --release`) pass at both levels (slice
+29 checks, top 30). The first 1.1 build (commit c56ac16, runs 29 and 30) missed flat setup by 7.7 ps and was
+not released; run 31 found and mended the cause in the top's flow constraints. The RTL is frozen (see below).
 
 ## Releases
 
 | Release | Commit | Date | Runs | Slice | Top | Flat timing |
 |---|---|---|---|---|---|---|
 | 1.0 | 7bad53f (figures from 7ceb6db, whose build and sign-off inputs it keeps) | 2026-12-23 | 22, 24 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
-| 1.1 build, not released | c56ac16 | 2026-12-23 | 29, 30 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | FAIL, setup -7.7 ps |
+| 1.1 candidate, not released | c56ac16 | 2026-12-23 | 29, 30 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | FAIL, setup -7.7 ps |
+| 1.1 | 27d9bb4 (the build's commit; the later commits change only comments and documents) | 2026-12-23 | 32, 33 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 
-Release 1.0 stays buildable from its commit. `scripts/compare_builds.sh` compares two builds stage by
-stage by their DEF: the 1.1 build's slice repeated the development build of the same flow in every stage
-and file, and the 1.0 rebuild on this machine (run 25) repeated runs 22 and 24 in every figure compared.
+Release 1.1's figures come from its build commit, 27d9bb4. The commits after it change comments and
+documents only; since the comments of the top's flow constraints changed, a build at a later commit that
+reuses 27d9bb4's stages redoes the top from its repair after the clock tree. Release 1.0 stays buildable
+from its commit. `scripts/compare_builds.sh` compares two builds stage by
+stage by their DEF: the 1.1 release build's slice (run 32) repeated that of the first 1.1 build (run 29)
+in every stage and file; its top (run 33) repeated run 31's up to global route and in its netlist, but
+the detailed route at 12 threads wired some nets differently, and the sign-off read hold at FF 0.7 ps apart
+(+8.3 and +7.6 ps, setup equal); the figures here are run 33's. The 1.0 rebuild on this machine (run 25) repeated runs 22 and 24 in every figure compared.
 A clean rebuild of 1.0 on a slower machine differed by up to 1.7 ps of slack with equal slice cells, so
 there it differed in or after the slice's detailed route; that build's databases are not here, so the
 first differing stage on that machine is not known (`runs/hold-closure.rst`, section Repeatability).
@@ -32,28 +40,29 @@ first differing stage on that machine is not known (`runs/hold-closure.rst`, sec
 ## Targets and measured results
 
 The figures come from `make signoff` on a clean checkout: release 1.0 from 7ceb6db (runs 22 and 24) and
-the 1.1 build from c56ac16 (runs 29 and 30). "Estimate" marks figures that rest on the SRAM's typical-only
+release 1.1 from 27d9bb4 (runs 32 and 33). The first 1.1 build's figures (runs 29 and 30) are in
+`runs/hold-closure.rst`. "Estimate" marks figures that rest on the SRAM's typical-only
 timing view.
 
-| Target | Specification | 1.0 (runs 22, 24) | 1.1 build (runs 29, 30) | Source |
+| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | Source |
 |---|---|---|---|---|
 | Clock period, slice | 941 ps at SS, 0.63 V, 100 C | setup +8.8 ps (SS), estimate | setup +2.5 ps (SS), estimate | sign-off of the slice |
 | Hold, slice | 0 ps or more at every corner; 1.1 target 3 ps at FF | +1.4 ps (FF) | +7.8 ps (FF), both modes | sign-off of the slice |
-| Clock period, top | 941 ps; 1.1 hold target 3 ps at FF | setup +3.7 ps (SS), hold +3.2 ps (FF) | setup +3.7 ps (SS), hold +7.4 ps (FF), both modes | sign-off of the top |
-| Flat timing, both corners and modes | no negative slack; 1.1 hold target 3 ps | setup +3.3 ps (SS); hold +22.7 ps (SS), +3.2 ps (FF) | **setup -7.7 ps (SS, mode func, 5 endpoints), missed**; hold +25.2 ps (SS), +6.4 ps (FF); across the slice boundary setup +39.8 ps, hold +25.2 ps (SS) and +6.4 ps (FF); mode shift passes | `make flat-timing` |
+| Clock period, top | 941 ps; 1.1 hold target 3 ps at FF | setup +3.7 ps (SS), hold +3.2 ps (FF) | setup +8.5 ps (SS), hold +7.6 ps (FF), both modes | sign-off of the top |
+| Flat timing, both corners and modes | no negative slack; 1.1 hold target 3 ps | setup +3.3 ps (SS); hold +22.7 ps (SS), +3.2 ps (FF) | setup +8.1 ps (SS); hold +25.3 ps (SS), +6.7 ps (FF); across the slice boundary setup +41.5 ps, hold +25.3 ps (SS) and +6.7 ps (FF); mode shift passes | `make flat-timing` |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 | 2,197 | bench `workload` |
 | Slowest client | at least 200 per 1,000 cycles | 251 | 251 | bench `workload` |
 | Latency, remote home | at most 36 cycles | 33 | 33 | bench `latency` |
 | Latency, local home | at most 13 cycles | 8 | 8 | bench `latency` |
 | Slice cells | estimate 24,000, ceiling 48,000 | 23,522 at synthesis, 30,786 routed | 23,522 at synthesis, 26,263 routed | sign-off of the slice |
-| Top cells | estimate 12,000, ceiling 24,000 | 14,531 at synthesis, 25,206 routed | 14,531 at synthesis, 21,920 routed | sign-off of the top |
+| Top cells | estimate 12,000, ceiling 24,000 | 14,531 at synthesis, 25,206 routed | 14,531 at synthesis, 21,895 routed | sign-off of the top |
 | Slice utilisation | 53% at placement, held within one point | 53.04% placed | 53.04% placed (55.2% routed, for information) | `make figures` |
-| SLVT share | at most 25% of cells | slice 3.9%, top 6.2%, all 4.1% | slice 4.6%, top 7.2%, all 4.8% | `make figures` |
-| Skew, flat | at most 100 ps | 67.2 ps (SS), 35.9 ps (FF) | 72.5 ps (SS), 34.7 ps (FF) | `make clock-report` |
-| Insertion, flat | at most 595 ps | 547.5 ps (SS) | 552.9 ps (SS), 373.0 ps (FF) | `make clock-report` |
-| Slice clock latency in each placement | the budget's figure, within 5 ps | 202.7 to 203.8 ps against 204.0 | 205.3 to 206.3 ps against 206.8 | `make clock-report` |
-| Hold cells | at most 10% of the total cell area; 1.1 target 5% | 8.9% (slices 8.9%, top 9.5%) | 2.9% (slices 2.7%, top 4.3%) | `make clock-report` |
-| Static IR drop | at most 3% flat (1% slice, 2% top) | slice 0.27% at 55.5 mW, top 1.20% (VSS) at 462.5 mW, flat 1.47% | slice 0.27% at 55.4 mW, top 1.20% (VSS; VDD 1.06%) at 461.5 mW, flat 1.47% (VSS; VDD 1.11%) | sign-off of each level, `make figures` |
+| SLVT share | at most 25% of cells | slice 3.9%, top 6.2%, all 4.1% | slice 4.6%, top 7.3%, all 4.9% | `make figures` |
+| Skew, flat | at most 100 ps | 67.2 ps (SS), 35.9 ps (FF) | 72.4 ps (SS), 34.7 ps (FF) | `make clock-report` |
+| Insertion, flat | at most 595 ps | 547.5 ps (SS) | 551.6 ps (SS), 371.9 ps (FF) | `make clock-report` |
+| Slice clock latency in each placement | the budget's figure, within 5 ps | 202.7 to 203.8 ps against 204.0 | 205.3 to 206.2 ps against 206.8 | `make clock-report` |
+| Hold cells | at most 10% of the total cell area; 1.1 target 5% | 8.9% (slices 8.9%, top 9.5%) | 2.9% (slices 2.7%, top 4.1%) | `make clock-report` |
+| Static IR drop | at most 3% flat (1% slice, 2% top) | slice 0.27% at 55.5 mW, top 1.20% (VSS) at 462.5 mW, flat 1.47% | slice 0.27% at 55.4 mW, top 1.20% (VSS; VDD 1.04%) at 461.4 mW, flat 1.47% (VSS; VDD 1.11%) | sign-off of each level, `make figures` |
 | Slew | at most 0.32 ns | no pin over | no pin over | sign-off of each level |
 | DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean, LVS passes | clean, LVS passes | sign-off of each level |
 | Channel width | at most 10 um | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | `make figures` |
@@ -61,7 +70,7 @@ timing view.
 | Coverage | 90% of lines and of branches | 100% and 100% | 100% and 100% | sign-off of each level |
 | Mutants | 26 of 30, 14 of 20 in control | slice and top 29/30 and 19/20 | slice and top 29/30 and 19/20 by the design's own bench | sign-off of each level |
 
-Power by group from the sign-off (1.1 build). The sign-off counts each SRAM at what its Liberty states
+Power by group from the sign-off (release 1.1). The sign-off counts each SRAM at what its Liberty states
 (1.345 pJ on each clock edge whether or not `ce_in` is high, about 2.9 mW at 1.0625 GHz, and its leakage)
 plus the specification's 1.5 mW, so each SRAM counts about 4.5 mW. The static drop is therefore judged at
 an SRAM current three times the specification's, which bounds the drop that 1.5 mW would give.
@@ -69,7 +78,7 @@ an SRAM current three times the specification's, which bounds the drop that 1.5 
 | Level | Total | Macros | Own logic | Clock | Sequential | Combinational | Leakage |
 |---|---|---|---|---|---|---|---|
 | Slice (macros: its ten SRAMs) | 55.4 mW | 45.0 | 10.4 | 3.4 | 3.9 | 3.1 | 1.34 |
-| Whole block (macros: the eight slices) | 461.5 mW | 443.4 | 18.0 | 4.3 | 6.8 | 6.9 | 0.06 |
+| Whole block (macros: the eight slices) | 461.4 mW | 443.4 | 18.0 | 4.3 | 6.8 | 6.9 | 0.06 |
 
 Release 1.0's slice had 55.5 mW: 45.0 mW in its ten SRAMs and 10.5 mW of logic.
 
@@ -115,7 +124,7 @@ Other targets:
 | `make hold-classes` | Counts every chain of hold cells of both final levels by the pins it ends on, and splits the hold path of sample chains into skew, derates, library hold time and uncertainty (`build/reports/hold_classes_*.txt`) |
 | `make integration-notes RUN=... RELEASE=...` | Writes `doc/integration.rst` from `doc/integration.rst.in` and the figures of a finished `make signoff` |
 | `scripts/compare_builds.sh A B` | Compares two build folders stage by stage by DEF, and names the first stage that differs |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (2 h 31 min for the 1.1 build on 15 cores, run beside other work). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (release 1.1: the slice's stages first, 1 h 1 min, then `make signoff` reusing them, 2 h 15 min, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
 | `make views` | Writes the hand-off views of both levels into `build/views/`, with a manifest |
 | `make budget` | Writes the budget file `build/views/fdb_budget.txt`: the slice clock latency, the arrival at each slice clock pin and each slice port's budget |
 | `make picture` | Draws `runs/layout.png` |
@@ -146,29 +155,32 @@ three quarters of its logic before mapping.
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
 response ring's red and the client port's purple, and the routed top on the right, whose eight slices are
 the dark blocks (the configuration unit pink, the ring stations orange, the client boundary registers
-purple). Both are from the 1.1 build (runs 29 and 30).
+purple). Both are from release 1.1 (runs 32 and 33).
+
 ## Open items
 
 `signoff/pending` is empty, and both levels pass the sign-off command. These items remain:
 
-- **Flat setup misses by 7.7 ps (1.1 build, listed miss).** Five endpoints in the configuration unit,
-  from `cfg_in_valid`, miss at SS in mode func. The flow's constraints ask 40 ps more hold on the
-  configuration inputs than sign-off does, and the hold repair met it with an `HB4xp67` delay cell, which
-  takes 28 ps at FF but 118 ps at SS. The top's own sign-off counts the input budget from the mean of the
-  top's registers and passes (+3.7 ps); flat timing counts it from the mean over both levels, which lies
-  later, and the path loses the rest there. A fix needs the top rebuilt (its guard band on those inputs met
-  with faster cells, or the repair reading the flat reference) and was not started, because the release
-  build ended too late for another top build in this session. Release 1.1 is therefore not released.
-- Setup margins are thinner in 1.1: slice +2.5 ps and top +3.7 ps at SS (1.0: +8.8 and +3.7).
-- The input ports still hold most of the top's hold cells (1,475 of 1,541), one or two delay cells each,
+- The first 1.1 build (runs 29 and 30) missed flat setup by 7.7 ps on five endpoints from `cfg_in_valid`.
+  The top's flow constraints asked 40 ps more hold on the configuration inputs than sign-off, and the hold
+  repair met it with an `HB4xp67`, 28 ps at FF but 118 ps at SS. Run 31 halved that guard band, after a
+  probe measured the estimate's error on those ports at 9 to 29 ps, and gave the configuration inputs a
+  20 ps setup guard band for flat timing's later mean. Flat setup is now +8.1 ps (run 33); the record is in
+  `runs/hold-closure.rst`, runs 31 to 33.
+- The top's detailed route did not repeat at its fixed 12 threads: runs 31 and 33 had equal databases up
+  to global route and equal netlists, but some nets were wired differently, and the sign-off read hold at
+  FF 0.7 ps apart. The cause was not found; the slice has repeated in every stage.
+- The slice's setup margin is thinner in 1.1: +2.5 ps at SS (1.0: +8.8 ps); the top's is +8.5 ps (1.0: +3.7).
+- The input ports still hold most of the top's hold cells (1,421 of 1,498 sit on chains fed by an input),
+  mostly one delay cell each,
   because the top's port registers are clocked 26 to 32 ps after the mean arrival that the port budgets
   count from. A slower port buffer was reasoned about but not built (`runs/hold-closure.rst`).
 - Two mutants of the response ring's receive buffer survive the top's bench at both levels, because in the
   assembled ring that buffer never holds a flit. Only the slice ring bench reaches them, and it does not
   count at a release. Both draws meet the specification's 26 of 30 and 14 of 20.
 - The design review's plan budgets of 40 ps over all registers and of SRAMs 20 to 30 ps before the earliest
-  register are printed by the flat clock report but not met (the registers of all levels span 58.3 ps at
-  SS in the 1.1 build). The specification's limit of 100 ps of flat skew is met.
+  register are printed by the flat clock report but not met (the registers of all levels span 50.9 ps at
+  SS in release 1.1). The specification's limit of 100 ps of flat skew is met.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
   simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
   so the check passes and the RTL is unchanged.
