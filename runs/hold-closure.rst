@@ -247,6 +247,29 @@ the views and the budget passed::
       top          21895     3690.8     1498      152.9   4.14%
       total       231999    38999.6    10970     1119.6   2.87%
 
+The hold cell classes of release 1.1 (``make hold-classes``, final databases, extracted, at FF), all
+``HB4xp67_ASAP7_75t_L``. The slice::
+
+    Endpoint of the chain               chains   cells  area um2    pins from inputs
+    other logic                            579     589      60.1     599           2
+    scan SI                                336     336      34.3     336           0
+    input port buffer                      235     236      24.1     235         236
+    mixed: other logic, scan SI             14      23       2.3      30           0
+    total                                 1164    1184     120.8
+    Hold cell share of the cell area without taps, fill and macros (4413.6 um2): 2.74%
+
+The top::
+
+    Endpoint of the chain               chains   cells  area um2    pins from inputs
+    input port buffer                      727     734      74.9     727         734
+    other logic                            694     694      70.8     990         683
+    scan SI                                 63      63       6.4      63           2
+    flop D                                   4       4       0.4       4           1
+    mixed: other logic, scan SI              1       2       0.2       2           0
+    scan enable                              1       1       0.1       3           1
+    total                                 1490    1498     152.9
+    Hold cell share of the cell area without taps, fill and macros (3690.8 um2): 4.14%
+
 The release runs (``--release``, each with its own output folder) passed: the slice with 29 checks and
 the top with 30.
 
