@@ -341,6 +341,7 @@ module fdb_bank #(
   for (genvar way = 0; way < WAYS; way++) begin : g_key_sram
     fdb_sram_256x64 u_sram (
       .clk          (clk),
+      .scan_enable  (scan_enable),
       .enable       (result_key_write[way] | grant_read),
       .write_enable (result_key_write[way]),
       .address      (sram_address),
@@ -351,6 +352,7 @@ module fdb_bank #(
 
   fdb_sram_256x64 u_result_sram (
     .clk          (clk),
+    .scan_enable  (scan_enable),
     .enable       (result_dest_write | grant_read),
     .write_enable (result_dest_write),
     .address      (sram_address),

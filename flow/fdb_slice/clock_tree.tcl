@@ -42,23 +42,37 @@ foreach gate [dict keys $gates] {
 }
 puts "Clock gates with their test enable on scan_enable: [dict size $gates]"
 
-# Disconnect the SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well apart from the registers. They are hung on the register tree after it
-# is built.
-set sram_pins {}
+# Find the SRAM clock gates
+# Each macro's clock pin is driven by its own clock gate, which takes the
+# place of the last buffer of its branch.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend sram_pins $iterm
-      $iterm disconnect
-    }
+  set iterm [$inst findITerm clk]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "SRAM clock pin [$inst getName]/clk is not driven by a clock gate"
+  }
+  lappend sram_gates [$driver getInst]
+}
+foreach gate $sram_gates {
+  set sources [get_full_name [get_fanin -to [get_pins [$gate getName]/SE] -startpoints_only -flat]]
+  if {$sources ne "scan_enable"} {
+    error "SRAM clock gate [$gate getName] takes its test enable from $sources"
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+puts "SRAM clock gates with their test enable on scan_enable: [llength $sram_gates]"
+
+# Disconnect the SRAM clock gates
+# The tree builder would put the gates on a tree of their own, clocked
+# well apart from the registers. They are hung on the register tree after it
+# is built.
+foreach gate $sram_gates {
+  [$gate findITerm CLK] disconnect
+}
+puts "SRAM clock gates taken off the tree: [llength $sram_gates]"
 
 # Build the tree
 # BUFx12f and smaller LVT buffers, with the clock wires estimated on M5.
@@ -125,8 +139,8 @@ proc add_buffer {name master x y} {
 # pin channels from the rows, and that wire with the 25 fF pin takes about
 # 70 ps even from a BUFx12f. No net of the register tree near the channels
 # is early enough, so each bank gets its own branch from the clock pin, and
-# each SRAM a buffer at the mouth of its channel. The branch buffers only
-# add their inputs to the root.
+# each SRAM's clock gate stands at the mouth of its channel. The branch
+# buffers only add their inputs to the root.
 set core [$block getCoreArea]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set pin_location [list [expr {round(1.0 * $dbu)}] [expr {round($pin_y * $dbu)}]]
@@ -136,8 +150,13 @@ foreach bank {north south} {
   [$branch findITerm A] connect $clock_net
   dict set branches $bank $branch
 }
-set sram_buffers {}
-foreach iterm $sram_pins {
+set gate_sizes {ICGx8DC ICGx6p67DC ICGx5p33DC ICGx5 ICGx4 ICGx3 ICGx2}
+foreach gate $sram_gates {
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set iterm $term
+    }
+  }
   set inst [$iterm getInst]
   set box [$inst getBBox]
   lassign [$iterm getAvgXY] -> pin_x sram_pin_y
@@ -148,50 +167,49 @@ foreach iterm $sram_pins {
     set bank south
     set mouth_y [expr {[$box yMax] + round(3.0 * $dbu)}]
   }
-  set name "clkbuf_sram_[string map {\\ {} [ _ ] _ . _} [$inst getName]]"
-  set buffer [add_buffer $name BUFx12f_ASAP7_75t_L [expr {$pin_x - round(3.0 * $dbu)}] $mouth_y]
-  $iterm connect [[$buffer findITerm Y] getNet]
-  [$buffer findITerm A] connect [[[dict get $branches $bank] findITerm Y] getNet]
-  dict set sram_bank $buffer $bank
-  lappend sram_buffers $buffer
+  $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes 0]_ASAP7_75t_L]
+  $gate setLocation [expr {$pin_x - round(3.0 * $dbu)}] $mouth_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [[[dict get $branches $bank] findITerm Y] getNet]
+  dict set sram_bank $gate $bank
 }
 global_connect
 detailed_placement
 
-# Return how early each SRAM buffer's pin is against the earliest register
-proc sram_early {sram_buffers} {
+# Return how early each SRAM clock pin is against the earliest register
+proc sram_early {sram_gates} {
   estimate_parasitics -placement
   set first [first_register_arrival]
   set early {}
-  foreach buffer $sram_buffers {
-    set sram_pin [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction==input"]
-    dict set early $buffer [expr {$first - [mid_arrival $sram_pin]}]
+  foreach gate $sram_gates {
+    set sram_pin [get_pins -of_objects [get_nets [[[$gate findITerm GCLK] getNet] getName]] -filter "direction==input"]
+    dict set early $gate [expr {$first - [mid_arrival $sram_pin]}]
   }
   return $early
 }
 
-# Tune the branches and the SRAM buffers
+# Tune the branches and the SRAM clock gates
 # The target is 20 to 30 ps before the earliest register. A branch starts
 # as a BUFx4, whose small input spares the port's driver, and is resized
 # while every SRAM of its bank is more than 15 ps too early or any is late.
-# Each SRAM buffer is then resized a step at a time.
+# Each gate is then resized a step at a time.
 set early_min 20.0
 set early_max 30.0
 set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
 set size [dict create]
-foreach buffer $sram_buffers {
-  dict set size $buffer 0
+foreach gate $sram_gates {
+  dict set size $gate 0
 }
 foreach branch [dict values $branches] {
   dict set size $branch [lsearch $buffer_sizes BUFx4]
 }
 for {set round 1} {$round <= 8} {incr round} {
-  set early [sram_early $sram_buffers]
+  set early [sram_early $sram_gates]
   set changed 0
   dict for {bank branch} $branches {
     set least {}
-    dict for {buffer time} $early {
-      if {[dict get $sram_bank $buffer] eq $bank && ($least eq "" || $time < $least)} {
+    dict for {gate time} $early {
+      if {[dict get $sram_bank $gate] eq $bank && ($least eq "" || $time < $least)} {
         set least $time
       }
     }
@@ -215,21 +233,21 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 set seen [dict create]
 for {set round 1} {$round <= 10} {incr round} {
-  set early [sram_early $sram_buffers]
+  set early [sram_early $sram_gates]
   set changed 0
-  dict for {buffer time} $early {
-    puts [format "Buffer round %d: %s through %s, %.1f ps before the earliest register" \
-      $round [$buffer getName] [[$buffer getMaster] getName] $time]
-    dict set seen $buffer [dict get $size $buffer] $time
-    set next [dict get $size $buffer]
-    if {$time > $early_max && $next < [llength $buffer_sizes] - 1} {
+  dict for {gate time} $early {
+    puts [format "Gate round %d: %s as %s, %.1f ps before the earliest register" \
+      $round [$gate getName] [[$gate getMaster] getName] $time]
+    dict set seen $gate [dict get $size $gate] $time
+    set next [dict get $size $gate]
+    if {$time > $early_max && $next < [llength $gate_sizes] - 1} {
       incr next
     } elseif {$time < $early_min && $next > 0} {
       incr next -1
     }
-    if {![dict exists $seen $buffer $next]} {
-      dict set size $buffer $next
-      $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $next]_ASAP7_75t_L]
+    if {![dict exists $seen $gate $next]} {
+      dict set size $gate $next
+      $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $next]_ASAP7_75t_L]
       set changed 1
     }
   }
@@ -238,10 +256,10 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
-# Keep the size that came nearest 25 ps for each buffer
+# Keep the size that came nearest 25 ps for each gate
 # Neighbouring sizes can lie more than 10 ps apart, so a few pins may stay
 # outside the window.
-dict for {buffer sizes} $seen {
+dict for {gate sizes} $seen {
   set best ""
   dict for {index time} $sizes {
     if {$best eq "" || abs($time - 25.0) < $best_miss} {
@@ -249,18 +267,26 @@ dict for {buffer sizes} $seen {
       set best_miss [expr {abs($time - 25.0)}]
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $best]_ASAP7_75t_L]
+  $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $best]_ASAP7_75t_L]
 }
 detailed_placement
 set misses 0
-dict for {buffer time} [sram_early $sram_buffers] {
-  puts [format "SRAM buffer %s through %s, %.1f ps before the earliest register" \
-    [$buffer getName] [[$buffer getMaster] getName] $time]
+dict for {gate time} [sram_early $sram_gates] {
+  puts [format "SRAM clock gate %s as %s, %.1f ps before the earliest register" \
+    [$gate getName] [[$gate getMaster] getName] $time]
   if {$time < $early_min || $time > $early_max} {
     incr misses
   }
 }
 puts "SRAM clock pins outside $early_min to $early_max ps early: $misses"
+
+# Report the clock gates' enables
+# The enable must settle a setup time before the gate's own clock pin, which
+# leads the SRAM clock pin by the gate's delay and the channel wire.
+foreach gate $sram_gates {
+  set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
+  puts [format "SRAM clock gate %s enable slack %.1f ps" [$gate getName] [get_property $path slack]]
+}
 
 report_clock_stage "clock tree"
 report_stage_timing "clock tree"
