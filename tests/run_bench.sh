@@ -3,13 +3,25 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Read file lists and runs from design.json
+# BENCH_RTL_DIR takes the RTL from another folder, BENCH_EXTRA adds files to
+# the build and BENCH_RUNS replaces the runs, for the SRAM access count.
 mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
 mapfile -t bench < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["bench"]["files"]]')
 mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+if [ -n "${BENCH_RTL_DIR:-}" ]; then
+  rtl=("${rtl[@]/#rtl\//$BENCH_RTL_DIR/}")
+fi
+if [ -n "${BENCH_EXTRA:-}" ]; then
+  read -r -a extra <<< "$BENCH_EXTRA"
+  bench+=("${extra[@]}")
+fi
+if [ -n "${BENCH_RUNS:-}" ]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+fi
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 if [ ${#rtl[@]} -eq 0 ] || [ ${#bench[@]} -eq 0 ] || [ ${#runs[@]} -eq 0 ]; then
   echo "run_bench: design.json lists no RTL, bench files or runs"

@@ -31,6 +31,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Floorplan
 export CORE_UTILIZATION  = 53
+export SLICE_OUTLINE     = 117.396 177.120
 export CORE_ASPECT_RATIO = 1.5
 export PIN_LAYERS        = M4 M6
 export PIN_CHANNEL_WIDTH = 6

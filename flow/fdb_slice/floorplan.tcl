@@ -52,8 +52,19 @@ set width_by_macros [expr {$macros_per_row * ($macro_width + $channel_min)}]
 set width [expr {max($width_by_area, $width_by_macros)}]
 set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set height [expr {ceil($width * $aspect / $height_step - 1e-6) * $height_step}]
+set derived_width $width
+set derived_height $height
+
+# Keep the frozen outline
+# The outline was frozen with the RTL, and a later netlist is drawn in it as
+# long as it stays within one point of the target utilisation.
+lassign $::env(SLICE_OUTLINE) width height
 set core_area [expr {$width * $height}]
 set planned_utilisation [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / $core_area}]
+if {abs($planned_utilisation - $::env(CORE_UTILIZATION)) > 1.0} {
+  error [format "the netlist fills the frozen outline to %.2f%%, more than one point from %s%%" \
+    $planned_utilisation $::env(CORE_UTILIZATION)]
+}
 
 # Report the derivation
 set report [open $stage_dir/floorplan_derivation.txt w]
@@ -65,8 +76,10 @@ foreach {label value} [list \
     "core area needed (um2)" [format %.1f $core_area_needed] \
     "width from area at 3:2 (um)" [format %.3f $width_by_area] \
     "width from macro row (um)" [format %.3f $width_by_macros] \
-    "core width (um)" [format %.3f $width] \
-    "core height (um)" [format %.3f $height] \
+    "derived width (um)" [format %.3f $derived_width] \
+    "derived height (um)" [format %.3f $derived_height] \
+    "frozen core width (um)" [format %.3f $width] \
+    "frozen core height (um)" [format %.3f $height] \
     "core area (um2)" [format %.1f $core_area] \
     "planned utilisation (%)" [format %.2f $planned_utilisation]] {
   puts $report [format "%-32s %s" $label $value]
