@@ -14,7 +14,7 @@ include flow/budget.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture hold-classes integration-notes scan-shift reset-xsim flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture hold-classes integration-notes scan-shift reset-xsim sram-count flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early ci-grid
 
 # Build both levels through placement
@@ -36,6 +36,11 @@ lint:
 scan-shift: $(SLICE_BUILD)/final/fdb_slice.v $(TOP_BUILD)/final/fdb_top.v
 	tests/scan_shift.sh slice top
 	tests/check_scan_shift_fails.sh
+
+# Count each SRAM's accesses and clock edges on the workload, and run the count on a gate that drops writes
+sram-count:
+	tests/count_sram_accesses.sh
+	tests/check_sram_count_fails.sh
 
 # Check in Icarus that no control output is unknown after reset
 reset-xsim:
@@ -83,12 +88,13 @@ signoff:
 	scripts/signoff_all.sh
 
 # Run what CI runs: the function checks and the physical checks side by side
-# Make stops at the first failing step, so reaching the last line means that all thirteen passed
+# Make stops at the first failing step, so reaching the last line means that all fifteen passed
 ci:
 	$(MAKE) -j 2 ci-function ci-physical
 	@echo "ci: bench top, bench slice, mutants, coverage top, coverage slice, reset simulation, its failure case,"
+	@echo "ci: SRAM access count, its failure case,"
 	@echo "ci: slice placement, floorplan check, its failure case, early slice, early top, strap width check on legal and faulty straps"
-	@echo "13 passed, 0 failed"
+	@echo "15 passed, 0 failed"
 
 ci-function: ci-bench ci-mutants ci-coverage ci-reset
 
@@ -105,7 +111,7 @@ ci-coverage: ci-mutants
 	signoff run signoff/fdb_top.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/fdb_top.coverage
 	signoff run signoff/fdb_slice.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/fdb_slice.coverage
 
-ci-reset: ci-coverage reset-xsim
+ci-reset: ci-coverage reset-xsim sram-count
 
 # The slice through placement: global placement stops on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro or an unconnected supply. Then the floorplan check on the legal placement, and its

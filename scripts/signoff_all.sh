@@ -101,6 +101,7 @@ else
   not_built fdb_top
 fi
 step reset-xsim make reset-xsim
+step sram-count make sram-count
 
 # Run the project's flat scripts
 step flat-timing make flat-timing

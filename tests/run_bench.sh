@@ -77,7 +77,7 @@ for plusargs in "${runs[@]}"; do
   timeout 600 "$build/obj/fdb_tb" +verilator+seed+1 $plusargs "+period_ns=$period" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
-  last=$(grep -v -E '^(FIGURE |- |\s*$)' "$log" | tail -n 1)
+  last=$(grep -v -E '^(FIGURE |SRAM_ACCESS |- |\s*$)' "$log" | tail -n 1)
   cycles=$(grep -m 1 '^FIGURE cycles' "$log" | awk '{print $3}')
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     passed=$((passed + 1))

@@ -1,0 +1,1 @@
+s/\.enable      (enable),/.enable      (enable \& ~write_enable),/
