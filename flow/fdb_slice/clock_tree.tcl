@@ -144,13 +144,8 @@ proc add_buffer {name master x y} {
 set core [$block getCoreArea]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set pin_location [list [expr {round(1.0 * $dbu)}] [expr {round($pin_y * $dbu)}]]
-set branches [dict create]
-foreach bank {north south} {
-  set branch [add_buffer clkbuf_sram_$bank BUFx4_ASAP7_75t_L {*}$pin_location]
-  [$branch findITerm A] connect $clock_net
-  dict set branches $bank $branch
-}
 set gate_sizes {ICGx8DC ICGx6p67DC ICGx5p33DC ICGx5 ICGx4 ICGx3 ICGx2}
+set mouths [dict create]
 foreach gate $sram_gates {
   foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$term getInst] getMaster] isBlock]} {
@@ -170,8 +165,29 @@ foreach gate $sram_gates {
   $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes 0]_ASAP7_75t_L]
   $gate setLocation [expr {$pin_x - round(3.0 * $dbu)}] $mouth_y
   $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect [[[dict get $branches $bank] findITerm Y] getNet]
   dict set sram_bank $gate $bank
+  dict lappend mouths $bank [list [expr {$pin_x - round(3.0 * $dbu)}] $mouth_y]
+}
+
+# Drive each bank's gates from a repeater in the middle of its row
+# A gate's setup time and delay grow with its clock slew, which the branch
+# alone, across 110 um of row, takes to 170 ps at the far gate. The SRAM
+# branches leave the tree at the clock pin either way, so the repeater shares
+# no more or less of the clock with the registers.
+set branches [dict create]
+foreach bank {north south} {
+  set branch [add_buffer clkbuf_sram_$bank BUFx4_ASAP7_75t_L {*}$pin_location]
+  [$branch findITerm A] connect $clock_net
+  dict set branches $bank $branch
+  set xs [lmap mouth [dict get $mouths $bank] {lindex $mouth 0}]
+  set repeater_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set repeater [add_buffer clkbuf_sram_${bank}_row BUFx12f_ASAP7_75t_L $repeater_x [lindex [dict get $mouths $bank] 0 1]]
+  [$repeater findITerm A] connect [[$branch findITerm Y] getNet]
+  dict for {gate gate_bank} $sram_bank {
+    if {$gate_bank eq $bank} {
+      [$gate findITerm CLK] connect [[$repeater findITerm Y] getNet]
+    }
+  }
 }
 global_connect
 detailed_placement
@@ -195,7 +211,7 @@ proc sram_early {sram_gates} {
 # Each gate is then resized a step at a time.
 set early_min 20.0
 set early_max 30.0
-set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
+set buffer_sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
 set size [dict create]
 foreach gate $sram_gates {
   dict set size $gate 0
