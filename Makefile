@@ -14,7 +14,7 @@ include flow/budget.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture hold-classes integration-notes scan-shift reset-xsim sram-count flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early ci-grid
 
 # Build both levels through placement
@@ -64,6 +64,16 @@ hold-classes: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
 	  HOLD_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb HOLD_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_fast.spef \
 	  HOLD_REPORT=$(CURDIR)/build/reports/hold_classes_fdb_top.txt
+
+# Give the five worst setup endpoints of each final level at the slow corner, with their clock arrivals
+worst-paths: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
+	mkdir -p build/reports
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths \
+	  WORST_ODB=$(CURDIR)/$(SLICE_FINAL)/fdb_slice.odb WORST_SPEF=$(CURDIR)/$(SLICE_FINAL)/fdb_slice_slow.spef \
+	  WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_slice.txt
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths \
+	  WORST_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb WORST_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_slow.spef \
+	  WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_top.txt
 
 # Write the integration notes from the figures of a finished make signoff
 # RUN names the runs and RELEASE the release, as the notes give them.

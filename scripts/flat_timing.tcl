@@ -1,6 +1,7 @@
 # Flat timing of the top and its slices
 
 source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] path_detail.tcl]
 
 set report_dir [expr {[info exists ::env(FLAT_REPORT_DIR)] ? $::env(FLAT_REPORT_DIR) : "build/reports/flat_timing"}]
 set run ${flat_mode}_${flat_corner}
@@ -87,6 +88,8 @@ if {[catch {
     report_checks -through $all_boundary -path_delay $side -group_path_count 3 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 >> $report
   }
+  puts "Worst setup endpoints"
+  report_worst_setup 5
   puts "Paths written to $report ([elapsed])"
 
   # Judge the figures

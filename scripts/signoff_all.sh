@@ -109,6 +109,7 @@ step clock-report make clock-report
 step figures make figures
 step figures-fail make check-figures-fail
 step hold-classes make hold-classes
+step worst-paths make worst-paths
 
 # Write the hand-off views and the budget file
 step views make views

@@ -145,7 +145,6 @@ set core [$block getCoreArea]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set pin_location [list [expr {round(1.0 * $dbu)}] [expr {round($pin_y * $dbu)}]]
 set gate_sizes {ICGx8DC ICGx6p67DC ICGx5p33DC ICGx5 ICGx4 ICGx3 ICGx2}
-set mouths [dict create]
 foreach gate $sram_gates {
   foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$term getInst] getMaster] isBlock]} {
@@ -166,25 +165,31 @@ foreach gate $sram_gates {
   $gate setLocation [expr {$pin_x - round(3.0 * $dbu)}] $mouth_y
   $gate setPlacementStatus PLACED
   dict set sram_bank $gate $bank
-  dict lappend mouths $bank [list [expr {$pin_x - round(3.0 * $dbu)}] $mouth_y]
 }
 
-# Drive each bank's gates from a repeater in the middle of its row
+# Drive each bank's gates from two repeaters along its row
 # A gate's setup time and delay grow with its clock slew, which the branch
-# alone, across 110 um of row, takes to 170 ps at the far gate. The SRAM
-# branches leave the tree at the clock pin either way, so the repeater shares
-# no more or less of the clock with the registers.
+# alone, across 110 um of row, takes to 170 ps at the far gate. One repeater
+# in the middle of the row still left the end gates 17 to 19 ps early. The
+# SRAM branches leave the tree at the clock pin either way, so the repeaters
+# share no more or less of the clock with the registers.
+proc west_first {a b} {
+  return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
 set branches [dict create]
 foreach bank {north south} {
   set branch [add_buffer clkbuf_sram_$bank BUFx4_ASAP7_75t_L {*}$pin_location]
   [$branch findITerm A] connect $clock_net
   dict set branches $bank $branch
-  set xs [lmap mouth [dict get $mouths $bank] {lindex $mouth 0}]
-  set repeater_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-  set repeater [add_buffer clkbuf_sram_${bank}_row BUFx12f_ASAP7_75t_L $repeater_x [lindex [dict get $mouths $bank] 0 1]]
-  [$repeater findITerm A] connect [[$branch findITerm Y] getNet]
-  dict for {gate gate_bank} $sram_bank {
-    if {$gate_bank eq $bank} {
+  set bank_gates [lsort -command west_first [dict keys [dict filter $sram_bank value $bank]]]
+  set half [expr {([llength $bank_gates] + 1) / 2}]
+  foreach part {west east} group [list [lrange $bank_gates 0 $half-1] [lrange $bank_gates $half end]] {
+    set xs [lmap gate $group {lindex [$gate getLocation] 0}]
+    set repeater_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set repeater_y [lindex [[lindex $group 0] getLocation] 1]
+    set repeater [add_buffer clkbuf_sram_${bank}_$part BUFx12f_ASAP7_75t_L $repeater_x $repeater_y]
+    [$repeater findITerm A] connect [[$branch findITerm Y] getNet]
+    foreach gate $group {
       [$gate findITerm CLK] connect [[$repeater findITerm Y] getNet]
     }
   }
@@ -211,7 +216,7 @@ proc sram_early {sram_gates} {
 # Each gate is then resized a step at a time.
 set early_min 20.0
 set early_max 30.0
-set buffer_sizes {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
+set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4 BUFx3 BUFx2}
 set size [dict create]
 foreach gate $sram_gates {
   dict set size $gate 0
