@@ -386,7 +386,8 @@ Slice outline
 The slice is a rectangle of 117.396 by 177.120 um (3:2), with its long side on the spine. The outline is
 fixed at RTL freeze (see `RTL freeze`_). It is derived from the synthesized netlist at the target
 utilisation of 53%, and the floorplan stage writes the derivation to ``floorplan_derivation.txt`` in its
-build folder.
+build folder. From release 1.2 on, the floorplan draws the frozen outline and writes the derivation beside
+it, and stops if the netlist would fill the frozen outline more than one point off 53% (see `RTL freeze`_).
 
 ================================================== ==============================
 Item                                               Value
@@ -544,13 +545,23 @@ to 203.9 ps) and the sign-off's BUFx2 driving cell 18 ps more (213 ps), so neith
 place. On run 22's slice the figure is 204.0 ps.
 
 The slice's tree is built in ``flow/fdb_slice/clock_tree.tcl``. Its root buffers stand on the clock pin,
-because a root placed 48 um inside let the port's driver charge that wire. The ten SRAM clock pins are
-taken off before the register tree is built. Each bank then gets a branch of its own from the clock pin,
-which drives one buffer at the mouth of each SRAM's pin channel, and the branch and the SRAM buffers are
-sized until each SRAM comes nearest 25 ps before the earliest register. Hung on nets of the register tree
-instead, the 25 fF at the far end of each pin channel slowed every register below them. In the routed
-slice (run 11) the registers lie 213 ps behind the pin on average at the slow corner, with 25 ps of skew,
-and the port registers within 8 ps of their mean.
+because a root placed 48 um inside let the port's driver charge that wire. Each SRAM's clock passes its own
+clock gate (see `SRAM clock gating`_), and the ten gates are taken off before the register tree is built.
+Each bank then gets a branch of its own from the clock pin, which drives two BUFx12f repeaters along the
+bank's macro row, one for the three western macros and one for the two eastern ones. Each repeater drives
+the clock gates of its macros, and each gate stands at the mouth of its macro's pin channel, where release
+1.1 had a buffer. The branch and the gates (ICGx2 to ICGx8DC) are sized until each SRAM comes nearest 25 ps
+before the earliest register. Hung on nets of the register tree instead, the 25 fF at the far end of each
+pin channel slowed every register below them. In the routed slice (run 11) the registers lie 213 ps behind
+the pin on average at the slow corner, with 25 ps of skew, and the port registers within 8 ps of their mean.
+
+The SRAM branches leave the tree at the clock pin, in release 1.1 and in 1.2, so the launch clock of the read,
+compare and select path shares only the clock port with its capture clock, and the gate adds no unshared
+delay to that path. The repeaters are there for the gates. A gate's setup time and its delay grow with its
+clock slew, and with the branch alone driving 110 um of row the far gate saw a clock slew of 166 ps, an
+enable setup time of 127.5 ps and a slack of -21.8 ps after the tree. One repeater in the middle of the row
+left the end gates 16 to 19 ps before the earliest register, and two put every gate 22.5 to 26.9 ps before
+it, with 22 ps or more of enable slack after the tree (dev build of run 34).
 
 The top's trunk is built in ``flow/fdb_top/clock_tree.tcl`` from BUFx24 repeaters about 200 um apart,
 routed on M6 and M7. Its nets are routed at double width and double spacing on M7, where the arms run. The
@@ -594,10 +605,88 @@ Flat        3%, the sum and the specification's limit
 =========== =================================================
 
 The specification takes each SRAM macro at 1.5 mW. The sign-off command adds that figure to what the
-SRAM's Liberty states, 1.345 pJ on each clock edge whether or not ``ce_in`` is high (about 2.9 mW at
-1.0625 GHz) and its leakage, so each SRAM counts about 4.5 mW. The static drop is therefore judged at an
-SRAM current three times the specification's, and the drop at 1.5 mW would be lower. The README gives the
-sign-off's power of each level by group.
+SRAM's Liberty states: 1.345 pJ on each rising and each falling clock edge at the macro's clock pin, whether
+or not ``ce_in`` is high, and 0.013 pJ on each input transition. It states no leakage. The static drop is
+therefore judged at an SRAM current above the specification's, which bounds the drop that 1.5 mW would
+give. The README gives the sign-off's power of each level by group.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper, ``fdb_sram_256x64``, clocks its macro through a clock gate (``fdb_clock_gate``, an ICG).
+The gate's enable is the macro's own ``ce_in``: the bank's read grant, which enables all five macros of the
+bank, or the write of that macro in the result stage. The macro therefore sees a clock edge in exactly the
+cycles that access it. The gate's test enable is ``scan_enable``, as for every other clock gate.
+
+================================================ ===============================================================
+Phase                                            SRAM clocks
+================================================ ===============================================================
+Reset, from the edge at which the bank's         Stopped. The queues are empty, the maintenance slot is empty
+registers take their reset value                 and no result-stage write is pending, so every enable is 0.
+First cycle after reset                          Stopped. The maintenance unit loads the first clear of the
+                                                 initialisation into its slot in this cycle.
+Initialisation (256 sets a bank)                 Each macro is clocked once a set, in the cycle in which the
+                                                 clear's result stage writes the set. A clear reads nothing.
+Normal operation                                 Clocked in the cycles of each read and of each write of that
+                                                 macro.
+Scan shift (``scan_enable`` high)                Running in every cycle, as without the gate, so that the
+                                                 shift timing is that of release 1.1.
+Return to functional mode                        The gates follow the enables again when ``scan_enable`` falls.
+                                                 A shift leaves the registers undefined, so a reset must follow,
+                                                 which stops the clocks, and the clear then rewrites every set.
+================================================ ===============================================================
+
+Before the reset reaches the bank's registers (the first three edges of the reset pipeline) the enables
+follow whatever state the registers hold, and a macro may be read or written. The clear that follows
+every reset rewrites every set, so this changes no result.
+
+The enable is timed at the gate's enable pin, which must settle a setup time before the gate's clock pin.
+That pin leads the SRAM clock pin by the gate's delay and the wire up the pin channel. At synthesis, with
+ideal clocks, the enables keep 434 ps of slack, so they are taken straight from the arbiter and are not
+registered a cycle earlier.
+
+The workload's accesses are counted by ``make sram-count``. It runs the bench's workload with a counter
+bound into every SRAM wrapper, which counts the reads, the writes and the clock edges at the macro, and
+fails if in any cycle the macro is accessed without an edge or clocked without an access. The count covers
+the whole run, with its reset and initialisation, as the sign-off's power does. Slice 0, whose activity the
+slice's sign-off uses, gives these counts over 5,426 cycles:
+
+=============================== ======== ======== =================
+Macro (slice 0)                 Reads    Writes   Accesses a cycle
+=============================== ======== ======== =================
+Bank 0, result                  840      691      0.282
+Bank 0, key way 0               840      369      0.223
+Bank 0, key way 1               840      289      0.208
+Bank 0, key way 2               840      261      0.203
+Bank 0, key way 3               840      257      0.202
+Bank 1, result                  572      558      0.208
+Bank 1, key way 0               572      336      0.167
+Bank 1, key way 1               572      272      0.156
+Bank 1, key way 2               572      258      0.153
+Bank 1, key way 3               572      256      0.153
+All ten                         7,060    3,547    1.955
+=============================== ======== ======== =================
+
+The initialisation writes 2,560 of the 3,547 writes. Without it, the slice makes 1.30 reads and 0.18 writes a
+cycle over its ten macros, within the 0.275 writes a cycle that a learn's write of two macros or one allows.
+The eight slices make 1.74 to 2.06 accesses a cycle.
+
+The expected power follows from these counts, before any gated build:
+
+============================================== =========== =====================================================
+Item                                           1.1         1.2 expected
+============================================== =========== =====================================================
+SRAM clock edges, ten macros of slice 0        28.6 mW     1.955 a cycle x 2 x 1.345 pJ / 0.941 ns = 5.6 mW
+Specification's figure, 1.5 mW each            15.0 mW     15.0 mW
+SRAM input transitions                         1.4 mW      1.4 mW (the remainder of 1.1's 45.0 mW)
+SRAMs of a slice                               45.0 mW     22.0 mW
+Slice logic                                    10.4 mW     about 10.6 mW, with the gates and repeaters
+Slice                                          55.4 mW     about 32.6 mW, against the target of 38 mW
+Whole block (eight slices and 18.0 mW of top)  461.4 mW    about 279 mW, against the target of 320 mW
+============================================== =========== =====================================================
+
+The whole block's sign-off takes each slice at the power of the slice's own sign-off, which uses slice 0's
+activity, so the block's figure is eight times slice 0's plus the top's own logic.
 
 Constraints
 -----------
@@ -745,11 +834,31 @@ full ring stations and the sixteen boundary skid buffers.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit f6b5e1f, the last commit that changed the ``rtl`` folder, with
-``QUEUE_DEPTH`` at 8. The slice outline is frozen with it at 117.396 by 177.120 um, as derived in `Slice
-outline`_, and the floorplan check of CI fails on any other outline. A later change to the RTL needs a
-reason from a report, a review or a failing test, and is recorded in the runs table with that reason.
+The RTL was frozen as of commit f6b5e1f, the last commit of release 1.0 and 1.1 that changed the ``rtl``
+folder, with ``QUEUE_DEPTH`` at 8. The slice outline is frozen with it at 117.396 by 177.120 um, as derived
+in `Slice outline`_, and the floorplan check of CI fails on any other outline. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded in the runs table with that reason.
 No run of the first full pass called for an RTL change.
+
+Release 1.2 changes the SRAM wrapper, and the bank only to pass ``scan_enable`` to it, for the power reported
+by the sign-off of release 1.1 (runs 32 and 33, figures as recorded in ``runs/signoff.csv`` and the README):
+
+.. code-block:: text
+
+   fdb_slice  power_mw 55.4305    macros (ten SRAMs) 45.0 mW, own logic 10.4 mW
+   fdb_top    power_mw 461.446    macros (eight slices) 443.4 mW, own logic 18.0 mW
+
+Of the slice's 45.0 mW in its SRAMs, 28.6 mW is clock edges at 1.345 pJ each, two a cycle in every cycle although
+the workload accesses each macro in about one cycle in five, and 15.0 mW is the specification's 1.5 mW a
+macro. That is about 229 mW of the whole block's 461.4 mW in SRAM clock edges that access nothing. The
+instance table of those runs (``power/instances.tsv``) was not kept, so the split above is taken from the
+macro's Liberty and the recorded figures. Function, latency, throughput, constraints, port budgets, modes and
+the slice outline are unchanged, and the bench of release 1.0 judges the change.
+
+The gated netlist synthesizes to 3,524.7 um² of cells (1.1: 3,474.3 um²), which the derivation of `Slice
+outline`_ would draw five sites wider. The floorplan keeps the frozen outline instead and reports the
+derived one beside it. The netlist fills the frozen outline to 52.92% at the floorplan, within one point of
+53%.
 
 Verification
 ------------

@@ -17,9 +17,10 @@ if [ ! -f "$log" ]; then
 fi
 
 # Sum the counts by slice and derive the SRAM power
-# Each clock edge at a macro costs 1.345 pJ by the macro's Liberty, and the
-# specification adds 1.5 mW to each instance. The Liberty states no leakage,
-# and its input pins' energy does not depend on the clock gate.
+# Each rising and each falling edge at a macro's clock pin costs 1.345 pJ by
+# the macro's Liberty, and the specification adds 1.5 mW to each instance.
+# The Liberty states no leakage, and its input pins' energy does not depend
+# on the clock gate.
 python3 - "$log" "$bench_code" <<'PYTHON'
 import re
 import sys
@@ -42,7 +43,7 @@ if len(counts) != 80:
     sys.exit(1)
 
 period_ns = 0.941
-edge_pj = 1.345
+cycle_pj = 2 * 1.345
 added_mw = 1.5
 print("Slice 0, by macro (per cycle of the whole workload run)")
 print(f"{'macro':<28} {'reads':>7} {'writes':>7} {'edges':>7} {'access rate':>12} {'clock mW':>9}")
@@ -50,7 +51,7 @@ for slice_index, bank, macro, cycles, reads, writes, edges, missed, extra in cou
     if slice_index == 0:
         name = f"u_bank{bank}.{macro}"
         rate = (reads + writes) / cycles
-        print(f"{name:<28} {reads:>7} {writes:>7} {edges:>7} {rate:>12.4f} {rate * edge_pj / period_ns:>9.3f}")
+        print(f"{name:<28} {reads:>7} {writes:>7} {edges:>7} {rate:>12.4f} {rate * cycle_pj / period_ns:>9.3f}")
 print()
 print(f"{'slice':<6} {'cycles':>7} {'reads':>7} {'writes':>7} {'accesses a cycle':>17} {'SRAM mW':>8}")
 failures = 0
@@ -60,7 +61,7 @@ for slice_index in range(8):
     reads = sum(row[4] for row in rows)
     writes = sum(row[5] for row in rows)
     rate = (reads + writes) / cycles
-    sram_mw = rate * edge_pj / period_ns + len(rows) * added_mw
+    sram_mw = rate * cycle_pj / period_ns + len(rows) * added_mw
     print(f"{slice_index:<6} {cycles:>7} {reads:>7} {writes:>7} {rate:>17.4f} {sram_mw:>8.2f}")
     failures += sum(row[7] + row[8] for row in rows)
     for row in rows:
