@@ -65,15 +65,17 @@ hold-classes: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
 	  HOLD_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb HOLD_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_fast.spef \
 	  HOLD_REPORT=$(CURDIR)/build/reports/hold_classes_fdb_top.txt
 
-# Give the five worst setup endpoints of each final level at the slow corner, with their clock arrivals
+# Give the five worst setup endpoints of each final level with their clock arrivals, and the slice's SRAM clock lead
 worst-paths: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
 	mkdir -p build/reports
-	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths \
-	  WORST_ODB=$(CURDIR)/$(SLICE_FINAL)/fdb_slice.odb WORST_SPEF=$(CURDIR)/$(SLICE_FINAL)/fdb_slice_slow.spef \
-	  WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_slice.txt
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths \
+	for corner in slow fast; do \
+	  $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths_$$corner WORST_CORNER=$$corner \
+	    WORST_ODB=$(CURDIR)/$(SLICE_FINAL)/fdb_slice.odb WORST_SPEF=$(CURDIR)/$(SLICE_FINAL)/fdb_slice_$$corner.spef \
+	    WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_slice_$$corner.txt || exit 1; \
+	done
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths_slow WORST_CORNER=slow \
 	  WORST_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb WORST_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_slow.spef \
-	  WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_top.txt
+	  WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_top_slow.txt
 
 # Write the integration notes from the figures of a finished make signoff
 # RUN names the runs and RELEASE the release, as the notes give them.

@@ -160,3 +160,79 @@ and 30) added the last finding of the table, which release 1.1 mends.
        repairs (``constraints/fdb_top_flow.sdc``).
      - ``make flat-timing`` (setup +8.1 ps, run 33), the top's sign-off (hold +7.6 ps), the probe tables
        in ``runs/hold-closure.rst``
+
+Review of the gated SRAM clocks
+-------------------------------
+
+The plan for gating the SRAM clocks was reviewed once before the work, from the requirements and the plan
+alone. Release 1.2 carries each fix, and the last column names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A gate of delay g added to an SRAM branch as one more level, with the SRAM clock pin's arrival kept,
+       moves the branch point g up the tree. The launch clock of the read, compare and select path is then
+       g longer and late-derated, and its capture clock g longer and early-derated, so the path loses
+       0.1 g under the 5% derates, 2 to 3 ps at SS against 1.1's +2.5 ps.
+     - Serious
+     - The gate takes the place of the last buffer of its SRAM branch, at the mouth of the macro's pin
+       channel. The SRAM branches leave the tree at the clock pin, as in 1.1, so the shared clock of the
+       read path is unchanged. Two repeaters a bank keep the gates' clock slew low, and the tree puts every
+       SRAM clock pin 20 to 30 ps before the earliest register, as in 1.1.
+     - The slice's sign-off setup at SS and the worst setup endpoints with their launch and capture clock
+       arrivals (``make worst-paths``, ``runs/gated-sram-clocks.rst``)
+   * - A registered "queue head valid" enable is 0 in the cycle after a request enters an empty queue, when
+       the head is read, and a reset value of 0 gates the first initialisation write, so set 0 of every
+       macro is never cleared.
+     - Minor
+     - The enable is not registered. It is the macro's own ``ce_in``, taken from the arbiter, which keeps
+       434 ps of slack at synthesis and 22 ps or more at the gate after the tree. A registered enable would
+       have been built from next-state terms and been 1 in reset.
+     - The locked bench's reset runs (``reset_traffic`` and ``reset_config``, with an access in the first
+       cycle after reset), and ``make sram-count``, which fails if any access finds its gate closed and
+       did fail on a gate that drops writes
+   * - The power budget counted 0.4 writes a cycle in a slice, but a learn writes two macros or one, never
+       both, so a slice writes at most 0.275 macros a cycle, and the block's figure did not follow from the
+       slice's.
+     - Minor
+     - The budget is about 1.65 accesses a cycle in a slice outside the initialisation. The workload
+       measures 1.30 reads and 0.18 writes a cycle, and 1.955 accesses a cycle with the initialisation,
+       which the sign-off's power counts. The expected power is derived from the count before the build.
+     - ``make sram-count`` and the sign-off's power at both levels (specification, section SRAM clock
+       gating)
+
+Findings on release 1.1
+-----------------------
+
+The review of release 1.1 gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The slice's setup fell from +8.8 ps (1.0) to +7.4 ps (run 26) and +2.5 ps (run 28), and no record
+       named the slice's worst setup path or what moved it.
+     - Moderate
+     - ``make worst-paths`` gives the five worst setup endpoints of each level at SS with start, end, launch
+       and capture clock arrival and logic levels, and flat timing gives the same table. ``runs/`` records
+       them for each build of 1.2 with what changed from 1.1.
+     - ``runs/gated-sram-clocks.rst``
+   * - The top's detailed route did not repeat at 12 threads, and its cause was not found.
+     - Moderate
+     - Two builds of 1.2 are compared router iteration by router iteration by
+       ``scripts/compare_route_logs.py``.
+     - ``runs/gated-sram-clocks.rst``, section Repeatability
+   * - The top's input ports carry 1,421 of its 1,498 hold cells, because its port registers are clocked 26
+       to 32 ps after the mean arrival from which the port budgets count.
+     - Minor
+     - Not mended in release 1.2. The README lists it as an open item.
+     - README, section Open items
