@@ -102,7 +102,11 @@ if {$counted != [llength $flops]} {
   error "chains hold $counted of [llength $flops] scan flops"
 }
 
-# Return the sink on the last flop's net that leads to scan_out
+# Return the sink that leads from the last flop to scan_out and to nothing else
+# The walk back from the port stops at a net that also feeds logic, because
+# moving the buffer that drives it to the new last flop would move that
+# logic's input too. The last flop's own output often feeds logic, such as
+# an enable's hold path, and the port then shares its buffers.
 proc scan_out_sink {block chain last} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set sink $bterm
@@ -114,6 +118,9 @@ proc scan_out_sink {block chain last} {
     }
     if {$driver eq "" || [string match *dbBTerm* $driver]} {
       error "scan_out\[$chain\] is not driven from [$last getName]"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      return $sink
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -168,6 +175,34 @@ proc leaf_changes {order} {
   return $changes
 }
 
+# Return the logic inputs that a flop's output reaches through buffers
+# Scan inputs and ports are left out, so the result is what the reorder must
+# not change.
+proc logic_loads {flop} {
+  set loads {}
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [lsort $loads]
+}
+set loads_before [dict create]
+foreach inst $flops {
+  dict set loads_before $inst [logic_loads $inst]
+}
+
 # Order each chain leaf by leaf
 # A leaf's place in the walk is the mean position of its flops in the old
 # walk, which keeps the walk's path across the level.
@@ -204,7 +239,15 @@ dict for {chain order} $chains {
     }
     set previous_net [[$inst findITerm QN] getNet]
   }
-  if {[$out_sink getNet] ne $previous_net} {
+  if {[$out_sink getNet] ne $previous_net && [string match *dbBTerm* $out_sink]} {
+    # Move the port alone, and its name with it, so that no net keeps the
+    # name of a port that it no longer drives
+    set logic_net [$out_sink getNet]
+    $out_sink disconnect
+    $logic_net rename "scan_chain${chain}_logic"
+    $previous_net rename [$out_sink getName]
+    $out_sink connect $previous_net
+  } elseif {[$out_sink getNet] ne $previous_net} {
     $out_sink disconnect
     $out_sink connect $previous_net
   }
@@ -216,4 +259,12 @@ dict for {chain order} $chains {
     $chain [llength $new_order] [llength $leaves] $before $after]
 }
 puts "Buffers left without a load and removed: [remove_unloaded_buffers [lsort -unique $scan_buffers]]"
+
+# Check that every flop still drives the logic it drove
+foreach inst $flops {
+  if {[logic_loads $inst] ne [dict get $loads_before $inst]} {
+    error "the scan reorder changed the logic that [$inst getName] drives"
+  }
+}
+puts "Logic loads of [llength $flops] scan flops unchanged by the reorder"
 puts "Scan links between leaves: $links_before before, $links_after after"
