@@ -30,6 +30,15 @@ with_output_to_variable table {
   report_worst_setup 5
 }
 
+# Report the worst path that an SRAM launches, the read, compare and select path
+set sram_cells [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+set read_path ""
+if {[llength $sram_cells]} {
+  set path [lindex [find_timing_paths -from $sram_cells -path_delay max -group_path_count 1] 0]
+  set read_path [format "Worst path from an SRAM: %.1f ps, %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # Report how far the SRAM clock pins lead the earliest register
 # Each pin's arrival is taken midway between its early and late arrival.
 set registers {}
@@ -58,8 +67,10 @@ set report [open $::env(WORST_REPORT) w]
 foreach channel [list stdout $report] {
   puts $channel "Worst setup endpoints of $::env(DESIGN_NAME), mode func, $corner corner, [file tail $::env(WORST_SPEF)]"
   puts -nonewline $channel $table
-  if {$lead ne ""} {
-    puts $channel $lead
+  foreach line [list $read_path $lead] {
+    if {$line ne ""} {
+      puts $channel $line
+    }
   }
 }
 close $report
