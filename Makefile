@@ -14,7 +14,7 @@ include flow/budget.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-flow ci-early ci-grid
 
 # Build both levels through placement
@@ -41,6 +41,10 @@ scan-shift: $(SLICE_BUILD)/final/fdb_slice.v $(TOP_BUILD)/final/fdb_top.v
 sram-count:
 	tests/count_sram_accesses.sh
 	tests/check_sram_count_fails.sh
+
+# Give each SRAM's clock activity and power from the slice's sign-off beside the workload's access count
+sram-activity:
+	python3 scripts/sram_activity.py build/signoff/fdb_slice build/sram_count/test_workload.log
 
 # Check in Icarus that no control output is unknown after reset
 reset-xsim:

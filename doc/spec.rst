@@ -606,7 +606,7 @@ Flat        3%, the sum and the specification's limit
 
 The specification takes each SRAM macro at 1.5 mW. The sign-off command adds that figure to what the
 SRAM's Liberty states: 1.345 pJ on each rising and each falling clock edge at the macro's clock pin, whether
-or not ``ce_in`` is high, and 0.013 pJ on each input transition. It states no leakage. The static drop is
+or not ``ce_in`` is high, 0.013 pJ on each input transition and 0.129 mW of leakage. The static drop is
 therefore judged at an SRAM current above the specification's, which bounds the drop that 1.5 mW would
 give. The README gives the sign-off's power of each level by group.
 
@@ -678,7 +678,7 @@ Item                                           1.1         1.2 expected
 ============================================== =========== =====================================================
 SRAM clock edges, ten macros of slice 0        28.6 mW     1.955 a cycle x 2 x 1.345 pJ / 0.941 ns = 5.6 mW
 Specification's figure, 1.5 mW each            15.0 mW     15.0 mW
-SRAM input transitions                         1.4 mW      1.4 mW (the remainder of 1.1's 45.0 mW)
+SRAM leakage and input transitions             1.4 mW      1.4 mW (the remainder of 1.1's 45.0 mW)
 SRAMs of a slice                               45.0 mW     22.0 mW
 Slice logic                                    10.4 mW     about 10.6 mW, with the gates and repeaters
 Slice                                          55.4 mW     about 32.6 mW, against the target of 38 mW

@@ -102,6 +102,7 @@ else
 fi
 step reset-xsim make reset-xsim
 step sram-count make sram-count
+step sram-activity make sram-activity
 
 # Run the project's flat scripts
 step flat-timing make flat-timing

@@ -19,8 +19,8 @@ fi
 # Sum the counts by slice and derive the SRAM power
 # Each rising and each falling edge at a macro's clock pin costs 1.345 pJ by
 # the macro's Liberty, and the specification adds 1.5 mW to each instance.
-# The Liberty states no leakage, and its input pins' energy does not depend
-# on the clock gate.
+# Its leakage and its input pins' energy do not depend on the clock gate and
+# are left out.
 python3 - "$log" "$bench_code" <<'PYTHON'
 import re
 import sys
