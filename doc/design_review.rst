@@ -183,9 +183,11 @@ alone. Release 1.2 carries each fix, and the last column names what covers it.
      - The gate takes the place of the last buffer of its SRAM branch, at the mouth of the macro's pin
        channel. The SRAM branches leave the tree at the clock pin, as in 1.1, so the shared clock of the
        read path is unchanged. Two repeaters a bank keep the gates' clock slew low, and the tree puts every
-       SRAM clock pin 20 to 30 ps before the earliest register, as in 1.1.
-     - The slice's sign-off setup at SS and the worst setup endpoints with their launch and capture clock
-       arrivals (``make worst-paths``, ``runs/gated-sram-clocks.rst``)
+       SRAM clock pin 22.5 to 26.9 ps before the earliest register at its estimate (17.9 to 34.7 ps
+       extracted, against 26.2 to 41.5 ps in 1.1's slice rebuilt).
+     - The slice's sign-off setup at SS (+8.0 ps, run 37) and the worst setup endpoints with their launch
+       and capture clock arrivals (``make worst-paths``, ``runs/gated-sram-clocks.rst``). The read path
+       itself keeps +84.4 ps (1.1: +131.1 ps), and the slice's worst paths are clock gate enables
    * - A registered "queue head valid" enable is 0 in the cycle after a request enters an empty queue, when
        the head is read, and a reset value of 0 gates the first initialisation write, so set 0 of every
        macro is never cleared.
@@ -228,9 +230,10 @@ The review of release 1.1 gave these findings.
      - ``runs/gated-sram-clocks.rst``
    * - The top's detailed route did not repeat at 12 threads, and its cause was not found.
      - Moderate
-     - Two builds of 1.2 are compared router iteration by router iteration by
-       ``scripts/compare_route_logs.py``.
-     - ``runs/gated-sram-clocks.rst``, section Repeatability
+     - The top's detailed route of the 1.2 build was run twice from one global route database and compared
+       iteration by iteration by ``scripts/compare_route_logs.py``, and by DEF. Both agreed in all seven
+       iterations and gave the same DEF. The cause of 1.1's difference is not known.
+     - ``runs/gated-sram-clocks.rst``, section Repeatability (run 39)
    * - The top's input ports carry 1,421 of its 1,498 hold cells, because its port registers are clocked 26
        to 32 ps after the mean arrival from which the port budgets count.
      - Minor

@@ -27,7 +27,12 @@ release 1.0 on this machine and gives the flow's figures on the extracted route 
 long-net repair for the top. Runs 26 to 28 give the sign-off command's figures (run 27's stopped in DRC,
 so its DRC column is the router's markers), runs 29 and 30 the first 1.1 build's ``make signoff``, run 31
 the ``make signoff`` of the top rebuilt with new guard bands on run 29's slice, and runs 32 and 33 the
-release build of 1.1.
+release build of 1.1. Run 34 gives the flow's figures after the repair at global route of the first
+slice with gated SRAM clocks (hold at the fast corner). Run 35 is the first 1.2 build, whose slice failed
+equivalence after the scan reorder, and it has no other figure kept. Run 36 gives 1.1's slice rebuilt
+here, read by ``make worst-paths`` (setup only). Runs 37 and 38 give the sign-off command's figures of the
+1.2 build (run 38 failed on two DRC markers), and run 39 the router's markers of the top's detailed route
+repeated from run 38's global route.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -65,6 +70,12 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 31, top guard bands         fdb_top   make signoff     +8.5    0      +8.3   0         0     21,895   3,691
 32, 1.1 release             fdb_slice make signoff     +2.5    0      +7.8   0         0     26,263   4,414
 33, 1.1 release             fdb_top   make signoff     +8.5    0      +7.6   0         0     21,895   3,691
+34, SRAM gates, dev         fdb_slice global route     -2.0    -2.0   +9.9   0         --    --       --
+35, first 1.2 build         fdb_slice sign-off FAIL    --      --     --     --        --    --       --
+36, 1.1 slice rebuilt       fdb_slice GDS and views    +2.5    0      --     --        --    26,263   4,414
+37, 1.2 build               fdb_slice make signoff     +8.0    0      +9.9   0         0     26,563   4,460
+38, 1.2 build               fdb_top   make signoff     +4.7    0      +7.1   0         2     21,842   --
+39, top route repeated      fdb_top   detailed route   --      --     --     --        0     --       --
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -85,3 +96,6 @@ Records
   the chains walked by clock leaf, the delay cells, the slew margin of the slice's repair, the first 1.1
   build and its flat setup miss, the top's guard bands measured and set again, the release build and the
   comparison of builds.
+- ``gated-sram-clocks.rst``: runs 34 to 39, the SRAM access count, the SRAM clock gates in the slice's
+  tree, the scan reorder fault of the first 1.2 build, release 1.1's slice rebuilt for its paths, the 1.2
+  build with its power, SRAM clock activity, worst paths and DRC failure, and the top's route repeated.

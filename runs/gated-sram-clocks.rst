@@ -70,3 +70,195 @@ pin as in 1.1, so the read path's launch and capture clocks still share only the
 At global route the development build read setup -2.0 ps at SS (estimate) after its repair, on the
 response ring station's gate enable from ``respring_in_valid``, the same class of path as in 1.1, with no
 overflow, and went on to detailed route.
+
+First release build (run 35)
+----------------------------
+
+The first ``make signoff`` of 1.2, on a clean checkout of e63851e, failed the slice's sign-off::
+
+    SIGNOFF FAIL fdb_slice (not signed off): 25 passed; failed: gatesim, equiv, rtl
+    registers: 1 of 6271 registers' next states differ from the synthesised netlist: u_reqring_station.input_flit[65]
+
+Tracing the register's inputs stage by stage showed the cause in the repair after the tree, where the
+scan chains are walked again leaf by leaf. Flop ``input_flit[65]`` was the last of chain 3, and its output
+reached both the ``scan_out[3]`` port and its own hold path through the buffer ``wire2704``. The reorder
+moved that buffer's input to the chain's new last flop, ``input_flit[73]``, so ``input_flit[65]`` held the
+value of ``input_flit[73]``. The resynthesized netlist of 1.2 put the chain's end on such a flop, and 1.1's
+had not. ``flow/scan_reorder.tcl`` now moves only the port where the port's path also feeds logic, and it
+checks that every scan flop drives the same logic after the reorder as before. That check stopped the old
+reorder on this database::
+
+    Error: the scan reorder changed the logic that u_reqring_station.input_flit\[65\]$_DFFE_PP_ drives
+
+The build was stopped, and the release build started again from an empty build folder at 82fa385.
+
+Release 1.1's slice rebuilt (run 36)
+------------------------------------
+
+To compare the paths, release 1.1's slice was rebuilt on this machine from 27d9bb4 to its views. It came
+out with 26,263 cells as in run 32. ``scripts/worst_paths.tcl`` (``make worst-paths`` at 1.2) read it at
+both corners::
+
+    Worst setup endpoints of fdb_slice, mode func, slow corner, fdb_slice_slow.spef
+     slack ps launch ps capture ps levels  start -> end
+          2.5     232.4      133.2      8  u_respring_station.read_select[5]$_SDFFE_PN0P_/QN -> u_client_port.u_response_queue.g_place[10].u_gate.u_icg/ENA
+          8.8     231.8      117.2      9  u_bank0.result_key_write[0]$_SDFF_PN0_/QN -> u_bank0.u_local_queue.g_entry[4].u_clock_gate.u_icg/ENA
+         10.8      port      105.7      4  reqring_in_valid -> u_reqring_station.g_place[0].u_gate.u_icg/ENA
+         11.4      port      105.4      3  reqring_in_valid -> u_reqring_station.g_place[1].u_gate.u_icg/ENA
+         12.3      port      196.1      5  reqring_in_valid -> u_reqring_station.buffer_empty$_SDFFE_PN1P_/D
+    Worst path from an SRAM: 131.1 ps, u_bank1.g_key_sram[0].u_sram.u_macro/rd_out[57] -> u_bank1.result_dest_word[0][2]$_DFF_P_/D
+    SRAM clock pins lead the earliest register by 26.2 to 41.5 ps (10 pins)
+
+At the fast corner the SRAM clock pins lead by -1.7 to 14.5 ps. So 1.1's worst setup path was not the SRAM
+read, compare and select path, which kept 131.1 ps, but the enables of the register clock gates. A gate's
+clock pin sits about 100 ps up the tree from the registers it clocks, so its enable has that much less
+time than a register's input. The 0.1 g that a gate added as a new level would cost the read path (the
+design review's finding on this change) is therefore well inside that path's slack.
+
+Release build of 1.2 (runs 37 and 38)
+-------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran on a clean checkout of 82fa385 with an empty build folder, with the
+1.1 slice's rebuild (run 36) and the repeated route (run 39) beside it. The slice passed and the top failed on two DRC markers, so 1.2 is not
+released::
+
+    signoff-fdb_slice      exit 0   SIGNOFF PASS fdb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff-fdb_top        exit 1   SIGNOFF FAIL fdb_top (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    rule/M7.W.3  2 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+                 at (138.00, 666.35) in fdb_top, (138.00, 665.71) in fdb_top; stock blocks have none
+
+Both markers are the two ends of one 0.576 um M7 piece of the trunk net ``clock_split_3_out``, next to the
+clock root, routed at the trunk rule's double width (0.064 um)::
+
+    NEW M6 ( 137424 666320 ) ( 138000 * )
+    NEW M7 ( 138000 665744 32 ) ( * 666320 32 )
+    NEW M6 ( 138000 665744 ) ( 138768 * )
+
+With its end extensions the piece spans 0.640 um by 0.064 um, both even multiples of M7's 0.032 um minimum
+width. Release 1.1's trunk had no such piece. The deck ran on 437 of the die's 2,184 windows, so the other
+windows were not checked. The trunk rule (``flow/fdb_top/trunk_rule.tcl``) must give M7 a width that no
+piece can break, such as three times the minimum, or the single width with double spacing, and the top must
+be routed and signed off again. That was not started, for want of time in this session.
+
+Every project script passed on this build: scan shift, four-state reset simulation, ``make sram-count``,
+flat timing, the flat clock report, the physical figures with their failing cases, the hold classes, the
+worst paths and the views.
+
+=========================================== ======================== ========================
+Figure                                      1.1 (runs 32 and 33)     1.2 (runs 37 and 38)
+=========================================== ======================== ========================
+Slice power on the workload                 55.4 mW                  32.1 mW (target 38)
+Slice SRAMs (sign-off, 1.5 mW each added)   45.0 mW                  21.9 mW
+Slice logic                                 10.4 mW                  10.2 mW
+Whole block power                           461.4 mW                 274.7 mW (target 320)
+Top's own logic                             18.0 mW                  18.0 mW
+Slice setup, SS                             +2.5 ps                  +8.0 ps
+Slice hold, FF                              +7.8 ps                  +9.9 ps
+Top setup, SS                               +8.5 ps                  +4.7 ps
+Top hold, FF                                +7.6 ps                  +7.1 ps
+Flat setup, SS                              +8.1 ps                  +4.7 ps
+Flat hold, FF and SS                        +6.7 ps, +25.3 ps        +5.2 ps, +24.8 ps
+Flat setup across the slice boundary        +41.5 ps                 +36.7 ps
+Hold cells, share of total cell area        2.9%                     2.9%
+Hold cells, slice and top                   1,184 and 1,498          1,192 and 1,499
+Flat skew, SS and FF                        72.4 ps, 34.7 ps         73.1 ps, 37.0 ps
+Flat insertion, SS and FF                   551.6 ps, 371.9 ps       557.3 ps, 381.1 ps
+Slice latency in the placements             205.3 to 206.2 ps        205.9 to 207.0 ps
+                                            against 206.8 ps         against 206.1 ps
+Slice cells, synthesis and routed           23,522 and 26,263        23,874 and 26,563
+Top cells, routed                           21,895                   21,842
+Slice utilisation, placed                   53.04%                   53.25%
+SLVT share, slice, top and all              4.6%, 7.3%, 4.9%         6.4%, 7.3%, 6.5%
+Static drop, slice and top                  0.27%, 1.20%             0.27%, 1.02%
+Flat static drop, VDD and VSS               1.11%, 1.47%             0.76%, 0.96%
+Channel width                               9.89 um                  9.89 um
+DRC, top                                    clean                    2 markers (M7.W.3)
+=========================================== ======================== ========================
+
+The slice latency figure (206.1 ps, the budget file's) is 0.7 ps under 1.1's, and the top was built
+against it.
+
+SRAM clock activity
+~~~~~~~~~~~~~~~~~~~
+
+``make sram-activity`` reads each macro's clock pin toggle rate from the slice sign-off's activity and
+its power from the instance table (``power/instances.tsv``), beside slice 0's access count. Each macro's
+clock pulses in exactly the cycles that access it::
+
+    macro                        clock toggles/ns  pulses a cycle  accesses a cycle  power mW
+    u_bank0.g_key_sram[0].u_sram           0.4736          0.2228            0.2228     0.782
+    u_bank0.g_key_sram[1].u_sram           0.4423          0.2081            0.2081     0.731
+    u_bank0.g_key_sram[2].u_sram           0.4313          0.2029            0.2029     0.713
+    u_bank0.g_key_sram[3].u_sram           0.4297          0.2022            0.2022     0.710
+    u_bank0.u_result_sram                  0.5998          0.2822            0.2822     0.944
+    u_bank1.g_key_sram[0].u_sram           0.3557          0.1674            0.1673     0.619
+    u_bank1.g_key_sram[1].u_sram           0.3306          0.1556            0.1555     0.578
+    u_bank1.g_key_sram[2].u_sram           0.3251          0.1530            0.1530     0.569
+    u_bank1.g_key_sram[3].u_sram           0.3244          0.1526            0.1526     0.568
+    u_bank1.u_result_sram                  0.4427          0.2083            0.2083     0.730
+    all ten                                                1.9550            1.9548     6.944
+
+The ten macros take 6.94 mW by the instance table and 21.94 mW with the specification's 15 mW, against
+22.0 mW expected from the count. Each ICGx8DC gate takes 4 to 7 uW and each of the six SRAM clock buffers
+16 to 21 uW.
+
+Worst setup paths
+~~~~~~~~~~~~~~~~~
+
+From ``make worst-paths`` and ``make flat-timing`` on runs 37 and 38, at SS in mode ``func``::
+
+    fdb_slice
+     slack ps launch ps capture ps levels  start -> end
+          8.0      port      117.0      5  respring_in_valid -> u_respring_station.g_place[1].u_gate.u_icg/ENA
+          9.5      port      116.7      5  respring_in_valid -> u_respring_station.g_place[0].u_gate.u_icg/ENA
+          9.6      port      116.2      5  respring_in_valid -> u_respring_station.g_place[6].u_gate.u_icg/ENA
+          9.9      port      116.8      5  respring_in_valid -> u_respring_station.g_place[5].u_gate.u_icg/ENA
+         10.1      port      116.9      5  respring_in_valid -> u_respring_station.g_place[3].u_gate.u_icg/ENA
+    Worst path from an SRAM: 84.4 ps, u_bank0.g_key_sram[2].u_sram.u_macro/rd_out[58] -> u_bank0.result_dest[6]$_DFF_P_/D
+    SRAM clock pins lead the earliest register by 17.9 to 34.7 ps (10 pins)
+
+    fdb_top
+          4.7     507.0      440.6     21  u_reset.top_rst_n$_DFF_P_/QN -> gen_client[7].u_request.in_ready$_SDFF_PN0_/D
+         12.0     507.0      442.4     21  u_reset.top_rst_n$_DFF_P_/QN -> gen_client[6].u_request.in_ready$_SDFF_PN0_/D
+         20.3      port      439.8      6  client7_resp_ready -> gen_client[7].u_response.out_data[19]$_DFFE_PP_/D
+         20.9      port      440.0      6  client7_resp_ready -> gen_client[7].u_response.out_data[15]$_DFFE_PP_/D
+         21.8      port      440.2      6  client7_resp_ready -> gen_client[7].u_response.out_data[21]$_DFFE_PP_/D
+
+    flat
+          4.7     507.0      440.6     21  u_reset.top_rst_n$_DFF_P_/QN -> gen_client[7].u_request.in_ready$_SDFF_PN0_/D
+          4.8      port      439.8      6  client7_resp_ready -> gen_client[7].u_response.out_data[19]$_DFFE_PP_/D
+          5.4      port      440.0      6  client7_resp_ready -> gen_client[7].u_response.out_data[15]$_DFFE_PP_/D
+          6.3      port      440.2      6  client7_resp_ready -> gen_client[7].u_response.out_data[21]$_DFFE_PP_/D
+          6.4      port      440.2      6  client7_resp_ready -> gen_client[7].u_response.out_data[14]$_DFFE_PP_/D
+
+What changed from 1.1, where only the slice was rebuilt for comparison (run 36):
+
+- The slice's worst endpoint moved from the client port's response queue gate (+2.5 ps, from
+  ``u_respring_station.read_select[5]``, 8 levels) to the response ring station's gates from the
+  ``respring_in_valid`` port (+8.0 ps, 5 levels). Both are clock gate enables, whose clock pin sits about
+  100 ps up the tree. The resynthesized netlist (23,874 cells against 23,522) left the 1.1 path 5.5 ps
+  faster or more. Run 36 had the port path at +10.8 ps and run 37 at +8.0 ps.
+- The read, compare and select path fell from +131.1 ps to +84.4 ps, and the SRAM clock pins lead the
+  earliest register by 17.9 to 34.7 ps at SS (1.1: 26.2 to 41.5 ps) and by -10.1 to 6.2 ps at FF (1.1:
+  -1.7 to 14.5 ps). The path is not among the five worst of either build.
+- The top's worst path is the reset's fanout to client 7's request register, 21 levels, at +4.7 ps at the
+  top and flat. Release 1.1's top databases were not rebuilt here, so its top and flat paths are not
+  compared path by path; its flat setup was +8.1 ps.
+
+Repeatability (run 39)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's detailed route was run a second time at 12 threads, from a copy of run 38's global route
+database and the same slice views, with the same command. ``scripts/compare_route_logs.py`` compares the
+two router logs iteration by iteration (the violation count at each tenth of an iteration, the violations
+by type and layer, and the wire length by layer)::
+
+    compare_route_logs: .../fdb_top/base/5_2_route.log: 7 iterations, 12 total lines
+    compare_route_logs: .../fdb_top/base/5_2_route.log: 7 iterations, 12 total lines
+    compare_route_logs: the runs agree in all 7 iterations and their totals
+
+Both runs went 8,103, 1,014, 626, 16, 2, 2 and 0 markers, with 572,180 um of wire after the first
+iteration, and the DEF that each routed database writes is the same file (SHA-256 9031f414...). On a log cut off in its first iteration, the script fails (exit 2), and on two different logs
+(the slice's and the top's) it names the first iteration that differs (exit 1). So in this pair the
+top's detailed route repeated, and the difference between runs 31 and 33 of release 1.1 did not come back.
+Its cause is still not known.

@@ -4,7 +4,8 @@
 import re
 import sys
 
-ITERATION = re.compile(r"\[INFO DRT-0195\] Start (\d+)\w* optimization iteration")
+ITERATION = re.compile(r"\[INFO DRT-0195\] Start (\d+)\w* (.+) iteration")
+COMPLETE = re.compile(r"\[INFO DRT-0198\] Complete detail routing")
 PROGRESS = re.compile(r"^\s*Completing (\d+)% with (\d+) violations")
 VIOLATIONS = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)")
 TOTALS = re.compile(r"^Total (wire length|wire length on LAYER \S+|number of vias)\b.*=\s*([\d.]+)")
@@ -16,15 +17,20 @@ def read_log(path):
     iterations = []
     totals = []
     table = False
+    complete = False
     with open(path, errors="replace") as log:
         for line in log:
             line = line.rstrip("\n")
             start = ITERATION.search(line)
             if start:
-                iterations.append([f"iteration {start.group(1)}"])
+                iterations.append([f"iteration {start.group(1)} ({start.group(2)})"])
                 table = False
                 continue
             if not iterations:
+                continue
+            if COMPLETE.search(line):
+                complete = True
+                table = False
                 continue
             if TIMING.search(line):
                 table = False
@@ -40,7 +46,8 @@ def read_log(path):
                 continue
             total = TOTALS.match(line)
             if total:
-                totals.append(f"{total.group(1)}: {total.group(2)}")
+                (totals if complete else iterations[-1]).append(f"{total.group(1)}: {total.group(2)}")
+                table = False
                 continue
             if table and line.strip():
                 iterations[-1].append(" ".join(line.split()))
