@@ -32,7 +32,8 @@ slice with gated SRAM clocks (hold at the fast corner). Run 35 is the first 1.2 
 equivalence after the scan reorder, and it has no other figure kept. Run 36 gives 1.1's slice rebuilt
 here, read by ``make worst-paths`` (setup only). Runs 37 and 38 give the sign-off command's figures of the
 1.2 build (run 38 failed on two DRC markers), and run 39 the router's markers of the top's detailed route
-repeated from run 38's global route.
+repeated from run 38's global route, and run 40 the router's markers with the trunk three times M7's
+minimum width.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -76,6 +77,7 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 37, 1.2 build               fdb_slice make signoff     +8.0    0      +9.9   0         0     26,563   4,460
 38, 1.2 build               fdb_top   make signoff     +4.7    0      +7.1   0         2     21,842   --
 39, top route repeated      fdb_top   detailed route   --      --     --     --        0     --       --
+40, trunk 3x wide on M7     fdb_top   detailed route   --      --     --     --        0     --       --
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -96,6 +98,6 @@ Records
   the chains walked by clock leaf, the delay cells, the slew margin of the slice's repair, the first 1.1
   build and its flat setup miss, the top's guard bands measured and set again, the release build and the
   comparison of builds.
-- ``gated-sram-clocks.rst``: runs 34 to 39, the SRAM access count, the SRAM clock gates in the slice's
+- ``gated-sram-clocks.rst``: runs 34 to 40, the SRAM access count, the SRAM clock gates in the slice's
   tree, the scan reorder fault of the first 1.2 build, release 1.1's slice rebuilt for its paths, the 1.2
   build with its power, SRAM clock activity, worst paths and DRC failure, and the top's route repeated.

@@ -138,7 +138,11 @@ With its end extensions the piece spans 0.640 um by 0.064 um, both even multiple
 width. Release 1.1's trunk had no such piece. The deck ran on 437 of the die's 2,184 windows, so the other
 windows were not checked. The trunk rule (``flow/fdb_top/trunk_rule.tcl``) must give M7 a width that no
 piece can break, such as three times the minimum, or the single width with double spacing, and the top must
-be routed and signed off again. That was not started, for want of time in this session.
+be routed and signed off again. That was not finished in this session. As a first step (run 40), the top's detailed route was run from a
+copy of run 38's global route database with the trunk rule's M7 width set to three times the minimum
+(0.096 um) by a probe script outside the repository. The router ended with no marker after five iterations
+(8,305, 1,023, 653, 20 and 0). That route was not extracted, trimmed or signed off, so neither its DRC
+nor its timing is known, and the flow's trunk rule is unchanged.
 
 Every project script passed on this build: scan shift, four-state reset simulation, ``make sram-count``,
 flat timing, the flat clock report, the physical figures with their failing cases, the hold classes, the

@@ -192,7 +192,8 @@ released, and these items remain:
   and length with its end extensions (0.640 um) are both even multiples of M7's minimum width. Release
   1.1's trunk had no such piece. The trunk's rule for detailed route (`flow/fdb_top/trunk_rule.tcl`) needs
   an M7 width that no piece can break, and the top must then be routed and signed off again
-  (`runs/gated-sram-clocks.rst`, run 38). The sign-off's DRC ran on 437 of the top's 2,184 windows.
+  (`runs/gated-sram-clocks.rst`, run 38). A route with the trunk three times M7's minimum width ended with
+  no router marker (run 40), but it was not signed off. The sign-off's DRC ran on 437 of the top's 2,184 windows.
 - The first 1.2 build (run 35) found a fault in the scan reorder that 1.1's netlist had not met: it moved a
   buffer that fed both `scan_out[3]` and the old last flop's hold path. The reorder is mended and now checks
   every scan flop's logic loads. The sign-off's equivalence check found it.
