@@ -564,9 +564,12 @@ left the end gates 16 to 19 ps before the earliest register, and two put every g
 it, with 22 ps or more of enable slack after the tree (dev build of run 34).
 
 The top's trunk is built in ``flow/fdb_top/clock_tree.tcl`` from BUFx24 repeaters about 200 um apart,
-routed on M6 and M7. Its nets are routed at double width and double spacing on M7, where the arms run. The
+routed on M6 and M7. Its nets are routed at double width and double spacing until global route. The
 tree and the repairs before global route estimate the clock on M5 and M6 and read the rule's width there
-too, so the rule covers every layer until global route and keeps only M7 for detailed route. The top's
+too, so the rule covers every layer until global route. Detailed route keeps the rule on M7 alone, where
+the arms run, at three times the minimum width and twice the minimum spacing: M7.W.3 of the kit's deck
+forbids an M7 piece shorter than 0.641 um whose width is an even multiple of 0.032 um, which a short
+double-width piece near the root broke in the first 1.2 build, and an odd multiple cannot break it. The top's
 registers hang in groups, one for each client's boundary registers and each station, with delay buffers at
 each group's driver until the group's mean arrival equals the mean slice pin arrival plus the slice's own
 latency. In the routed top (run 15, flat clock report at the slow corner) the eight slice pins lie 322 to
