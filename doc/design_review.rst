@@ -185,7 +185,7 @@ alone. Release 1.2 carries each fix, and the last column names what covers it.
        read path is unchanged. Two repeaters a bank keep the gates' clock slew low, and the tree puts every
        SRAM clock pin 22.5 to 26.9 ps before the earliest register at its estimate (17.9 to 34.7 ps
        extracted, against 26.2 to 41.5 ps in 1.1's slice rebuilt).
-     - The slice's sign-off setup at SS (+8.0 ps, run 37) and the worst setup endpoints with their launch
+     - The slice's sign-off setup at SS (+8.0 ps, runs 37 and 42) and the worst setup endpoints with their launch
        and capture clock arrivals (``make worst-paths``, ``runs/gated-sram-clocks.rst``). The read path
        itself keeps +84.4 ps (1.1: +131.1 ps), and the slice's worst paths are clock gate enables
    * - A registered "queue head valid" enable is 0 in the cycle after a request enters an empty queue, when
@@ -232,8 +232,11 @@ The review of release 1.1 gave these findings.
      - Moderate
      - The top's detailed route of the 1.2 build was run twice from one global route database and compared
        iteration by iteration by ``scripts/compare_route_logs.py``, and by DEF. Both agreed in all seven
-       iterations and gave the same DEF. The cause of 1.1's difference is not known.
-     - ``runs/gated-sram-clocks.rst``, section Repeatability (run 39)
+       iterations and gave the same DEF. Release 1.2's build from an empty folder (run 43) gave the same
+       router log in all five iterations and the same final DEF as a rebuild of the top on the first 1.2
+       build's stages (run 41). The cause of 1.1's difference is not known.
+     - ``runs/gated-sram-clocks.rst``, sections Repeatability (run 39) and Release build of 1.2 (runs 42
+       to 44)
    * - The top's input ports carry 1,421 of its 1,498 hold cells, because its port registers are clocked 26
        to 32 ps after the mean arrival from which the port budgets count.
      - Minor

@@ -691,8 +691,8 @@ Whole block (eight slices and 18.0 mW of top)  461.4 mW    about 279 mW, against
 The whole block's sign-off takes each slice at the power of the slice's own sign-off, which uses slice 0's
 activity, so the block's figure is eight times slice 0's plus the top's own logic.
 
-The 1.2 build's sign-off (runs 37 and 38) gives 32.1 mW for the slice, of which 21.9 mW is its SRAMs, and
-274.7 mW for the whole block. Each macro's clock pin pulses in exactly as many cycles as the count above
+Release 1.2's sign-off (runs 42 and 43) gives 32.1 mW for the slice, of which 21.9 mW is its SRAMs, and
+274.7 mW for the whole block, as did the first 1.2 build (runs 37 and 38). Each macro's clock pin pulses in exactly as many cycles as the count above
 (``make sram-activity``).
 
 Constraints
@@ -802,9 +802,12 @@ repeated in every stage across three builds (runs 28, 29 and 32). The top's deta
 31 and 33 had equal DEF up to global route and differed in the detailed route's wiring, with the same
 cells and netlist. The flow read their worst slacks within 1.3 ps of each other after the route and after
 the trim, where SS setup and FF hold were equal, and the sign-off read their FF hold 0.7 ps apart (``runs/hold-closure.rst``, section Repeatability).
-In the 1.2 build the top's detailed route was run a second time at 12 threads from the same global route
+In the first 1.2 build the top's detailed route was run a second time at 12 threads from the same global route
 database (run 39). ``scripts/compare_route_logs.py`` found the two router logs equal in all seven
-iterations, and the routed databases wrote the same DEF, so that pair repeated.
+iterations, and the routed databases wrote the same DEF, so that pair repeated. Release 1.2's build from an
+empty folder (run 43) gave the same router log and the same final DEF as run 41, which rebuilt the top
+from the first 1.2 build's stages with the same flow, and its slice the same final DEF as run 37, so the
+whole flow repeated there at the threads it is pinned to.
 
 Scan
 ----

@@ -33,7 +33,10 @@ equivalence after the scan reorder, and it has no other figure kept. Run 36 give
 here, read by ``make worst-paths`` (setup only). Runs 37 and 38 give the sign-off command's figures of the
 1.2 build (run 38 failed on two DRC markers), and run 39 the router's markers of the top's detailed route
 repeated from run 38's global route, and run 40 the router's markers with the trunk three times M7's
-minimum width.
+minimum width. Run 41 gives the sign-off command's figures of the top rebuilt from its global route with
+that trunk rule on the stages of runs 37 and 38 (its full run failed only the record check, which held
+it to 1.1's recorded power). Runs 42 and 43 give the sign-off command's figures of release 1.2's build,
+and run 44 those of its release runs.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -78,6 +81,11 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 38, 1.2 build               fdb_top   make signoff     +4.7    0      +7.1   0         2     21,842   --
 39, top route repeated      fdb_top   detailed route   --      --     --     --        0     --       --
 40, trunk 3x wide on M7     fdb_top   detailed route   --      --     --     --        0     --       --
+41, trunk rule, dev         fdb_top   make signoff     +5.1    0      +7.1   0         0     21,842   3,686
+42, 1.2 release             fdb_slice make signoff     +8.0    0      +9.9   0         0     26,563   4,460
+43, 1.2 release             fdb_top   make signoff     +5.1    0      +7.1   0         0     21,842   3,686
+44, 1.2 release runs        fdb_slice release run      +8.0    0      +9.9   0         0     26,563   4,460
+44, 1.2 release runs        fdb_top   release run      +5.1    0      +7.1   0         0     21,842   3,686
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -98,6 +106,7 @@ Records
   the chains walked by clock leaf, the delay cells, the slew margin of the slice's repair, the first 1.1
   build and its flat setup miss, the top's guard bands measured and set again, the release build and the
   comparison of builds.
-- ``gated-sram-clocks.rst``: runs 34 to 40, the SRAM access count, the SRAM clock gates in the slice's
+- ``gated-sram-clocks.rst``: runs 34 to 44, the SRAM access count, the SRAM clock gates in the slice's
   tree, the scan reorder fault of the first 1.2 build, release 1.1's slice rebuilt for its paths, the 1.2
-  build with its power, SRAM clock activity, worst paths and DRC failure, and the top's route repeated.
+  build with its power, SRAM clock activity, worst paths and DRC failure, the top's route repeated, the
+  trunk rule that mends the DRC failure, and the release build of 1.2 with its release runs.

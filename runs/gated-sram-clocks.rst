@@ -1,4 +1,4 @@
-Gated SRAM clocks (runs 34 to 37)
+Gated SRAM clocks (runs 34 to 44)
 =================================
 
 Release 1.1 (runs 32 and 33) signed off at 55.4 mW for a slice and 461.4 mW for the whole block, and
@@ -153,7 +153,7 @@ Figure                                      1.1 (runs 32 and 33)     1.2 (runs 3
 =========================================== ======================== ========================
 Slice power on the workload                 55.4 mW                  32.1 mW (target 38)
 Slice SRAMs (sign-off, 1.5 mW each added)   45.0 mW                  21.9 mW
-Slice logic                                 10.4 mW                  10.2 mW
+Slice logic                                 10.4 mW                  10.1 mW
 Whole block power                           461.4 mW                 274.7 mW (target 320)
 Top's own logic                             18.0 mW                  18.0 mW
 Slice setup, SS                             +2.5 ps                  +8.0 ps
@@ -266,3 +266,102 @@ iteration, and the DEF that each routed database writes is the same file (SHA-25
 (the slice's and the top's) it names the first iteration that differs (exit 1). So in this pair the
 top's detailed route repeated, and the difference between runs 31 and 33 of release 1.1 did not come back.
 Its cause is still not known.
+
+The trunk rule (run 41)
+-----------------------
+
+The deck's rule M7.W.3 takes every horizontal edge of an M7 shape whose shape is shorter than 0.641 um
+across it, and fails the edge if its length is an even multiple of 0.032 um up to 0.640 um. M7 runs
+upright, so the rule fails any M7 piece under 0.641 um long whose width is 0.064, 0.128 ... 0.640 um. The
+double-width trunk (0.064 um) breaks it wherever the router draws a piece that short, as it did once in
+run 38; a width of three times the minimum (0.096 um) cannot break it at any length. The trunk rule for
+detailed route (``flow/fdb_top/trunk_rule.tcl``) now gives M7 three times the minimum width and keeps twice
+the minimum spacing, and the specification's clock section says so.
+
+Run 41 rebuilt the top with that rule at commit 19cff5c, from a copy of the build folder of runs 37 and 38:
+the top's global route was run again (its rule holds the trunk rule file) and every later stage. The router
+went 8,305, 1,023, 653, 20 and 0 markers, as in run 40. The flow's timing trim read setup +5.1 ps at SS
+and hold +7.1 ps at FF (run 38: +4.7 and +7.1 ps).
+
+The deck's M7 width and spacing rules (M7.W.1, W.2, W.3, W.5, S.1 and S.2, copied from the flow's deck
+into a probe script outside the repository) were also run on the whole die, not only the sign-off's
+sampled windows: they found the two markers of run 38 in its GDS and none in run 41's.
+
+The sign-off command passed every check on run 41's top but ``record``, which held the top to release
+1.1's recorded power (461.4 mW) since run 41 was not a recording run::
+
+    SIGNOFF FAIL fdb_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 2437 s
+
+Every project script passed on run 41. Against run 38, flat setup rose from +4.7 to +5.1 ps and across
+the slice boundary from +36.7 to +37.2 ps, flat insertion fell from 557.3 to 554.8 ps at SS and from 381.1
+to 378.9 ps at FF, and flat skew from 73.1 to 72.8 ps at SS and from 37.0 to 36.7 ps at FF: the wider
+trunk has less resistance. Flat hold stayed at +5.2 ps (FF) and +24.8 ps (SS).
+
+Release build of 1.2 (runs 42 to 44)
+------------------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` ran on a clean checkout of 19cff5c with an empty build folder (runs 42
+and 43). Both levels passed, and every project script passed::
+
+    build-slice            exit 0
+    signoff-fdb_slice      exit 0   SIGNOFF PASS fdb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    build-top              exit 0
+    scan-shift             exit 0
+    signoff-fdb_top        exit 0   SIGNOFF PASS fdb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    reset-xsim             exit 0
+    sram-count             exit 0
+    sram-activity          exit 0
+    flat-timing            exit 0
+    clock-report           exit 0
+    figures                exit 0
+    figures-fail           exit 0
+    hold-classes           exit 0
+    worst-paths            exit 0
+    views                  exit 0
+    budget                 exit 0
+
+The whole ``make signoff`` took 3 h 20 min on 15 cores, beside run 41 for its first 2 h, the slice's
+release run for 17 min and the top's release run for its last 21 min.
+
+Its slice's final DEF is the same file as run 37's, and its top's final DEF the same file as run 41's
+(only the final DEF of each level was compared). The reports of the flat clock report, the physical
+figures, the hold classes and the worst paths are the same files as run 41's, and flat timing printed
+the same verdict lines. ``scripts/compare_route_logs.py`` found the top's router logs of runs 41
+and 43 equal in all five iterations. Run 41 reused 82fa385's stages up to the top's repair, and run 43
+built every stage from an empty folder, so in this pair the whole flow repeated, the top's detailed route
+at 12 threads included.
+
+The release runs (``signoff run signoff/NAME.toml --release``, each with its own output folder) on the same
+checkout are run 44::
+
+    SIGNOFF PASS fdb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal the recording runs'. The top's DRC ran on 437 of 2,184 windows, as before. ``make
+picture`` on this build drew the same file as on runs 37 and 38: the trunk's wider M7 does not show at
+the picture's scale.
+
+All figures of the README's 1.2 column are those of runs 42 and 43. Against the 1.2 build of runs 37 and
+38, only the top's route changed: top setup +5.1 ps (run 38: +4.7 ps), top hold +7.1 ps, the top's cell
+area 3,685.9 um2 and its wire 571,635 um, whole block power 274.7 mW. The worst paths are those of run 38
+at slacks 0.4 to 0.8 ps higher on the top and flat::
+
+    fdb_top
+          5.1     504.9      439.1     21  u_reset.top_rst_n$_DFF_P_/QN -> gen_client[7].u_request.in_ready$_SDFF_PN0_/D
+         12.4     504.9      440.9     21  u_reset.top_rst_n$_DFF_P_/QN -> gen_client[6].u_request.in_ready$_SDFF_PN0_/D
+         21.1      port      438.3      6  client7_resp_ready -> gen_client[7].u_response.out_data[19]$_DFFE_PP_/D
+         21.7      port      438.5      6  client7_resp_ready -> gen_client[7].u_response.out_data[15]$_DFFE_PP_/D
+         22.6      port      438.7      6  client7_resp_ready -> gen_client[7].u_response.out_data[21]$_DFFE_PP_/D
+
+    flat
+          5.1     504.9      439.1     21  u_reset.top_rst_n$_DFF_P_/QN -> gen_client[7].u_request.in_ready$_SDFF_PN0_/D
+          5.2      port      438.3      6  client7_resp_ready -> gen_client[7].u_response.out_data[19]$_DFFE_PP_/D
+          5.8      port      438.5      6  client7_resp_ready -> gen_client[7].u_response.out_data[15]$_DFFE_PP_/D
+          6.8      port      438.7      6  client7_resp_ready -> gen_client[7].u_response.out_data[21]$_DFFE_PP_/D
+          6.8      port      438.7      6  client7_resp_ready -> gen_client[7].u_response.out_data[14]$_DFFE_PP_/D
+
+In flat timing the same five endpoints lead as in run 38, at 0.4 to 0.5 ps higher.
+
+The slice's five worst endpoints, its worst path from an SRAM (+84.4 ps) and its SRAM clock lead (17.9 to
+34.7 ps at SS) are those of run 37, since its layout is the same.

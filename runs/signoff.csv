@@ -25,15 +25,15 @@ fdb_top,bench_idle_local_latency_cycles,8
 fdb_top,bench_idle_remote_latency_cycles,33
 fdb_top,bench_requests_per_kcycle,2197
 fdb_top,bench_slowest_client_requests_per_kcycle,251
-fdb_top,cell_area_um2,3690.84
+fdb_top,cell_area_um2,3685.85
 fdb_top,core_area_um2,213689
 fdb_top,die_area_um2,213821
 fdb_top,excepted_endpoints,0
 fdb_top,exceptions,2
-fdb_top,hold_slack_ns,0.007643
+fdb_top,hold_slack_ns,0.007103
 fdb_top,period_ns,0.941
-fdb_top,power_mw,461.446
-fdb_top,setup_slack_ns,0.00849
+fdb_top,power_mw,274.73
+fdb_top,setup_slack_ns,0.00512
 fdb_top,synth_cells,14531
 fdb_top,timed_endpoints,22238
-fdb_top,wire_length_um,571742
+fdb_top,wire_length_um,571635

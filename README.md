@@ -8,7 +8,16 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Routed slice and routed top](runs/layout.png)
 
-Release 1.1 is the block that is signed off. It recovers hold-cell area at its causes: hold cells take
+Release 1.2 is the block that is signed off. It gates each SRAM's clock, so that a macro is clocked only
+in the cycles that access it: the whole block takes 274.7 mW on the workload (1.1: 461.4 mW, target 320)
+and a slice 32.1 mW (1.1: 55.4 mW, target 38), and every target of 1.1 is still met. On a clean checkout
+of commit 19cff5c with an empty build folder, `make signoff` (runs 42 and 43) gives SIGNOFF PASS for the
+slice (28 passed) and the top (29 passed; a recording run leaves out the record check), and every project
+script passes, flat timing included. The release runs pass at both levels (slice 29 checks, top 30; run 44). The first 1.2
+build (commit 82fa385, runs 37 and 38) failed the top's DRC on two M7.W.3 markers of a short
+double-width piece of the clock trunk; the trunk is now routed on M7 at three times the minimum width.
+
+Release 1.1 recovers hold-cell area at its causes: hold cells take
 2.9% of the total cell area (1.0: 8.9%) and fast-corner hold keeps at least 6.7 ps at every level and flat.
 On a clean checkout of commit 27d9bb4 with an empty build folder, `make signoff` (runs 32 and 33, after
 the slice's stages were built first on the same checkout) gives SIGNOFF PASS for the slice (28 passed)
@@ -16,13 +25,6 @@ and the top (29 passed; a recording run leaves out the record check), and every 
 flat timing included. The release runs (`signoff run signoff/NAME.toml --release`) pass at both levels (slice
 29 checks, top 30). The first 1.1 build (commit c56ac16, runs 29 and 30) missed flat setup by 7.7 ps and was
 not released; run 31 found and mended the cause in the top's flow constraints. The RTL is frozen (see below).
-
-Release 1.2, which gates each SRAM's clock, is built but not released. Its `make signoff` on a clean
-checkout of commit 82fa385 (runs 37 and 38) gives SIGNOFF PASS for the slice at 32.1 mW (1.1: 55.4 mW,
-target 38) and puts the whole block at 274.7 mW (1.1: 461.4 mW, target 320), and every project script
-passes. The top's sign-off fails on two DRC markers (M7.W.3) at the ends of one short piece of the clock
-trunk near the root, which the trunk's double-width rule on M7 drew, so the top must be routed again with
-a new trunk rule (see Open items).
 
 ## Releases
 
@@ -32,8 +34,13 @@ a new trunk rule (see Open items).
 | 1.1 candidate, not released | c56ac16 | 2026-12-23 | 29, 30 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | FAIL, setup -7.7 ps |
 | 1.1 | 27d9bb4 (the build's commit; the later commits change only comments and documents) | 2026-12-23 | 32, 33 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.2 candidate, not released | 82fa385 | 2026-12-24 | 37, 38 | SIGNOFF PASS | SIGNOFF FAIL, 2 DRC markers (M7.W.3) | PASS |
+| 1.2 | 19cff5c | 2026-12-24 | 42, 43, 44 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 
-Release 1.1's figures come from its build commit, 27d9bb4. The commits after it change comments and
+Release 1.2's figures come from its build commit, 19cff5c; the commits after it change only documents and
+records. Its build repeated: the slice's final DEF is the same file as that of the 1.2 candidate (run 37),
+and the top's the same as that of a top rebuilt with the new trunk rule on the candidate's stages (run 41),
+with equal router logs in all five iterations (`runs/gated-sram-clocks.rst`). Release 1.1's figures come
+from its build commit, 27d9bb4. The commits after it change comments and
 documents only; since the comments of the top's flow constraints changed, a build at a later commit that
 reuses 27d9bb4's stages redoes the top from its repair after the clock tree. Release 1.0 stays buildable
 from its commit. `scripts/compare_builds.sh` compares two builds stage by
@@ -48,16 +55,17 @@ first differing stage on that machine is not known (`runs/hold-closure.rst`, sec
 ## Targets and measured results
 
 The figures come from `make signoff` on a clean checkout: release 1.0 from 7ceb6db (runs 22 and 24),
-release 1.1 from 27d9bb4 (runs 32 and 33) and the 1.2 build from 82fa385 (runs 37 and 38, not released). The first 1.1 build's figures (runs 29 and 30) are in
+release 1.1 from 27d9bb4 (runs 32 and 33) and release 1.2 from 19cff5c (runs 42 and 43). The 1.2 candidate's
+figures (82fa385, runs 37 and 38, not released) are in `runs/gated-sram-clocks.rst`. The first 1.1 build's figures (runs 29 and 30) are in
 `runs/hold-closure.rst`. "Estimate" marks figures that rest on the SRAM's typical-only
 timing view.
 
-| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | 1.2 build, not released (runs 37, 38) | Source |
+| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | 1.2 (runs 42, 43) | Source |
 |---|---|---|---|---|---|
 | Clock period, slice | 941 ps at SS, 0.63 V, 100 C | setup +8.8 ps (SS), estimate | setup +2.5 ps (SS), estimate | setup +8.0 ps (SS), estimate | sign-off of the slice |
 | Hold, slice | 0 ps or more at every corner; 1.1 target 3 ps at FF | +1.4 ps (FF) | +7.8 ps (FF), both modes | +9.9 ps (FF), both modes | sign-off of the slice |
-| Clock period, top | 941 ps; 1.1 hold target 3 ps at FF | setup +3.7 ps (SS), hold +3.2 ps (FF) | setup +8.5 ps (SS), hold +7.6 ps (FF), both modes | setup +4.7 ps (SS), hold +7.1 ps (FF), both modes | sign-off of the top |
-| Flat timing, both corners and modes | no negative slack; 1.1 hold target 3 ps | setup +3.3 ps (SS); hold +22.7 ps (SS), +3.2 ps (FF) | setup +8.1 ps (SS); hold +25.3 ps (SS), +6.7 ps (FF); across the slice boundary setup +41.5 ps, hold +25.3 ps (SS) and +6.7 ps (FF); mode shift passes | setup +4.7 ps (SS); hold +24.8 ps (SS), +5.2 ps (FF); across the slice boundary setup +36.7 ps; mode shift passes | `make flat-timing` |
+| Clock period, top | 941 ps; 1.1 hold target 3 ps at FF | setup +3.7 ps (SS), hold +3.2 ps (FF) | setup +8.5 ps (SS), hold +7.6 ps (FF), both modes | setup +5.1 ps (SS), hold +7.1 ps (FF), both modes | sign-off of the top |
+| Flat timing, both corners and modes | no negative slack; 1.1 hold target 3 ps | setup +3.3 ps (SS); hold +22.7 ps (SS), +3.2 ps (FF) | setup +8.1 ps (SS); hold +25.3 ps (SS), +6.7 ps (FF); across the slice boundary setup +41.5 ps, hold +25.3 ps (SS) and +6.7 ps (FF); mode shift passes | setup +5.1 ps (SS); hold +24.8 ps (SS), +5.2 ps (FF); across the slice boundary setup +37.2 ps, hold +24.8 ps (SS) and +5.2 ps (FF); mode shift passes | `make flat-timing` |
 | Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 | 2,197 | 2,197 | bench `workload` |
 | Slowest client | at least 200 per 1,000 cycles | 251 | 251 | 251 | bench `workload` |
 | Latency, remote home | at most 36 cycles | 33 | 33 | 33 | bench `latency` |
@@ -66,13 +74,13 @@ timing view.
 | Top cells | estimate 12,000, ceiling 24,000 | 14,531 at synthesis, 25,206 routed | 14,531 at synthesis, 21,895 routed | 14,531 at synthesis, 21,842 routed | sign-off of the top |
 | Slice utilisation | 53% at placement, held within one point | 53.04% placed | 53.04% placed (55.2% routed, for information) | 53.25% placed | `make figures` |
 | SLVT share | at most 25% of cells | slice 3.9%, top 6.2%, all 4.1% | slice 4.6%, top 7.3%, all 4.9% | slice 6.4%, top 7.3%, all 6.5% | `make figures` |
-| Skew, flat | at most 100 ps | 67.2 ps (SS), 35.9 ps (FF) | 72.4 ps (SS), 34.7 ps (FF) | 73.1 ps (SS), 37.0 ps (FF) | `make clock-report` |
-| Insertion, flat | at most 595 ps | 547.5 ps (SS) | 551.6 ps (SS), 371.9 ps (FF) | 557.3 ps (SS), 381.1 ps (FF) | `make clock-report` |
+| Skew, flat | at most 100 ps | 67.2 ps (SS), 35.9 ps (FF) | 72.4 ps (SS), 34.7 ps (FF) | 72.8 ps (SS), 36.7 ps (FF) | `make clock-report` |
+| Insertion, flat | at most 595 ps | 547.5 ps (SS) | 551.6 ps (SS), 371.9 ps (FF) | 554.8 ps (SS), 378.9 ps (FF) | `make clock-report` |
 | Slice clock latency in each placement | the budget's figure, within 5 ps | 202.7 to 203.8 ps against 204.0 | 205.3 to 206.2 ps against 206.8 | 205.9 to 207.0 ps against 206.1 | `make clock-report` |
 | Hold cells | at most 10% of the total cell area; 1.1 target 5% | 8.9% (slices 8.9%, top 9.5%) | 2.9% (slices 2.7%, top 4.1%) | 2.9% | `make clock-report` |
-| Static IR drop | at most 3% flat (1% slice, 2% top) | slice 0.27% at 55.5 mW, top 1.20% (VSS) at 462.5 mW, flat 1.47% | slice 0.27% at 55.4 mW, top 1.20% (VSS; VDD 1.04%) at 461.4 mW, flat 1.47% (VSS; VDD 1.11%) | slice 0.27% at 32.1 mW, top 1.02% at 274.7 mW, flat 0.96% (VSS; VDD 0.76%) | sign-off of each level, `make figures` |
+| Static IR drop | at most 3% flat (1% slice, 2% top) | slice 0.27% at 55.5 mW, top 1.20% (VSS) at 462.5 mW, flat 1.47% | slice 0.27% at 55.4 mW, top 1.20% (VSS; VDD 1.04%) at 461.4 mW, flat 1.47% (VSS; VDD 1.11%) | slice 0.27% at 32.1 mW, top 1.02% (VDD; VSS 0.92%) at 274.7 mW, flat 0.96% (VSS; VDD 0.76%) | sign-off of each level, `make figures` |
 | Slew | at most 0.32 ns | no pin over | no pin over | no pin over | sign-off of each level |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean, LVS passes | clean, LVS passes | slice clean; top 2 markers (M7.W.3), LVS passes | sign-off of each level |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean, LVS passes | clean, LVS passes | clean, LVS passes | sign-off of each level |
 | Channel width | at most 10 um | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | `make figures` |
 | Scan shift | every chain flushes on the final netlists | both levels pass | both levels pass, chains walked by clock leaf | both levels pass | `make scan-shift` |
 | Coverage | 90% of lines and of branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off of each level |
@@ -81,7 +89,7 @@ timing view.
 | SRAM clock | 1.2: clocked only in the cycles that access the macro | every cycle | every cycle | 1.955 pulses a cycle over the ten macros of slice 0, equal to the accesses | `make sram-count`, `make sram-activity` |
 | Mutants | 26 of 30, 14 of 20 in control | slice and top 29/30 and 19/20 | slice and top 29/30 and 19/20 by the design's own bench | slice 30/30 and 20/20, top 29/30 and 19/20 | sign-off of each level |
 
-Power by group from the sign-off, release 1.1 and the 1.2 build. The sign-off counts each SRAM at what its
+Power by group from the sign-off, releases 1.1 and 1.2. The sign-off counts each SRAM at what its
 Liberty states (1.345 pJ on each rising and falling clock edge at its clock pin, 0.013 pJ on each input
 transition and 0.129 mW of leakage) plus the specification's 1.5 mW. In 1.1 every SRAM was clocked in
 every cycle and counted 4.5 mW. In 1.2 each SRAM's clock passes a clock gate that opens only in the cycles
@@ -91,9 +99,9 @@ specification's figure.
 | Level | Release | Total | Macros | Own logic | Clock | Sequential | Combinational | Leakage |
 |---|---|---|---|---|---|---|---|---|
 | Slice (macros: its ten SRAMs) | 1.1 | 55.4 mW | 45.0 | 10.4 | 3.4 | 3.9 | 3.1 | 1.34 |
-| Slice (macros: its ten SRAMs) | 1.2 build | 32.1 mW | 21.9 | 10.2 | 3.4 | 3.8 | 2.9 | 1.35 |
+| Slice (macros: its ten SRAMs) | 1.2 | 32.1 mW | 21.9 | 10.1 | 3.4 | 3.8 | 2.9 | 1.35 |
 | Whole block (macros: the eight slices) | 1.1 | 461.4 mW | 443.4 | 18.0 | 4.3 | 6.8 | 6.9 | 0.06 |
-| Whole block (macros: the eight slices) | 1.2 build | 274.7 mW | 256.7 | 18.0 | 4.4 | 6.8 | 6.8 | 0.06 |
+| Whole block (macros: the eight slices) | 1.2 | 274.7 mW | 256.7 | 18.0 | 4.4 | 6.8 | 6.8 | 0.06 |
 
 Release 1.0's slice had 55.5 mW: 45.0 mW in its ten SRAMs and 10.5 mW of logic.
 
@@ -149,7 +157,7 @@ Other targets:
 | `make hold-classes` | Counts every chain of hold cells of both final levels by the pins it ends on, and splits the hold path of sample chains into skew, derates, library hold time and uncertainty (`build/reports/hold_classes_*.txt`) |
 | `make integration-notes RUN=... RELEASE=...` | Writes `doc/integration.rst` from `doc/integration.rst.in` and the figures of a finished `make signoff` |
 | `scripts/compare_builds.sh A B` | Compares two build folders stage by stage by DEF, and names the first stage that differs |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (release 1.1: the slice's stages first, 1 h 1 min, then `make signoff` reusing them, 2 h 15 min, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (release 1.2: 3 h 20 min from an empty build folder, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
 | `make views` | Writes the hand-off views of both levels into `build/views/`, with a manifest |
 | `make budget` | Writes the budget file `build/views/fdb_budget.txt`: the slice clock latency, the arrival at each slice clock pin and each slice port's budget |
 | `make picture` | Draws `runs/layout.png` |
@@ -180,30 +188,30 @@ three quarters of its logic before mapping.
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
 response ring's red and the client port's purple, and the routed top on the right, whose eight slices are
 the dark blocks (the configuration unit pink, the ring stations orange, the client boundary registers
-purple). Both are from the 1.2 build (runs 37 and 38).
+purple). Both are from release 1.2 (runs 42 and 43).
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.1 passes the sign-off command at both levels. The 1.2 build is not
-released, and these items remain:
+`signoff/pending` is empty. Release 1.2 passes the sign-off command at both levels, and its release runs
+pass. These items remain:
 
-- The 1.2 top fails DRC on two M7.W.3 markers at (138.00, 665.71) and (138.00, 666.35): the two ends of one
-  0.576 um piece of the clock trunk net `clock_split_3_out` near the root, whose double width (0.064 um)
-  and length with its end extensions (0.640 um) are both even multiples of M7's minimum width. Release
-  1.1's trunk had no such piece. The trunk's rule for detailed route (`flow/fdb_top/trunk_rule.tcl`) needs
-  an M7 width that no piece can break, and the top must then be routed and signed off again
-  (`runs/gated-sram-clocks.rst`, run 38). A route with the trunk three times M7's minimum width ended with
-  no router marker (run 40), but it was not signed off. The sign-off's DRC ran on 437 of the top's 2,184 windows.
+- The DRC of the sign-off command ran on 437 of the top's 2,184 windows. The first 1.2 build's top (run 38)
+  failed there on two M7.W.3 markers, at the ends of a 0.576 um piece of the clock trunk at double width,
+  and the trunk rule now gives M7 three times the minimum width (`flow/fdb_top/trunk_rule.tcl`). The deck's
+  M7 width and spacing rules were run on the whole die of the rebuilt top by a probe outside the
+  repository and found nothing there (two markers in run 38's GDS); the other rules were run only on the
+  sampled windows.
 - The first 1.2 build (run 35) found a fault in the scan reorder that 1.1's netlist had not met: it moved a
   buffer that fed both `scan_out[3]` and the old last flop's hold path. The reorder is mended and now checks
   every scan flop's logic loads. The sign-off's equivalence check found it.
-- Release 1.1's detailed route of the top did not repeat at 12 threads (runs 31 and 33). In the 1.2 build it
-  did: a second route from run 38's global route gave the same markers in all seven iterations and the same
-  DEF (run 39). The cause of 1.1's difference is not known.
-- The top's setup margin fell to +4.7 ps at SS in the 1.2 build (1.1: +8.5 ps), on the reset's fanout to
-  client 7's request register (21 levels); the slice's rose to +8.0 ps (1.1: +2.5 ps).
+- Release 1.1's detailed route of the top did not repeat at 12 threads (runs 31 and 33), and its cause is
+  not known. In 1.2 it repeated: a second route from run 38's global route gave the same markers in all
+  seven iterations and the same DEF (run 39), and the release build from an empty folder (run 43) gave
+  the same router log and final DEF as run 41, which reused the candidate's stages up to the top's repair.
+- The top's setup margin is +5.1 ps at SS in release 1.2 (1.1: +8.5 ps), on the reset's fanout to client
+  7's request register (21 levels); the slice's rose to +8.0 ps (1.1: +2.5 ps).
 - The input ports still hold most of the top's hold cells (1,421 of 1,498 sit on chains fed by an input in
-  release 1.1, and 1,422 of 1,499 in the 1.2 build), mostly one delay cell each, and release 1.2 leaves that
+  release 1.1, and 1,422 of 1,499 in release 1.2), mostly one delay cell each, and release 1.2 leaves that
   open. The cause is that the top's port registers are clocked 26 to 32 ps after the mean arrival that the port budgets
   count from. A slower port buffer was reasoned about but not built (`runs/hold-closure.rst`).
 - Two mutants of the response ring's receive buffer survive the top's bench at both levels, because in the
@@ -211,7 +219,7 @@ released, and these items remain:
   count at a release. Both draws meet the specification's 26 of 30 and 14 of 20.
 - The design review's plan budgets of 40 ps over all registers and of SRAMs 20 to 30 ps before the earliest
   register are printed by the flat clock report but not met (the registers of all levels span 50.9 ps at
-  SS in release 1.1; in the 1.2 build the SRAMs lead by 17.5 ps at SS in every placement, against 20 to
+  SS in release 1.1; in release 1.2 the SRAMs lead by 17.5 to 17.6 ps at SS in the eight placements, against 20 to
   30 ps at the tree's estimate). The specification's limit of 100 ps of flat skew is met.
 - The SRAM read, compare and select path, which the plan named the slice's worst, kept +131.1 ps in 1.1's
   rebuilt slice and +84.4 ps in 1.2's. The slice's worst paths are clock gate enables in both.
