@@ -54,8 +54,103 @@ proc load_stage {odb} {
 }
 
 proc save_stage {odb} {
+  check_spares
   write_db $::stage_dir/$odb
   puts "Stage database written: $::stage_dir/$odb"
+}
+
+# Spare cluster contents: name, master and the tie on every input
+# A NAND or AND input is tied high and any other input low. The flop comes
+# in as a plain flop, so that the scan swap makes it a scan flop like the
+# others, and its clock pin joins the clock net.
+proc spare_cells {} {
+  return {
+    inv0  INVx2_ASAP7_75t_L    lo
+    inv1  INVx2_ASAP7_75t_L    lo
+    nand0 NAND2xp5_ASAP7_75t_L hi
+    nand1 NAND2xp5_ASAP7_75t_L hi
+    nor0  NOR2xp33_ASAP7_75t_L lo
+    nor1  NOR2xp33_ASAP7_75t_L lo
+    and   AND2x2_ASAP7_75t_L   hi
+    or    OR2x2_ASAP7_75t_L    lo
+    xor   XOR2xp5_ASAP7_75t_L  lo
+    ao22  AO22x1_ASAP7_75t_L   lo
+    oa22  OA22x2_ASAP7_75t_L   lo
+    buf   BUFx4f_ASAP7_75t_L   lo
+    flop  DFFHQNx1_ASAP7_75t_L lo
+    tiehi TIEHIx1_ASAP7_75t_L  -
+    tielo TIELOx1_ASAP7_75t_L  -
+  }
+}
+
+# Check that every spare cluster is whole
+# Every stage that writes a database runs this, so a repair, trim or swap
+# that touched a spare gate or tie cell stops the flow. The flop may be
+# swapped for its scan twin and stitched, but keeps its place and its tie.
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster cell]} {
+      dict set clusters $cluster $cell $inst
+    }
+  }
+  if {![dict size $clusters]} {
+    return
+  }
+  set problems {}
+  dict for {cluster cells} $clusters {
+    set ties {hi NULL lo NULL}
+    foreach {kind pin} {hi H lo L} {
+      if {[dict exists $cells tie$kind]} {
+        dict set ties $kind [[[dict get $cells tie$kind] findITerm $pin] getNet]
+      }
+    }
+    foreach {cell master tie} [spare_cells] {
+      if {![dict exists $cells $cell]} {
+        lappend problems "spare_${cluster}_$cell is missing"
+        continue
+      }
+      set inst [dict get $cells $cell]
+      set actual [[$inst getMaster] getName]
+      if {$cell eq "flop"} {
+        if {$actual ne $master && ![string match SDFHx*_ASAP7_75t_L $actual]} {
+          lappend problems "[$inst getName] is $actual"
+        }
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+          lappend problems "[$inst getName] has no clock"
+        }
+        set enable [$inst findITerm SE]
+        if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+          lappend problems "[$inst getName]/SE is not connected"
+        }
+      } elseif {$actual ne $master} {
+        lappend problems "[$inst getName] is $actual, not $master"
+      }
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
+      }
+      if {$cell ne "flop" && ![$inst isDoNotTouch]} {
+        lappend problems "[$inst getName] is not dont_touch"
+      }
+      if {$tie eq "-"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || ($cell eq "flop" && $pin ne "D")} {
+          continue
+        }
+        if {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [dict get $ties $tie]} {
+          lappend problems "[$inst getName]/$pin is not on its cluster's tie $tie"
+        }
+      }
+    }
+  }
+  if {[llength $problems]} {
+    error "spare cells changed:\n[join [lrange $problems 0 19] \n]"
+  }
+  puts "Spare cells: [dict size $clusters] clusters whole"
 }
 
 # Report setup slack, the worst path and the cell area of a stage

@@ -36,8 +36,8 @@ $(SLICE_BUILD)/synth/fdb_slice.v: $(SLICE_RESULTS)/1_2_yosys.v
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
 	python3 scripts/restamp.py record $@ $^
 
-# Slice floorplan, pins, power grid and scan swap
-floorplan-slice: $(SLICE_BUILD)/2_4_scan.odb
+# Slice floorplan, pins, power grid, spare cells and scan swap
+floorplan-slice: $(SLICE_BUILD)/2_5_scan.odb
 
 $(SLICE_BUILD)/2_1_floorplan.odb: $(SLICE_BUILD)/synth/fdb_slice.v flow/fdb_slice/floorplan.tcl $(FLOW_COMMON)
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/floorplan.tcl RUN_LOG_NAME_STEM=2_1_floorplan
@@ -51,8 +51,12 @@ $(SLICE_BUILD)/2_3_pdn.odb: $(SLICE_BUILD)/2_2_pins.odb flow/fdb_slice/pdn.tcl
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/fdb_slice/pdn.tcl RUN_LOG_NAME_STEM=2_3_pdn
 	python3 scripts/restamp.py record $@ $^
 
-$(SLICE_BUILD)/2_4_scan.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/scan_swap.tcl
-	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_4_scan
+$(SLICE_BUILD)/2_4_spares.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/spare_cells.tcl flow/fdb_slice/spare_plan.tcl $(FLOW_COMMON)
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/spare_cells.tcl RUN_LOG_NAME_STEM=2_4_spares
+	python3 scripts/restamp.py record $@ $^
+
+$(SLICE_BUILD)/2_5_scan.odb: $(SLICE_BUILD)/2_4_spares.odb flow/scan_swap.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan
 	python3 scripts/restamp.py record $@ $^
 
 # Slice placement
@@ -60,7 +64,7 @@ $(SLICE_BUILD)/2_4_scan.odb: $(SLICE_BUILD)/2_3_pdn.odb flow/scan_swap.tcl
 global-place-slice: $(SLICE_BUILD)/3_2_resize.odb
 place-slice: $(SLICE_BUILD)/3_3_detail_place.odb
 
-$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/2_4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/2_5_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
 	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/flow/global_place.tcl RUN_LOG_NAME_STEM=3_1_global_place
 	python3 scripts/restamp.py record $@ $^
 
@@ -98,8 +102,8 @@ $(TOP_BUILD)/synth/fdb_top.v: $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
 	python3 scripts/restamp.py record $@ $^
 
-# Top floorplan, pins, power grid and scan swap
-floorplan-top: $(TOP_BUILD)/2_4_scan.odb
+# Top floorplan, pins, power grid, spare cells and scan swap
+floorplan-top: $(TOP_BUILD)/2_5_scan.odb
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth/fdb_top.v flow/fdb_top/floorplan.tcl flow/fdb_top/fence.tcl $(FLOW_COMMON)
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/floorplan.tcl RUN_LOG_NAME_STEM=2_1_floorplan
@@ -113,14 +117,18 @@ $(TOP_BUILD)/2_3_pdn.odb: $(TOP_BUILD)/2_2_pins.odb flow/fdb_top/pdn.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/pdn.tcl RUN_LOG_NAME_STEM=2_3_pdn
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/2_4_scan.odb: $(TOP_BUILD)/2_3_pdn.odb flow/scan_swap.tcl
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_4_scan
+$(TOP_BUILD)/2_4_spares.odb: $(TOP_BUILD)/2_3_pdn.odb flow/spare_cells.tcl flow/fdb_top/spare_plan.tcl $(FLOW_COMMON)
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/spare_cells.tcl RUN_LOG_NAME_STEM=2_4_spares
+	python3 scripts/restamp.py record $@ $^
+
+$(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_spares.odb flow/scan_swap.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=2_5_scan
 	python3 scripts/restamp.py record $@ $^
 
 # Top placement
 place-top: $(TOP_BUILD)/3_3_detail_place.odb
 
-$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_5_scan.odb flow/global_place.tcl flow/scan_stitch.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/global_place.tcl RUN_LOG_NAME_STEM=3_1_global_place
 	python3 scripts/restamp.py record $@ $^
 

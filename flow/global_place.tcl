@@ -1,7 +1,7 @@
 # Global placement
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage 2_4_scan.odb
+load_stage 2_5_scan.odb
 
 # Place, timing-driven unless the level turns it off
 set timing_driven {}

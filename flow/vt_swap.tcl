@@ -25,8 +25,12 @@ proc slew_misses {} {
 }
 
 # Swap a cell to a twin, and keep the swap only if the check passes
-# The check is a script that returns 1 to keep the swap.
+# The check is a script that returns 1 to keep the swap. Spare cells are
+# never swapped.
 proc try_swap {inst twin reason check} {
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   set master [$inst getMaster]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
