@@ -15,7 +15,7 @@ include flow/budget.mk
 SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
-        ci-coverage ci-reset ci-flow ci-early ci-grid
+        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint
 
 # Build both levels through placement
 all: place-slice place-top
@@ -50,6 +50,24 @@ sram-activity:
 reset-xsim:
 	tests/reset_xsim.sh
 	tests/check_reset_xsim_fails.sh
+
+# Release 1.4's metal-only ECO: the patches in eco/, applied to a copy of rtl/ and tests/ in build/eco/
+# rtl/ and tests/ stay frozen, so that make rebuilds the 1.3 database from them.
+ECO_DIR = build/eco
+
+# Copy rtl/ and tests/ into build/eco/ and apply every patch in eco/, which must apply exactly
+eco-patch:
+	scripts/eco_apply.sh $(ECO_DIR)
+
+# Run the ECO's stricter reset simulation on the frozen RTL, which must fail, and on the patched copy
+eco-reset-xsim: eco-patch
+	ECO_DIR=$(ECO_DIR) tests/check_eco_reset_xsim_fails.sh
+	RTL_DIR=$(ECO_DIR)/rtl RESET_TB=$(ECO_DIR)/tests/reset_xsim_tb.sv RESET_BUILD=$(ECO_DIR)/reset_sim/patched \
+	  tests/reset_xsim.sh
+
+# Lint the patched copy of the RTL
+eco-lint: eco-patch
+	LINT_RTL_DIR=$(ECO_DIR)/rtl LINT_BUILD=$(ECO_DIR)/lint tests/lint.sh
 
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
@@ -104,15 +122,16 @@ signoff:
 	scripts/signoff_all.sh
 
 # Run what CI runs: the function checks and the physical checks side by side
-# Make stops at the first failing step, so reaching the last line means that all fifteen passed
+# Make stops at the first failing step, so reaching the last line means that all nineteen passed
 ci:
 	$(MAKE) -j 2 ci-function ci-physical
 	@echo "ci: bench top, bench slice, mutants, coverage top, coverage slice, reset simulation, its failure case,"
 	@echo "ci: SRAM access count, its failure case,"
+	@echo "ci: ECO patches applied, the ECO's reset simulation failing on the frozen RTL and passing on the patched copy, lint of the patched copy,"
 	@echo "ci: slice placement, floorplan check, its failure case, early slice, early top, strap width check on legal and faulty straps"
-	@echo "15 passed, 0 failed"
+	@echo "19 passed, 0 failed"
 
-ci-function: ci-bench ci-mutants ci-coverage ci-reset
+ci-function: ci-bench ci-mutants ci-coverage ci-reset ci-eco
 
 ci-physical: ci-flow ci-early ci-grid
 
@@ -128,6 +147,8 @@ ci-coverage: ci-mutants
 	signoff run signoff/fdb_slice.toml --only coverage -j 4 --out $(SIGNOFF_OUT)/fdb_slice.coverage
 
 ci-reset: ci-coverage reset-xsim sram-count
+
+ci-eco: ci-reset eco-reset-xsim eco-lint
 
 # The slice through placement: global placement stops on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro or an unconnected supply. Then the floorplan check on the legal placement, and its

@@ -3,14 +3,22 @@
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/lint
+build=${LINT_BUILD:-build/lint}
 mkdir -p "$build"
 
 # Read the file list from design.json
+# LINT_RTL_DIR takes the RTL from another folder and LINT_BUILD writes elsewhere, for the ECO's patched copy.
 mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
 if [ ${#rtl[@]} -eq 0 ]; then
   echo "lint: design.json lists no RTL"
   exit 1
+fi
+if [ -n "${LINT_RTL_DIR:-}" ]; then
+  rtl=("${rtl[@]/#rtl\//$LINT_RTL_DIR/}")
+  for file in "${rtl[@]}"; do
+    [ -f "$file" ] || { echo "lint: $file does not exist"; exit 1; }
+  done
+  echo "lint: ${#rtl[@]} RTL files from $LINT_RTL_DIR"
 fi
 
 # Give the kit cells port-only stubs

@@ -5,6 +5,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${RESET_BUILD:-build/reset_sim}
 rtl_dir=${RTL_DIR:-rtl}
+# RESET_TB takes the testbench from another file, for the ECO's patched copy
+tb=${RESET_TB:-tests/reset_xsim_tb.sv}
 mkdir -p "$build"
 
 fail() {
@@ -36,6 +38,8 @@ for file in "${rtl[@]}"; do
   [ -f "$file" ] || fail "$file does not exist"
 done
 echo "reset_xsim: ${#rtl[@]} RTL files from $rtl_dir"
+[ -f "$tb" ] || fail "$tb does not exist"
+[ -z "${RESET_TB:-}" ] || echo "reset_xsim: testbench $tb"
 
 # Copy the SRAM model without its specify block and its OR-on-write
 # Icarus rejects the timing checks of the kit model, and with the OR a clear
@@ -64,7 +68,7 @@ EOF
 # Compile
 start=$(date +%s)
 echo "reset_xsim: compiling fdb_top and reset_xsim_tb in Icarus"
-if ! iverilog -g2012 -o "$build/reset_xsim.vvp" -s reset_xsim_tb tests/reset_xsim_tb.sv "${rtl[@]}" \
+if ! iverilog -g2012 -o "$build/reset_xsim.vvp" -s reset_xsim_tb "$tb" "${rtl[@]}" \
     "$build/fakeram_256x64.v" "$build/ICGx1_ASAP7_75t_L.v" > "$build/compile.log" 2>&1; then
   head -n 20 "$build/compile.log"
   fail "Icarus could not compile the RTL, see $build/compile.log"

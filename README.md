@@ -131,7 +131,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks (
 coverage at both levels), the four-state reset simulation with its failing case, the slice flow through
 detailed placement with its floorplan check and that check's failing case, and the early constraint check
 on each level. It also runs the top grid's strap width check on legal straps and on the wide pads that a via stack from
-M8 leaves, and the SRAM access count with its failing case. It ends with a count of the fifteen steps, and
+M8 leaves, and the SRAM access count with its failing case. For release 1.4's ECO it applies the patches in
+`eco/` to a copy of the RTL and the tests, runs their stricter reset simulation on the frozen RTL, which must
+fail, and on the patched copy, and lints the patched copy. It ends with a count of the nineteen steps, and
 takes about 14 minutes (24 beside a flow run).
 
 Other targets:
@@ -149,6 +151,8 @@ Other targets:
 | `make eco-top` | Timing ECO on the routed top's extracted parasitics, which adds cells and routes again (run 16, whose route did not finish); not in the finish chain |
 | `make scan-shift` | Shifts two patterns through every scan chain of both final netlists |
 | `make reset-xsim` | Checks in Icarus that no control output is unknown after reset |
+| `make eco-patch` | Copies `rtl/` and `tests/` into `build/eco/` and applies release 1.4's ECO patches from `eco/` (see `eco/README.rst`), failing when one does not apply exactly |
+| `make eco-reset-xsim`, `make eco-lint` | The ECO's stricter reset simulation on the frozen RTL, which must fail on the unknown `cfg_out_first` and `cfg_out_last`, and on the patched copy, which must pass; lint of the patched copy |
 | `make sram-count` | Runs the workload with a counter in every SRAM wrapper: each macro's reads, writes and clock edges, failing if a macro's clock does not follow its accesses, and the same on a gate that drops writes, which must fail |
 | `make sram-activity` | Each SRAM's clock pulses a cycle and power from the slice's sign-off, beside the access count |
 | `make worst-paths` | The five worst setup endpoints of each final level with launch and capture clock arrival and logic levels, the worst path from an SRAM and the SRAM clock lead at both corners |
