@@ -14,7 +14,7 @@ include flow/budget.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
+.PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail spare-figures check-spare-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint
 
 # Build both levels through placement
@@ -116,6 +116,16 @@ figures:
 # Run the figure scripts on faulty inputs, each of which must fail
 check-figures-fail: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
 	tests/check_figures_fail.sh
+
+# Give the spare clusters of both levels, their distance from the registers and their share of cells, area, scan flops and power
+# SPARE_SKIP_POWER=1 leaves out the power before the levels are signed off.
+spare-figures:
+	mkdir -p build/reports
+	timeout 1800 openroad -no_init -no_splash -exit scripts/spare_figures.tcl
+
+# Run the spare figures on broken clusters, a misplaced cluster and stale or missing power tables, each of which must fail
+check-spare-figures-fail: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
+	tests/check_spare_figures_fail.sh
 
 # Rebuild both levels to GDS, run the sign-off command and the project's scripts, and print their verdicts
 signoff:
