@@ -190,17 +190,17 @@ proc measure_level {block} {
       }
     }
 
-    # Take any drive of the LVT scan flop, and the plain flop before the scan swap
+    # Take any scan flop, and the plain flop before the scan swap
     # The spare flop is kept free of dont_touch for the tree builder, so
-    # repair may size it like any other flop.
+    # repair may size it or swap its Vt like any other flop.
     if {![dict exists $members flop]} {
       dict lappend figures problems "spare_${cluster}_flop is missing"
     } else {
       set actual [[[dict get $members flop] getMaster] getName]
       if {$actual eq $plain_flop} {
         dict lappend figures unswapped spare_${cluster}_flop
-      } elseif {![regexp {^SDFHx\d+_ASAP7_75t_L$} $actual]} {
-        dict lappend figures problems "spare_${cluster}_flop is $actual, not an LVT scan flop"
+      } elseif {![regexp {^SDFHx\d+_ASAP7_75t_S?L$} $actual]} {
+        dict lappend figures problems "spare_${cluster}_flop is $actual, not a scan flop"
       } elseif {$actual ne $scan_flop} {
         dict lappend figures resized "spare_${cluster}_flop is $actual"
       }
