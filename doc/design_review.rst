@@ -242,3 +242,65 @@ The review of release 1.1 gave these findings.
      - Minor
      - Not mended in release 1.2. The README lists it as an open item.
      - README, section Open items
+
+Findings on releases 1.3 and 1.4
+--------------------------------
+
+The plan for spare cells (release 1.3) and the first metal-only ECO (release 1.4) was reviewed once before
+the work, from the requirements, the plan and the project's scripts and records, by a review that worked
+cases across operation, mode changes and budgets. It gave these findings, and the specification carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A spare flop with its clock and scan pins tied reaches the scan swap, which stops on a sequential
+       cell with no scan twin, or the stitch, which takes every SDFH flop into a chain. A chain then shifts a
+       constant from its first spare on, and a stitch that skips spares leaves flops outside every chain.
+     - Serious
+     - The spare flop comes in as a plain flop with only its data input tied low. The scan swap makes it an
+       SDFHx1 in its fixed place, with its scan enable on ``scan_enable``, and the stitch and the reorder
+       take it like any other flop.
+     - ``make scan-shift`` and the floorplan check on the 1.3 build
+   * - A spare flop with a tied clock stops the slice's clock tree script, which checks the test enable of
+       each register clock driver, and the latency, budget and clock scripts, which need a clock arrival at
+       every register. A dont_touch flop stops the tree builder, and a flop hung on a leaf later adds a
+       sink that the ECO's frozen clock tree rejects.
+     - Serious
+     - The spare flop's clock pin joins the clock net at the floorplan, so the tree builder hangs it on the
+       nearest leaf. The gates and tie cells are dont_touch, and the flop is not.
+     - The 1.3 build's clock tree stage, ``make clock-report``, ``make budget``, and the ECO's frozen clock
+       tree
+   * - A reset joined at the configuration unit's shared idle decode also loads ``answers``, ``out_data``
+       and the flit fields, which have no reset. Reset in the middle of a reply then changes their next
+       state, and equivalence with the patched RTL fails.
+     - Serious
+     - The ECO rewires only the load pins of ``out_first`` and ``out_last``, chosen from the slack of both
+       inputs, and the sign-off's equivalence runs on the rewired netlist before routing.
+     - The ECO configuration's equivalence against the resynthesised patched RTL
+   * - With clusters only in the spine, a client 0 register at the die edge is about 117 um from any
+       cluster, and an ECO there adds about 230 um of wire to a path of the class of flat timing's second
+       worst.
+     - Serious
+     - Twenty clusters at the top: four at the configuration unit, two in each row of plain ring stations
+       and one inside each client boundary register fence.
+     - ``make spare-figures``: the largest distance from a register to its nearest cluster at each level
+   * - A one-net route ECO rerouted the whole slice (run 22), and the top's timing ECO did not finish (run
+       16). Rerouting the top after rewiring two registers moves other nets, the clock trunk among them,
+       and a metal-only change has no cell with which to mend the hold that this costs.
+     - Serious
+     - The ECO's route holds every other net's wiring, and the script checks before writing the GDS that
+       every net but the changed ones has the wiring of release 1.3. The ECO's goal is rerouted nets equal
+       to changed nets.
+     - The ECO configuration's frozen figures and the wiring check, seen to fail on a route that moves
+       another net
+   * - Utilisation counts cells and macros over the 20,793 um² core, so 24 clusters of 1.50 um² cost 0.17
+       points of the slice, not 0.54.
+     - Minor
+     - The plan gives about 53.4% placed for release 1.3.
+     - The figure script's placed utilisation and ``make spare-figures``

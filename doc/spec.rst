@@ -821,6 +821,63 @@ links that need hold cells fall from 4,217 to 802 in a slice. SDFH has only an i
 out of a chain inverted when the length of the chain is odd. The test enable of each clock gate is
 ``scan_enable``, so that gated registers shift.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that a change of function after
+hand-off can be made in the metal and via layers alone. A cluster holds 15 LVT cells and takes 1.50 um².
+
+============================== ======== =====================================
+Cell                           Count    Inputs tied to
+============================== ======== =====================================
+``INVx2``                      2        low
+``NAND2xp5``                   2        high
+``NOR2xp33``                   2        low
+``AND2x2``                     1        high
+``OR2x2``                      1        low
+``XOR2xp5``                    1        low
+``AO22x1``                     1        low
+``OA22x2``                     1        low
+``BUFx4f``                     1        low
+``SDFHx1``                     1        data input low
+``TIEHIx1``, ``TIELOx1``       1 each
+============================== ======== =====================================
+
+Every input is tied to the cluster's own tie cells, so no tie net leaves its cluster, and every output is
+open. A spare is named ``spare_<cluster>_<cell>`` (``spare_07_nand1``), and its tie nets
+``spare_<cluster>_hi`` and ``spare_<cluster>_lo``.
+
+The spare flop is an ordinary scan flop. It enters at the floorplan as a plain flop with its data input
+tied low and its clock pin on the clock net. The scan swap then makes it an SDFHx1 in its fixed place,
+with its scan enable on ``scan_enable``, the stitch puts it in a chain, and the tree builder hangs it on
+the nearest leaf of the register tree. An ECO that needs a flop therefore rewires only its data input and
+output, and the clock tree keeps its sinks.
+
+The flow places the clusters after the power grid and before global placement
+(``flow/spare_cells.tcl``), fixed, on two rows each, clear of the SRAM pin channels, the slice's port pin
+band and the top's clock trunk. The flop stands at the east end of its row in the width of the largest
+scan flop, because repair may size it up, and the legaliser then moves free cells out of the way. The
+gates, tie cells and tie nets are dont_touch from the floorplan on, and the flop is not, because the
+tree builder stops on a dont_touch sink. Every stage that writes a database checks that each cluster is
+whole (masters, places, ties and dont_touch), and the Vt swaps of the trim stages pass over spares. No
+stage of the flow removes buffers by pattern.
+
+========= ========= ===========================================================================
+Level     Clusters  Places
+========= ========= ===========================================================================
+Slice     24        A grid of six columns by four rows over the standard-cell rows, about 19.6
+                    by 22 um apart, so every register lies within about 15 um of a cluster
+Top       20        Four over the configuration unit, 6 um either side of the clock trunk; two in
+                    each of the four rows of plain ring stations, 12 um either side; one inside
+                    each client boundary register fence, so every register lies within about
+                    30 um of a cluster
+========= ========= ===========================================================================
+
+The spares take 36 um² of a slice, about 0.17 points of its placed utilisation, and the plan puts the
+placed slice at about 53.4%. ``make spare-figures`` gives, from the final databases and the sign-off's
+power, each level's clusters, the largest distance from a register to its nearest cluster, and the
+spares' share of cells, cell area, utilisation, power and scan flops.
+
 Sizes
 -----
 

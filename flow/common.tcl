@@ -85,8 +85,9 @@ proc spare_cells {} {
 
 # Check that every spare cluster is whole
 # Every stage that writes a database runs this, so a repair, trim or swap
-# that touched a spare gate or tie cell stops the flow. The flop may be
-# swapped for its scan twin and stitched, but keeps its place and its tie.
+# that touched a spare gate or tie cell stops the flow. The flop is swapped
+# for its scan twin, stitched and sized like any other scan flop, but keeps
+# its place and its tie.
 proc check_spares {} {
   set block [ord::get_db_block]
   set clusters {}
@@ -114,7 +115,7 @@ proc check_spares {} {
       set inst [dict get $cells $cell]
       set actual [[$inst getMaster] getName]
       if {$cell eq "flop"} {
-        if {$actual ne $master && ![string match SDFHx*_ASAP7_75t_L $actual]} {
+        if {$actual ne $master && ![string match SDFHx* $actual]} {
           lappend problems "[$inst getName] is $actual"
         }
         if {[[$inst findITerm CLK] getNet] eq "NULL"} {

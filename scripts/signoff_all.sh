@@ -109,6 +109,8 @@ step flat-timing make flat-timing
 step clock-report make clock-report
 step figures make figures
 step figures-fail make check-figures-fail
+step spare-figures make spare-figures
+step spare-figures-fail make check-spare-figures-fail
 step hold-classes make hold-classes
 step worst-paths make worst-paths
 
