@@ -1,4 +1,4 @@
-# Hold trim on the routed level
+# Hold and setup trim on the routed level
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/backend.tcl
 
@@ -41,12 +41,59 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 
 }
 puts "Clock buffers swapped to SLVT: $swapped"
 
+# Speed up each endpoint within 3 ps of missing setup
+# The slice's closest paths run from a ring input port to the enable of a
+# station's clock gate, which the tree clocks about 130 ps before the
+# registers whose mean arrival the input budget counts from. Their data
+# cells are SLVT already (run 45 read -0.9 ps there), so the capture cell
+# goes to its SLVT twin first, whose setup time is shorter, and then each
+# LVT cell of the path. A swap that gains nothing at the endpoint, or costs
+# hold or setup elsewhere, is undone.
+source $::env(FLOW_DIR)/vt_swap.tcl
+set setup_target 3.0
+proc worst_ps {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_target] {
+  set endpoint [get_property $path endpoint]
+  set name [get_full_name $endpoint]
+  set candidates [list [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[sta::object_type $pin] eq "Pin" && ![$pin is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ni $candidates} {
+        lappend candidates $inst
+      }
+    }
+  }
+  foreach inst $candidates {
+    set slack [get_property $endpoint slack_max]
+    if {$slack >= $setup_target} {
+      break
+    }
+    set twin [twin_master [$inst getMaster] L SL]
+    if {$twin eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set setup_before [worst_ps max]
+    set hold_before [worst_ps min]
+    set slew_before [sta::max_slew_violation_count]
+    try_swap $inst $twin "setup at $name" {
+      expr {[get_property $endpoint slack_max] > $slack + 0.2
+            && [worst_ps max] >= min($setup_before, 0.0)
+            && [worst_ps min] >= $hold_before
+            && [sta::max_slew_violation_count] <= $slew_before}
+    }
+  }
+  puts [format "Setup at %s: %.1f ps" $name [get_property $endpoint slack_max]]
+}
+
 # Speed up the driver of each net over the slew target
 # The routed slice of run 22 read 321 to 323 ps at three load pins, on a
 # tie net and on a net of wide fanout. The driver's SLVT twin drives the
 # same wire faster and the routing stands. A swap that lowers no slew or
 # costs setup or hold anywhere is undone.
-source $::env(FLOW_DIR)/vt_swap.tcl
 set slew_target 300.0
 set swaps {}
 foreach miss [slew_misses] {
