@@ -756,8 +756,19 @@ path 6.5 ps below its estimate in run 11, and flat timing reads hold inside a bl
 block alone, so the margin covers both. The top's repair at global route holds 10 ps, because its routed
 hold came out up to 3.5 ps under the margin there and fast-corner hold must keep 3 ps at sign-off. The
 slice's repair at global route also holds every net's slew 20% under the limit, because a net of 80 loads
-read 336 ps at FF extracted after its estimate had passed (run 26). The slice's trim swaps the driver of a
-net over 300 ps of slew to its SLVT twin.
+read 336 ps at FF extracted after its estimate had passed (run 26).
+
+The slice's trim on its extracted route (``flow/hold_trim.tcl``, stage ``5_3_trim``) works by Vt swaps
+alone, so no net is routed again. First, each endpoint within 3 ps of missing setup gets its capture cell
+swapped to SLVT, then the LVT cells of its path. The slice's closest setup paths run from a ring input to
+the enable of a station's clock gate, which the tree clocks about 130 ps before the registers from whose
+mean arrival the input budget counts, and whose data cells are SLVT already, so the gate's shorter SLVT
+setup time is what lifts them (run 45: from -0.9 ps to +8.5 ps). Then each register within 9 ps of
+missing hold at FF gets the leaf buffer or clock gate that clocks it swapped to SLVT, so that it is clocked
+earlier. The 9 ps are the 3 ps that fast-corner hold must keep plus the 4 to 6 ps by which flat timing reads
+hold inside a slice below the slice alone. A swap stands only if it gains at its endpoint, lowers neither
+worst slack below its value or 3 ps of setup, and adds no slew miss. Last, the driver of a net over 300 ps
+of slew goes to its SLVT twin.
 
 Every hold repair inserts the kit's delay cells as well as buffers: the synthesis list of cells not to
 use leaves out every ``*xp*`` cell and with it ``HB1xp67`` to ``HB4xp67``, and the repair lets their LVT
