@@ -11,6 +11,7 @@ endif
 include flow/flow.mk
 include flow/views.mk
 include flow/budget.mk
+include flow/eco.mk
 
 SIGNOFF_OUT = build/signoff-runs
 

@@ -36,7 +36,9 @@ repeated from run 38's global route, and run 40 the router's markers with the tr
 minimum width. Run 41 gives the sign-off command's figures of the top rebuilt from its global route with
 that trunk rule on the stages of runs 37 and 38 (its full run failed only the record check, which held
 it to 1.1's recorded power). Runs 42 and 43 give the sign-off command's figures of release 1.2's build,
-and run 44 those of its release runs.
+and run 44 those of its release runs. Runs 45 and 46 give the router's markers of a simulated metal-only ECO on release 1.2's routed
+top, routed with every other net held (45) and by the plain incremental route (46); their cells are
+release 1.2's, since the change moves two pins and adds no cell.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -86,6 +88,8 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 43, 1.2 release             fdb_top   make signoff     +5.1    0      +7.1   0         0     21,842   3,686
 44, 1.2 release runs        fdb_slice release run      +8.0    0      +9.9   0         0     26,563   4,460
 44, 1.2 release runs        fdb_top   release run      +5.1    0      +7.1   0         0     21,842   3,686
+45, ECO route, nets held   fdb_top   ECO route        --      --     --     --        0     21,842   3,686
+46, plain ECO route        fdb_top   ECO route        --      --     --     --        0     21,842   3,686
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -110,3 +114,6 @@ Records
   tree, the scan reorder fault of the first 1.2 build, release 1.1's slice rebuilt for its paths, the 1.2
   build with its power, SRAM clock activity, worst paths and DRC failure, the top's route repeated, the
   trunk rule that mends the DRC failure, and the release build of 1.2 with its release runs.
+- ``eco-route.rst``: runs 45 and 46, the metal-only ECO route on release 1.2's routed top, with every
+  other net held as a special net, against the plain incremental route, and the wiring and GDS layer
+  comparisons with their failing cases.

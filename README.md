@@ -149,6 +149,10 @@ Other targets:
 | `make trim-top` | The top's timing trim alone: setup, slew and hold misses on the extracted route mended by LVT and SLVT swaps, with no new routing |
 | `make slew-eco-top` | Buffers the nets of the trimmed top whose wire sets their slew and routes them again (run 21, which left 87 markers); not in the finish chain |
 | `make eco-top` | Timing ECO on the routed top's extracted parasitics, which adds cells and routes again (run 16, whose route did not finish); not in the finish chain |
+| `make eco-route-top ECO_DATABASE=... ECO_NETS=...` | Metal-only ECO route of an edited routed top: routes only the listed nets, with every other net held as a special net, checks that no other net's wiring differs from the routed top's DEF (`ECO_SOURCE`, by default `build/fdb_top/final`), and writes the database, DEF, netlist and GDS into `build/fdb_top/eco/` (run 45: three nets in 102 s) |
+| `make eco-route-check` | Makes a simulated two-pin change on the routed top, routes it with `make eco-route-top`, compares wiring and GDS layers with the routed top, and checks that both comparisons fail on faulty inputs, the plain incremental route of the same change among them (about an hour and 22 GB; `ECO_PLAIN_DEF` names an earlier plain route to compare instead, and `ECO_PLAIN=0` leaves the case out) |
+| `scripts/compare_wiring.py A.def B.def --allow NET` | Compares every net's wiring in two DEF files and fails if a net outside the allowed ones differs or a file cannot be read |
+| `scripts/compare_gds_layers.py A.gds B.gds` | Compares two GDS files layer by layer over the top cell's hierarchy and fails if a base layer (below M1, implants) differs; run it with `$PYTHON_EXE` |
 | `make scan-shift` | Shifts two patterns through every scan chain of both final netlists |
 | `make reset-xsim` | Checks in Icarus that no control output is unknown after reset |
 | `make eco-patch` | Copies `rtl/` and `tests/` into `build/eco/` and applies release 1.4's ECO patches from `eco/` (see `eco/README.rst`), failing when one does not apply exactly |
@@ -236,3 +240,8 @@ pass. These items remain:
 - `duplicates` still lists shape-only repeats (the failing-case scripts' set-up lines, the views scripts'
   library loading, the tie split's and the timing ECO's route checks, the odb loops of the integration
   layout dump and the pin clearance, and the SRAM count's failing case beside the reset simulation's).
+- The metal-only ECO route of release 1.4 is proven only on release 1.2's routed top, with a simulated
+  two-pin change (run 45): it routed the three changed nets with no router marker and left every other
+  net's wiring and every base layer as it was, while the plain incremental route of the same change moved
+  99 other nets, 72 of them clock nets (run 46). Its global route of the changed nets does not see the held
+  wiring, so its guides ignore congestion (`runs/eco-route.rst`).
