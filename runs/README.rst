@@ -36,8 +36,12 @@ repeated from run 38's global route, and run 40 the router's markers with the tr
 minimum width. Run 41 gives the sign-off command's figures of the top rebuilt from its global route with
 that trunk rule on the stages of runs 37 and 38 (its full run failed only the record check, which held
 it to 1.1's recorded power). Runs 42 and 43 give the sign-off command's figures of release 1.2's build,
-and run 44 those of its release runs. Runs 45 and 46 give the router's markers of a simulated metal-only ECO on release 1.2's routed
-top, routed with every other net held (45) and by the plain incremental route (46); their cells are
+and run 44 those of its release runs. Run 45 gives the flow's figures of the first slice with spare cells
+on its extracted route, before its trim, and run 46 the flow's figures of the top with spare cells on
+1.2's slice views after its long-net repair, with the router's markers of its detailed route. Runs 47 and
+48 give the sign-off command's figures of the 1.3 build's ``make signoff`` (its flat timing failed setup,
+so 1.3 is not released), and run 49 its slice's release run (its row gives the build's figures). Runs 50 and 51 give the router's markers of a simulated metal-only ECO on release 1.2's routed
+top, routed with every other net held (50) and by the plain incremental route (51); their cells are
 release 1.2's, since the change moves two pins and adds no cell.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
@@ -88,8 +92,13 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 43, 1.2 release             fdb_top   make signoff     +5.1    0      +7.1   0         0     21,842   3,686
 44, 1.2 release runs        fdb_slice release run      +8.0    0      +9.9   0         0     26,563   4,460
 44, 1.2 release runs        fdb_top   release run      +5.1    0      +7.1   0         0     21,842   3,686
-45, ECO route, nets held   fdb_top   ECO route        --      --     --     --        0     21,842   3,686
-46, plain ECO route        fdb_top   ECO route        --      --     --     --        0     21,842   3,686
+45, spares, dev            fdb_slice GDS and views    -0.9    -1.7   +5.7   0         0     26,804   4,486
+46, spares on 1.2 views     fdb_top   detailed route   -15.8   -57.9  +10.0  0         0     22,093   3,719
+47, 1.3 build               fdb_slice make signoff     +8.9    0      +7.8   0         0     26,804   4,486
+48, 1.3 build, flat FAIL    fdb_top   make signoff     +6.4    0      +6.6   0         0     22,137   3,725
+49, 1.3 release run         fdb_slice release run      +8.9    0      +7.8   0         0     26,804   4,486
+50, ECO route, nets held   fdb_top   ECO route        --      --     --     --        0     21,842   3,686
+51, plain ECO route        fdb_top   ECO route        --      --     --     --        0     21,842   3,686
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -114,6 +123,8 @@ Records
   tree, the scan reorder fault of the first 1.2 build, release 1.1's slice rebuilt for its paths, the 1.2
   build with its power, SRAM clock activity, worst paths and DRC failure, the top's route repeated, the
   trunk rule that mends the DRC failure, and the release build of 1.2 with its release runs.
-- ``eco-route.rst``: runs 45 and 46, the metal-only ECO route on release 1.2's routed top, with every
+- ``spare-cells.rst``: runs 45 to 49, the spare cell stage and its first faults, the slice's setup and
+  hold trim, the top with spares on 1.2's slice views, and the 1.3 build with its flat setup miss.
+- ``eco-route.rst``: runs 50 and 51, the metal-only ECO route on release 1.2's routed top, with every
   other net held as a special net, against the plain incremental route, and the wiring and GDS layer
   comparisons with their failing cases.

@@ -1,4 +1,4 @@
-Metal-only ECO route (runs 45 and 46)
+Metal-only ECO route (runs 50 and 51)
 =====================================
 
 Release 1.4 will rewire spare gates of release 1.3's routed top into two registers of the configuration
@@ -44,7 +44,7 @@ one load. ``make eco-route-check`` (``tests/check_eco_route.sh``) makes the chan
 ``build/fdb_top/final``, runs the ECO route, both comparisons and the failing cases below. Every run here
 was on four threads, pinned to four cores with ``taskset``.
 
-Run 45: ECO route with every other net held
+Run 50: ECO route with every other net held
 -------------------------------------------
 
 The routed top of release 1.2 (the final database, DEF and GDS of run 43, and the slice views and GDS of
@@ -94,7 +94,7 @@ checked with the flow's KLayout DRC deck at four threads (55 minutes each). Both
 markers in the same categories and places, all of them where the clip cuts cells and wires at its edge, so
 the ECO's wires added none.
 
-Run 46: plain incremental route
+Run 51: plain incremental route
 -------------------------------
 
 ``tests/cases/plain_eco_route.tcl`` makes the same pin moves between ``global_route -start_incremental``
@@ -116,7 +116,7 @@ comparison rejects it::
       FAIL  wiring differs on 99 nets outside the allowed list, for example _00540_
 
 ============================== ==================== ====================
-Figure                         Run 45, nets held    Run 46, plain
+Figure                         Run 50, nets held    Run 51, plain
 ============================== ==================== ====================
 Router markers at the end      0                    0
 Router iterations              2                    4
@@ -135,7 +135,7 @@ Each comparison was seen to fail on faulty inputs, which ``make eco-route-check`
 - The ECO's DEF with one M3 segment of ``clknet_leaf_0_clock_group_client_0_registers_out`` moved by one
   track (``tests/cases/wiring_moved.py``): ``wiring differs on 1 nets outside the allowed list``, exit 1.
 - The ECO's DEF cut in the middle of its nets: ``cannot read the input: ... the file is cut short``, exit 2.
-- Run 46's DEF, as above, exit 1.
+- Run 51's DEF, as above, exit 1.
 - The ECO's GDS with one gate rectangle (7/0) added at (130, 740) um (``tests/cases/gds_base_shape.py``):
   ``base layers differ: 7/0``, exit 1.
 - The ECO's GDS cut at half its length: ``cannot read the input: Unexpected end-of-file``, exit 2.
@@ -146,7 +146,7 @@ What failed on the way
 - A second plain route, run by ``make eco-route-check`` while other routes on the machine held 31 GB, was
   killed by the kernel's out-of-memory killer after 1,981 s, in its second iteration, having repeated the
   first iteration's 219 markers. The check then failed, as a check that cannot run must. It now takes the
-  DEF of an earlier plain route of the same change (``ECO_PLAIN_DEF``) and passed with run 46's DEF (8
+  DEF of an earlier plain route of the same change (``ECO_PLAIN_DEF``) and passed with run 51's DEF (8
   passed, 0 failed, 8 minutes).
 - Converting the held nets in the routed database itself first stopped the router on the held nets'
   guides::

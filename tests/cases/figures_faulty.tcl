@@ -16,7 +16,7 @@ set index 0
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_L $name] || [incr index] % 3} {
+  if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch] || [incr index] % 3} {
     continue
   }
   set twin [$db findMaster [string range $name 0 end-1]SL]

@@ -8,6 +8,13 @@ in the spine writes, deletes and reads entries, flushes by port or VLAN and pace
 
 ![Routed slice and routed top](runs/layout.png)
 
+Release 1.2 is the block that is signed off and the current release. Its successor, 1.3, adds 24 spare
+cell clusters to the slice and 20 to the top for metal-only changes. Its first build (commit 954da52, runs
+47 and 48) gives SIGNOFF PASS at both levels with every spare in place, but flat timing misses setup by
+16.1 ps on input ports, so 1.3 is not released (`runs/spare-cells.rst`). Release 1.4, the first metal-only
+ECO on 1.3, has its patches (`eco/`) and its route (`make eco-route-top`, proven on 1.2's routed top) but
+has not been built.
+
 Release 1.2 is the block that is signed off. It gates each SRAM's clock, so that a macro is clocked only
 in the cycles that access it: the whole block takes 274.7 mW on the workload (1.1: 461.4 mW, target 320)
 and a slice 32.1 mW (1.1: 55.4 mW, target 38), and every target of 1.1 is still met. On a clean checkout
@@ -35,6 +42,7 @@ not released; run 31 found and mended the cause in the top's flow constraints. T
 | 1.1 | 27d9bb4 (the build's commit; the later commits change only comments and documents) | 2026-12-23 | 32, 33 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.2 candidate, not released | 82fa385 | 2026-12-24 | 37, 38 | SIGNOFF PASS | SIGNOFF FAIL, 2 DRC markers (M7.W.3) | PASS |
 | 1.2 | 19cff5c | 2026-12-24 | 42, 43, 44 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
+| 1.3 candidate (spare cells), not released | 954da52 | 2026-12-24 | 47, 48, 49 | SIGNOFF PASS | SIGNOFF PASS | FAIL, setup -16.1 ps (SS, func) |
 
 Release 1.2's figures come from its build commit, 19cff5c; the commits after it change only documents and
 records. Its build repeated: the slice's final DEF is the same file as that of the 1.2 candidate (run 37),
@@ -149,7 +157,7 @@ Other targets:
 | `make trim-top` | The top's timing trim alone: setup, slew and hold misses on the extracted route mended by LVT and SLVT swaps, with no new routing |
 | `make slew-eco-top` | Buffers the nets of the trimmed top whose wire sets their slew and routes them again (run 21, which left 87 markers); not in the finish chain |
 | `make eco-top` | Timing ECO on the routed top's extracted parasitics, which adds cells and routes again (run 16, whose route did not finish); not in the finish chain |
-| `make eco-route-top ECO_DATABASE=... ECO_NETS=...` | Metal-only ECO route of an edited routed top: routes only the listed nets, with every other net held as a special net, checks that no other net's wiring differs from the routed top's DEF (`ECO_SOURCE`, by default `build/fdb_top/final`), and writes the database, DEF, netlist and GDS into `build/fdb_top/eco/` (run 45: three nets in 102 s) |
+| `make eco-route-top ECO_DATABASE=... ECO_NETS=...` | Metal-only ECO route of an edited routed top: routes only the listed nets, with every other net held as a special net, checks that no other net's wiring differs from the routed top's DEF (`ECO_SOURCE`, by default `build/fdb_top/final`), and writes the database, DEF, netlist and GDS into `build/fdb_top/eco/` (run 50: three nets in 102 s) |
 | `make eco-route-check` | Makes a simulated two-pin change on the routed top, routes it with `make eco-route-top`, compares wiring and GDS layers with the routed top, and checks that both comparisons fail on faulty inputs, the plain incremental route of the same change among them (about an hour and 22 GB; `ECO_PLAIN_DEF` names an earlier plain route to compare instead, and `ECO_PLAIN=0` leaves the case out) |
 | `scripts/compare_wiring.py A.def B.def --allow NET` | Compares every net's wiring in two DEF files and fails if a net outside the allowed ones differs or a file cannot be read |
 | `scripts/compare_gds_layers.py A.gds B.gds` | Compares two GDS files layer by layer over the top cell's hierarchy and fails if a base layer (below M1, implants) differs; run it with `$PYTHON_EXE` |
@@ -204,6 +212,17 @@ purple). Both are from release 1.2 (runs 42 and 43).
 `signoff/pending` is empty. Release 1.2 passes the sign-off command at both levels, and its release runs
 pass. These items remain:
 
+- Release 1.3 (spare cells) is not released. Its build (runs 47 and 48) passes the sign-off command at both
+  levels and every project script but flat timing, which reads setup -16.1 ps at SS in mode `func` on 13
+  input-port endpoints: flat timing counts input budgets from the whole block's mean clock arrival, about
+  16 ps later than the top's own, and `scan_in[1]` reaches slice 0 through two delay cells of the slice's
+  hold repair (190 ps at SS). The top's release run of that build had not ended when this was written.
+- Release 1.4 (the first metal-only ECO, on 1.3's routed top) is not built. Its RTL and test patches are in
+  `eco/` and pass in CI (the stricter reset simulation fails on the frozen RTL and passes on the patched
+  copy). Its route of only the changed nets is proven on 1.2's routed top with a simulated change (runs 50
+  and 51). The ECO's own sign-off configuration, its rewiring script and its place in `make signoff` are
+  not written yet.
+
 - The DRC of the sign-off command ran on 437 of the top's 2,184 windows. The first 1.2 build's top (run 38)
   failed there on two M7.W.3 markers, at the ends of a 0.576 um piece of the clock trunk at double width,
   and the trunk rule now gives M7 three times the minimum width (`flow/fdb_top/trunk_rule.tcl`). The deck's
@@ -241,7 +260,7 @@ pass. These items remain:
   library loading, the tie split's and the timing ECO's route checks, the odb loops of the integration
   layout dump and the pin clearance, and the SRAM count's failing case beside the reset simulation's).
 - The metal-only ECO route of release 1.4 is proven only on release 1.2's routed top, with a simulated
-  two-pin change (run 45): it routed the three changed nets with no router marker and left every other
+  two-pin change (run 50): it routed the three changed nets with no router marker and left every other
   net's wiring and every base layer as it was, while the plain incremental route of the same change moved
-  99 other nets, 72 of them clock nets (run 46). Its global route of the changed nets does not see the held
+  99 other nets, 72 of them clock nets (run 51). Its global route of the changed nets does not see the held
   wiring, so its guides ignore congestion (`runs/eco-route.rst`).
