@@ -164,5 +164,6 @@ away, through 15 levels of buffering. Clocking the reset register earlier (a lea
 or the trim's walk up its launching clock, which stops at the trunk) or a second reset stage in each half
 of the die would raise it. The second is a change of the frozen RTL.
 
-Run 49 is the slice's release run on the same checkout. The top's release run was started after the top's
-sign-off and had not ended when this record was written.
+Run 49 is the slice's release run on the same checkout: SIGNOFF PASS, 29 checks, the record check among
+them. The top's release run was started after the top's sign-off and had not ended when this record was
+written.

@@ -42,7 +42,7 @@ not released; run 31 found and mended the cause in the top's flow constraints. T
 | 1.1 | 27d9bb4 (the build's commit; the later commits change only comments and documents) | 2026-12-23 | 32, 33 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.2 candidate, not released | 82fa385 | 2026-12-24 | 37, 38 | SIGNOFF PASS | SIGNOFF FAIL, 2 DRC markers (M7.W.3) | PASS |
 | 1.2 | 19cff5c | 2026-12-24 | 42, 43, 44 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
-| 1.3 candidate (spare cells), not released | 954da52 | 2026-12-24 | 47, 48, 49 | SIGNOFF PASS | SIGNOFF PASS | FAIL, setup -16.1 ps (SS, func) |
+| 1.3 candidate (spare cells), not released | 954da52 | 2026-12-24 | 47, 48, 49 | SIGNOFF PASS, release run PASS | SIGNOFF PASS | FAIL, setup -16.1 ps (SS, func) |
 
 Release 1.2's figures come from its build commit, 19cff5c; the commits after it change only documents and
 records. Its build repeated: the slice's final DEF is the same file as that of the 1.2 candidate (run 37),
