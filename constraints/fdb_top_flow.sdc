@@ -1,9 +1,10 @@
 # Top timing for the repair stages of the flow, mode func
 # The repair after the clock tree and the repair at global route read the
-# functional constraints with two guard bands against their parasitic
-# estimates, which the first routed top (run 15) measured against its
-# extracted route. Sign-off, the timing ECO and the hand-off read the
-# functional constraints alone.
+# functional constraints with slew and hold guard bands against their
+# parasitic estimates, which the first routed top (run 15) measured against
+# its extracted route, and with the setup guard bands for flat timing that
+# the timing trim reads too. Sign-off, the timing ECO and the hand-off read
+# the functional constraints alone.
 source constraints/fdb_top_func.sdc
 
 # Slew guard band
@@ -28,15 +29,10 @@ set_max_transition 200 [current_design]
 set_input_delay {*}$outside -min -20 \
   [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35] cfg_in_valid cfg_in_first cfg_in_last cfg_in_data*}]
 
-# Setup guard band on the configuration inputs
-# Flat timing counts the input budgets from the mean clock arrival of all
-# registers, the slices' included, which was 16.9 ps later at SS than the
-# top's own mean (run 30: the same path from cfg_in_valid read +9.2 ps at
-# the top's sign-off and -7.7 ps flat). The repairs give these inputs a
-# budget 20 ps longer, so that their setup is repaired against the later
-# mean, and the hold repair, which keeps the setup slack that it sees,
-# adds no delay that flat timing would miss.
-set_input_delay {*}$outside -max [expr {$config_delay + 20}] $config_inputs
+# Setup guard bands for flat timing, shared with the timing trim
+# The hold repair keeps the setup slack that it sees, so it adds no delay
+# on these inputs that flat timing would miss.
+source constraints/fdb_top_setup_guard.sdc
 
 # Hold guard band on the scan inputs of the slices
 # The scan inputs of the slices run from the die's edges to their port

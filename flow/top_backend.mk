@@ -9,9 +9,12 @@ TOP_FINAL   = $(TOP_BUILD)/final
 TOP_CORNERS = slow fast typical
 TOP_SDC     = constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
 
-# The repair stages read the functional SDC with the flow's guard bands
-TOP_FLOW_SDC = constraints/fdb_top_flow.sdc
-ORFS_TOP_REPAIR = $(ORFS_TOP_BACKEND) SDC_FILE=$(CURDIR)/$(TOP_FLOW_SDC)
+# The repair stages read the functional SDC with the flow's guard bands, and
+# the timing trim reads it with the setup guard bands for flat timing alone
+TOP_GUARD_SDC = constraints/fdb_top_setup_guard.sdc
+TOP_FLOW_SDC = constraints/fdb_top_flow.sdc $(TOP_GUARD_SDC)
+TOP_TRIM_SDC = constraints/fdb_top_trim.sdc $(TOP_GUARD_SDC)
+ORFS_TOP_REPAIR = $(ORFS_TOP_BACKEND) SDC_FILE=$(CURDIR)/$(firstword $(TOP_FLOW_SDC))
 
 .PHONY: cts-top repair-top global-route-top route-top trim-top slew-eco-top eco-top finish-top
 
@@ -64,8 +67,8 @@ $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/extract.tcl
 	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_2_route
 	python3 scripts/restamp.py record $@ $^
 
-$(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_trim.tcl flow/vt_swap.tcl flow/backend.tcl $(TOP_SDC)
-	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_trim.tcl RUN_LOG_NAME_STEM=5_3_trim
+$(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef flow/fdb_top/timing_trim.tcl flow/vt_swap.tcl flow/backend.tcl $(TOP_SDC) $(TOP_TRIM_SDC)
+	$(ORFS_TOP_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/fdb_top/timing_trim.tcl RUN_LOG_NAME_STEM=5_3_trim SDC_FILE=$(CURDIR)/$(firstword $(TOP_TRIM_SDC))
 	python3 scripts/restamp.py record $@ $^
 
 # Top slew ECO on the trimmed route

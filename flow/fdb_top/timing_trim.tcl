@@ -11,7 +11,8 @@ source $::env(FLOW_DIR)/backend.tcl
 source $::env(FLOW_DIR)/vt_swap.tcl
 
 # Load both corners with the extracted parasitics
-# The flow's SDC is the functional one with scan_enable free, so that the
+# The stage reads the functional SDC with the setup guard bands for flat
+# timing (fdb_top_trim.sdc), with scan_enable free, so that the
 # shift paths are timed beside the functional ones.
 load_extracted_route 5_2_route.odb 5_2_route.spef
 
