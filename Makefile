@@ -53,22 +53,28 @@ reset-xsim:
 	tests/check_reset_xsim_fails.sh
 
 # Release 1.4's metal-only ECO: the patches in eco/, applied to a copy of rtl/ and tests/ in build/eco/
-# rtl/ and tests/ stay frozen, so that make rebuilds the 1.3 database from them.
-ECO_DIR = build/eco
+# rtl/ and tests/ stay frozen, so that make rebuilds the 1.3 database from them. The copy has its own
+# variable because ECO_DIR is the ECO route's folder under build/fdb_top/.
+ECO_COPY    = build/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL     = $(addprefix $(ECO_COPY)/,$(wildcard rtl/*.sv))
 
 # Copy rtl/ and tests/ into build/eco/ and apply every patch in eco/, which must apply exactly
-eco-patch:
-	scripts/eco_apply.sh $(ECO_DIR)
+eco-patch: $(ECO_RTL)
+
+$(ECO_RTL) &: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(shell git ls-files tests) scripts/eco_apply.sh
+	scripts/eco_apply.sh $(ECO_COPY)
+	for file in $(ECO_RTL); do python3 scripts/restamp.py record $$file $^ || exit 1; done
 
 # Run the ECO's stricter reset simulation on the frozen RTL, which must fail, and on the patched copy
 eco-reset-xsim: eco-patch
-	ECO_DIR=$(ECO_DIR) tests/check_eco_reset_xsim_fails.sh
-	RTL_DIR=$(ECO_DIR)/rtl RESET_TB=$(ECO_DIR)/tests/reset_xsim_tb.sv RESET_BUILD=$(ECO_DIR)/reset_sim/patched \
+	ECO_DIR=$(ECO_COPY) tests/check_eco_reset_xsim_fails.sh
+	RTL_DIR=$(ECO_COPY)/rtl RESET_TB=$(ECO_COPY)/tests/reset_xsim_tb.sv RESET_BUILD=$(ECO_COPY)/reset_sim/patched \
 	  tests/reset_xsim.sh
 
 # Lint the patched copy of the RTL
 eco-lint: eco-patch
-	LINT_RTL_DIR=$(ECO_DIR)/rtl LINT_BUILD=$(ECO_DIR)/lint tests/lint.sh
+	LINT_RTL_DIR=$(ECO_COPY)/rtl LINT_BUILD=$(ECO_COPY)/lint tests/lint.sh
 
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
