@@ -16,7 +16,7 @@ include flow/eco.mk
 SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail spare-figures check-spare-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
-        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint
+        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth
 
 # Build both levels through placement
 all: place-slice place-top
@@ -75,6 +75,23 @@ eco-reset-xsim: eco-patch
 # Lint the patched copy of the RTL
 eco-lint: eco-patch
 	LINT_RTL_DIR=$(ECO_COPY)/rtl LINT_BUILD=$(ECO_COPY)/lint tests/lint.sh
+
+# Synthesise the patched top as synth-top does, in its own ORFS folder
+ECO_RESULTS = $(ECO_COPY)/orfs/results/asap7/fdb_top/base
+ORFS_ECO    = $(ORFS_TOP) RTL_DIR=$(CURDIR)/$(ECO_COPY)/rtl WORK_HOME=$(CURDIR)/$(ECO_COPY)/orfs STAGE_DIR=$(CURDIR)/$(ECO_COPY)
+
+eco-synth: $(ECO_COPY)/synth/fdb_top.v
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_RTL) $(SLICE_VIEWS) flow/fdb_top/config.mk constraints/fdb_top_func.sdc constraints/fdb_top_common.sdc
+	rm -f $(ECO_RESULTS)/1_* $(ECO_COPY)/orfs/logs/asap7/*/base/1_*
+	$(ORFS_ECO) -j1 synth
+	python3 scripts/restamp.py record $@ $^
+
+$(ECO_COPY)/synth/fdb_top.v: $(ECO_RESULTS)/1_2_yosys.v
+	mkdir -p $(dir $@)
+	cp $< $@
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
+	python3 scripts/restamp.py record $@ $^
 
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
