@@ -93,6 +93,11 @@ $(ECO_COPY)/synth/fdb_top.v: $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count
 	python3 scripts/restamp.py record $@ $^
 
+# Generate the ECO's design description: design.json with every RTL file from the patched copy
+$(ECO_COPY)/design.json: design.json scripts/eco_design.py | $(ECO_RTL)
+	python3 scripts/eco_design.py design.json $(ECO_COPY)/rtl $@
+	python3 scripts/restamp.py record $@ $^
+
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
 	scripts/flat_timing.sh
