@@ -57,7 +57,7 @@ VIEWS_TOP_SDC = $(foreach mode,$(VIEWS_TOP_MODES),$(foreach corner,$(VIEWS_CORNE
 VIEWS_TOP_FILES = $(VIEWS_TOP_MODEL) $(VIEWS_TOP_FROM_FINAL) $(VIEWS_TOP_SDC)
 VIEWS_TOP_INPUTS = $(VIEWS_TOP_SOURCE)/final/fdb_top.odb $(VIEWS_TOP_SOURCE)/final/fdb_top.v \
                    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP_SOURCE)/final/fdb_top_$(corner).spef $(VIEWS_SLICE)/fdb_slice_$(corner).lib) \
-                   signoff/fdb_top.toml constraints/fdb_top_func.sdc constraints/fdb_top_shift.sdc constraints/fdb_top_common.sdc
+                   signoff/fdb_top.toml signoff/fdb_top_common.toml constraints/fdb_top_func.sdc constraints/fdb_top_shift.sdc constraints/fdb_top_common.sdc
 views-top: $(VIEWS_TOP_FILES)
 
 $(VIEWS_TOP_MODEL) &: $(VIEWS_TOP_INPUTS) scripts/views/block_model.tcl scripts/views/modes.py

@@ -2,6 +2,7 @@
 # Modes of a sign-off configuration
 import sys
 import tomllib
+from pathlib import Path
 
 
 def braced(word):
@@ -12,12 +13,26 @@ def braced(word):
     return "{" + text + "}"
 
 
+def modes_of(path, parents=()):
+    """Modes of a configuration and its includes, in the order that sign-off merges them: limits files first."""
+    if Path(path).resolve() in parents:
+        sys.exit(f"modes.py: {path} includes itself")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    included = config.get("include", [])
+    included = [included] if isinstance(included, str) else included
+    ordered = [name for name in included if name.endswith(".limits.toml")]
+    ordered += [name for name in included if not name.endswith(".limits.toml")]
+    modes = []
+    for name in ordered:
+        modes += modes_of(name, (*parents, Path(path).resolve()))
+    return modes + config.get("mode", [])
+
+
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: modes.py CONFIG (mode names) or modes.py CONFIG MODE (sdc and vars as a Tcl dict)")
-    with open(sys.argv[1], "rb") as handle:
-        config = tomllib.load(handle)
-    modes = config.get("mode", [])
+    modes = modes_of(sys.argv[1])
     if not modes:
         sys.exit(f"modes.py: {sys.argv[1]} has no [[mode]] section")
     if len(sys.argv) == 2:
