@@ -16,7 +16,7 @@ include flow/eco.mk
 SIGNOFF_OUT = build/signoff-runs
 
 .PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail spare-figures check-spare-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
-        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth
+        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth eco-equiv
 
 # Build both levels through placement
 all: place-slice place-top
@@ -97,6 +97,13 @@ $(ECO_COPY)/synth/fdb_top.v: $(ECO_RESULTS)/1_2_yosys.v
 $(ECO_COPY)/design.json: design.json scripts/eco_design.py | $(ECO_RTL)
 	python3 scripts/eco_design.py design.json $(ECO_COPY)/rtl $@
 	python3 scripts/restamp.py record $@ $^
+
+# Prove the rewired, unrouted top equal to the patched RTL's synthesis
+# The command exits non-zero on any point that it cannot prove, so the target fails with it.
+ECO_EQUIV_OUT = build/signoff/fdb_top_eco_equiv
+
+eco-equiv: $(ECO_COPY)/synth/fdb_top.v $(ECO_COPY)/design.json
+	signoff run signoff/fdb_top_eco.toml --only equiv -D eco_stage=edited -j 4 --out $(ECO_EQUIV_OUT)
 
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
