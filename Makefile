@@ -15,6 +15,16 @@ include flow/eco.mk
 
 SIGNOFF_OUT = build/signoff-runs
 
+# Routed top that the project's scripts read, its sign-off output and their reports
+# make eco-scripts points them at release 1.4's top. When SCRIPTS_ORFS_WORK is
+# set, the flow sessions of hold-classes and worst-paths log there instead of
+# in each level's own flow folder.
+SCRIPTS_TOP_FINAL   ?= $(TOP_FINAL)
+SCRIPTS_TOP_SIGNOFF ?= build/signoff/fdb_top
+SCRIPTS_REPORTS     ?= build/reports
+SCRIPTS_ORFS_WORK   ?=
+SCRIPTS_ORFS         = $(if $(SCRIPTS_ORFS_WORK),WORK_HOME=$(abspath $(SCRIPTS_ORFS_WORK)))
+
 .PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail spare-figures check-spare-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
         ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint
 
@@ -72,33 +82,33 @@ eco-lint: eco-patch
 
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
-	scripts/flat_timing.sh
+	FLAT_TOP_OUT=$(SCRIPTS_TOP_SIGNOFF) FLAT_REPORT_DIR=$(SCRIPTS_REPORTS)/flat_timing scripts/flat_timing.sh
 
 # Report skew, insertion and hold-buffer share per instance, flat
 clock-report:
-	scripts/clock_report.sh
+	FLAT_TOP_OUT=$(SCRIPTS_TOP_SIGNOFF) CLOCK_REPORT_FILE=$(SCRIPTS_REPORTS)/clock_report.txt scripts/clock_report.sh
 
 # Classify the hold cells of both final levels by the pins their chains end on
-hold-classes: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
-	mkdir -p build/reports
-	$(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
+hold-classes: $(SLICE_FINAL)/fdb_slice.odb $(SCRIPTS_TOP_FINAL)/fdb_top.odb
+	mkdir -p $(SCRIPTS_REPORTS)
+	$(ORFS_SLICE) $(SCRIPTS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
 	  HOLD_ODB=$(CURDIR)/$(SLICE_FINAL)/fdb_slice.odb HOLD_SPEF=$(CURDIR)/$(SLICE_FINAL)/fdb_slice_fast.spef \
-	  HOLD_REPORT=$(CURDIR)/build/reports/hold_classes_fdb_slice.txt
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
-	  HOLD_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb HOLD_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_fast.spef \
-	  HOLD_REPORT=$(CURDIR)/build/reports/hold_classes_fdb_top.txt
+	  HOLD_REPORT=$(CURDIR)/$(SCRIPTS_REPORTS)/hold_classes_fdb_slice.txt
+	$(ORFS_TOP) $(SCRIPTS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=7_hold_classes \
+	  HOLD_ODB=$(CURDIR)/$(SCRIPTS_TOP_FINAL)/fdb_top.odb HOLD_SPEF=$(CURDIR)/$(SCRIPTS_TOP_FINAL)/fdb_top_fast.spef \
+	  HOLD_REPORT=$(CURDIR)/$(SCRIPTS_REPORTS)/hold_classes_fdb_top.txt
 
 # Give the five worst setup endpoints of each final level with their clock arrivals, and the slice's SRAM clock lead
-worst-paths: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
-	mkdir -p build/reports
+worst-paths: $(SLICE_FINAL)/fdb_slice.odb $(SCRIPTS_TOP_FINAL)/fdb_top.odb
+	mkdir -p $(SCRIPTS_REPORTS)
 	for corner in slow fast; do \
-	  $(ORFS_SLICE) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths_$$corner WORST_CORNER=$$corner \
+	  $(ORFS_SLICE) $(SCRIPTS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths_$$corner WORST_CORNER=$$corner \
 	    WORST_ODB=$(CURDIR)/$(SLICE_FINAL)/fdb_slice.odb WORST_SPEF=$(CURDIR)/$(SLICE_FINAL)/fdb_slice_$$corner.spef \
-	    WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_slice_$$corner.txt || exit 1; \
+	    WORST_REPORT=$(CURDIR)/$(SCRIPTS_REPORTS)/worst_paths_fdb_slice_$$corner.txt || exit 1; \
 	done
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths_slow WORST_CORNER=slow \
-	  WORST_ODB=$(CURDIR)/$(TOP_FINAL)/fdb_top.odb WORST_SPEF=$(CURDIR)/$(TOP_FINAL)/fdb_top_slow.spef \
-	  WORST_REPORT=$(CURDIR)/build/reports/worst_paths_fdb_top_slow.txt
+	$(ORFS_TOP) $(SCRIPTS_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=7_worst_paths_slow WORST_CORNER=slow \
+	  WORST_ODB=$(CURDIR)/$(SCRIPTS_TOP_FINAL)/fdb_top.odb WORST_SPEF=$(CURDIR)/$(SCRIPTS_TOP_FINAL)/fdb_top_slow.spef \
+	  WORST_REPORT=$(CURDIR)/$(SCRIPTS_REPORTS)/worst_paths_fdb_top_slow.txt
 
 # Write the integration notes from the figures of a finished make signoff
 # RUN names the runs and RELEASE the release, as the notes give them.
@@ -111,12 +121,14 @@ integration-notes: $(TOP_FINAL)/fdb_top.odb
 
 # Report slice utilisation, SLVT share, channels between slices and the flat static drop
 figures:
-	set -o pipefail; mkdir -p build/reports; \
-	timeout 1800 openroad -no_init -no_splash -exit scripts/physical_figures.tcl | tee build/reports/physical_figures.txt
+	set -o pipefail; mkdir -p $(SCRIPTS_REPORTS); \
+	FIGURES_TOP_ODB=$(SCRIPTS_TOP_FINAL)/fdb_top.odb FLAT_TOP_OUT=$(SCRIPTS_TOP_SIGNOFF) \
+	  timeout 1800 openroad -no_init -no_splash -exit scripts/physical_figures.tcl | tee $(SCRIPTS_REPORTS)/physical_figures.txt
 
 # Run the figure scripts on faulty inputs, each of which must fail
+FIGURES_CHECK_WORK ?= build/flat/faulty
 check-figures-fail: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
-	tests/check_figures_fail.sh
+	FIGURES_TOP_ODB=$(SCRIPTS_TOP_FINAL)/fdb_top.odb CHECK_WORK=$(FIGURES_CHECK_WORK) tests/check_figures_fail.sh
 
 # Give the spare clusters of both levels, their distance from the registers and their share of cells, area, scan flops and power
 # SPARE_SKIP_POWER=1 leaves out the power before the levels are signed off.

@@ -48,7 +48,7 @@ unset FLAT_TOP_OUT FLAT_SLICE_OUT
 root=${BUILD_ROOT:-build}
 placed_source=$root/fdb_slice/3_3_detail_place.odb
 slice_source=$root/fdb_slice/final/fdb_slice.odb
-top_source=$root/fdb_top/final/fdb_top.odb
+top_source=${FIGURES_TOP_ODB:-$root/fdb_top/final/fdb_top.odb}
 [ -f "$slice_source" ] || slice_source=$placed_source
 [ -f "$top_source" ] || top_source=$root/fdb_top/3_3_detail_place.odb
 echo "check_figures_fail: faulty copies of $placed_source, $slice_source and $top_source"
