@@ -140,6 +140,32 @@ spare-figures:
 check-spare-figures-fail: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_detail_place.odb
 	tests/check_spare_figures_fail.sh
 
+# Run the project's scripts on release 1.4's routed top
+# The ECO changes metal and via layers only, so the slice's files and sign-off
+# are 1.3's, read from the usual places, and the placed top that the figures'
+# failing case needs is 1.3's too (TOP_BUILD). Reports and work files go to
+# folders of their own, which keeps the 1.3 run's as they are. Each script is a
+# step of its own, and make -k runs every step past a failing one.
+ECO_TOP_FINAL       = build/fdb_top_eco/final
+ECO_TOP_SIGNOFF     = build/signoff/fdb_top_eco
+ECO_REPORTS         = build/reports/eco
+ECO_SCRIPT_STEPS    = flat-timing clock-report budget figures check-figures-fail hold-classes worst-paths
+ECO_SCRIPT_SETTINGS = SCRIPTS_TOP_FINAL=$(ECO_TOP_FINAL) SCRIPTS_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) SCRIPTS_REPORTS=$(ECO_REPORTS) \
+                      SCRIPTS_ORFS_WORK=build/fdb_top_eco/orfs BUDGET_FILE=$(ECO_REPORTS)/fdb_budget.txt \
+                      BUDGET_WORK=build/budget/eco FIGURES_CHECK_WORK=build/flat/faulty_eco
+
+.PHONY: eco-scripts $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift
+
+eco-scripts: $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift
+
+# Run one of the scripts' targets on the ECO's top
+$(ECO_SCRIPT_STEPS:%=eco-%): eco-%: $(ECO_TOP_FINAL)/fdb_top.odb $(ECO_TOP_SIGNOFF)/report.json
+	$(MAKE) $* $(ECO_SCRIPT_SETTINGS)
+
+# Shift through the chains of the ECO's top with 1.3's slice netlist
+eco-scan-shift: $(ECO_TOP_FINAL)/fdb_top.v
+	TOP_NETLIST=$(ECO_TOP_FINAL)/fdb_top.v SCAN_BUILD=build/scan_sim/eco tests/scan_shift.sh top
+
 # Rebuild both levels to GDS, run the sign-off command and the project's scripts, and print their verdicts
 signoff:
 	scripts/signoff_all.sh

@@ -178,6 +178,7 @@ Other targets:
 | `make budget` | Writes the budget file `build/views/fdb_budget.txt`: the slice clock latency, the arrival at each slice clock pin and each slice port's budget |
 | `make picture` | Draws `runs/layout.png` |
 | `make spare-figures` | Lists the spare clusters of both final levels, fails on a cluster that is not whole or a register too far from every cluster, and gives the spares' share of cells, area, placed utilisation, scan flops and the sign-off's power (`build/reports/spare_figures.txt`). Set `SPARE_SKIP_POWER=1` before sign-off. `make check-spare-figures-fail` runs it on broken clusters and stale power tables, which must fail |
+| `make eco-scripts` | Runs flat timing, the flat clock report, the budget, the physical figures with their failing case, hold classes, worst paths and the top's scan shift on release 1.4's routed top (`build/fdb_top_eco/final`, signed off into `build/signoff/fdb_top_eco`) with 1.3's slice, and writes the reports into `build/reports/eco/`, the budget file among them. Each script is a step of its own (`make eco-flat-timing` and so on), and `make -k eco-scripts` runs every step past a failing one |
 
 `build/` is where every result goes. Make it a link to a scratch folder if you like. The top's bump feed
 points in `signoff/fdb_top_bumps.toml` are generated: after a change of the bump plan or the M9 straps, run
