@@ -26,7 +26,7 @@ SCRIPTS_ORFS_WORK   ?=
 SCRIPTS_ORFS         = $(if $(SCRIPTS_ORFS_WORK),WORK_HOME=$(abspath $(SCRIPTS_ORFS_WORK)))
 
 .PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail spare-figures check-spare-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
-        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth eco-equiv
+        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth eco-equiv eco-compare-gds
 
 # Build both levels through placement
 all: place-slice place-top
@@ -109,11 +109,25 @@ $(ECO_COPY)/design.json: design.json scripts/eco_design.py | $(ECO_RTL)
 	python3 scripts/restamp.py record $@ $^
 
 # Prove the rewired, unrouted top equal to the patched RTL's synthesis
-# The command exits non-zero on any point that it cannot prove, so the target fails with it.
+# The command exits non-zero on any point that it cannot prove, so the target fails with it, and
+# the ECO's route waits for a pass.
 ECO_EQUIV_OUT = build/signoff/fdb_top_eco_equiv
 
-eco-equiv: $(ECO_COPY)/synth/fdb_top.v $(ECO_COPY)/design.json
+eco-equiv: $(ECO_EQUIV_OUT)/report.json
+
+$(ECO_EQUIV_OUT)/report.json: $(ECO_REWIRE_FILES) $(ECO_COPY)/synth/fdb_top.v $(ECO_COPY)/design.json \
+                              signoff/fdb_top_eco.toml signoff/fdb_top_common.toml signoff/fdb_top.limits.toml
 	signoff run signoff/fdb_top_eco.toml --only equiv -D eco_stage=edited -j 4 --out $(ECO_EQUIV_OUT)
+	grep -q '"verdict": *"PARTIAL"' $@
+	python3 scripts/restamp.py record $@ $^
+
+$(ECO_ROUTED): $(ECO_EQUIV_OUT)/report.json
+
+# Compare the 1.3 and 1.4 top GDS layer by layer: every base layer must be equal
+eco-compare-gds: $(ECO_DIR)/fdb_top.gds $(TOP_FINAL)/fdb_top.gds
+	mkdir -p build/reports/eco
+	set -o pipefail; $(PYTHON_EXE) scripts/compare_gds_layers.py --threads 4 $(TOP_FINAL)/fdb_top.gds $(ECO_DIR)/fdb_top.gds \
+	  | tee build/reports/eco/gds_layers.txt
 
 # Time both levels flat from the sign-off runs, both modes and corners
 flat-timing:
@@ -181,7 +195,7 @@ check-spare-figures-fail: $(SLICE_BUILD)/3_3_detail_place.odb $(TOP_BUILD)/3_3_d
 # failing case needs is 1.3's too (TOP_BUILD). Reports and work files go to
 # folders of their own, which keeps the 1.3 run's as they are. Each script is a
 # step of its own, and make -k runs every step past a failing one.
-ECO_TOP_FINAL       = build/fdb_top_eco/final
+ECO_TOP_FINAL       = $(ECO_FINAL)
 ECO_TOP_SIGNOFF     = build/signoff/fdb_top_eco
 ECO_REPORTS         = build/reports/eco
 ECO_SCRIPT_STEPS    = flat-timing clock-report budget figures check-figures-fail hold-classes worst-paths

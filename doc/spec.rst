@@ -739,11 +739,18 @@ hold than sign-off, and the slices' scan inputs to 10 ps more (run 19: -0.5 ps a
 6.5 ps below its estimate). On the top of run 30, hold from the first group read 9 to 29 ps less extracted
 than at the global route's estimate, which the repair's 10 ps margin at global route and the 20 ps cover
 (run 31 kept at least 9.9 ps from those ports); the 40 ps that run 15 had set was met with delay cells that are four times slower at SS than at
-FF, and cost those inputs their setup in flat timing. The configuration inputs also get a budget 20 ps
-longer for setup, because flat timing counts the input budgets from the mean clock arrival of all
-registers, which was 16.9 ps later at SS than the top's own mean in run 30. The hold repair keeps the setup
-slack that it sees, so it adds no delay there that flat timing would miss. Sign-off, the timing trim, the timing ECO and the hand-off SDC read the
-functional and shift constraints alone. Each tie cell in the top's netlist drives one load, so that no
+FF, and cost those inputs their setup in flat timing.
+
+Every input port also gets a budget 20 ps longer for setup in the repairs and in the timing trim on the
+extracted route (``constraints/fdb_top_setup_guard.sdc``, read through ``constraints/fdb_top_trim.sdc`` by
+the trim). Flat timing counts the input budgets from the mean clock arrival of all registers, which was
+16.9 ps later at SS than the top's own mean in run 30 and 16.5 ps later in run 47. The slices' scan inputs
+get 25 ps more, because they end at a slice pin, where the slice's timing view gave less setup than the
+slice's own timing of the same path. On run 47, ``scan_in[1]`` signed off at +27.4 ps at the top and read
+-16.1 ps flat, and the view gave that pin 30.3 ps of setup against 48.7 ps in the slice's own timing (data
+200.0 ps, clock 169.8 ps, library setup 18.5 ps). The hold repair keeps the setup slack that it sees, so
+it adds no delay on these inputs that flat timing would miss. Sign-off, the timing ECO and the hand-off
+SDC read the functional and shift constraints alone. Each tie cell in the top's netlist drives one load, so that no
 constant net crosses the spine, and the slice splits its tie nets the same way before detailed route.
 
 A long net's slew is set by its wire, and on the 91 signal nets over 150 um of run 20's top the extracted
@@ -888,6 +895,50 @@ The spares take 36 um² of a slice, about 0.17 points of its placed utilisation,
 placed slice at about 53.4%. ``make spare-figures`` gives, from the final databases and the sign-off's
 power, each level's clusters, the largest distance from a register to its nearest cluster, and the
 spares' share of cells, cell area, utilisation, power and scan flops.
+
+Metal-only ECO
+--------------
+
+Release 1.4 changes the configuration unit's output marks in the metal and via layers of release 1.3's
+routed top. In 1.3, ``cfg_out_first`` and ``cfg_out_last`` have no reset and load 1 only in the cycle after
+the unit's state has reset to idle, so the four-state reset simulation shows them unknown for one edge
+after ``cfg_out_valid`` is 0. In 1.4 both registers are reset to 1 together with the state, the value that
+the idle state loads, and both are known from the third edge of reset, as the valids are.
+
+The RTL and the scripts of release 1.3 stay as they are, so ``make`` still rebuilds 1.3's database. The
+RTL change and the reset simulation's stricter check are patches in ``eco/``, which ``make eco-patch``
+applies to a copy in ``build/eco/``. The ECO itself runs on 1.3's final top:
+
+============================ ==================================================================================
+Step                          What it does
+============================ ==================================================================================
+``make eco-rewire-top``      ``flow/fdb_top/eco_spares.tcl`` takes the nearest free ``OR2x2`` of the
+                             configuration unit's clusters (00 to 03) for each register, joins the register's
+                             old data net and the net of the reset tree that carries the reset asserted
+                             high and keeps the smallest span with the gate, since that net is routed again
+                             whole, and drives the register's data input from it through a new net
+                             ``eco_<register>_next``. Both input orders are timed, and the one with the larger
+                             worst setup slack is kept.
+``make eco-equiv``           The sign-off's equivalence proves the rewired, unrouted database against the
+                             synthesis of the patched RTL (``make eco-synth``). The route waits for a pass.
+ECO route                    ``flow/fdb_top/eco_route.tcl`` routes only the nets whose pins changed, with every
+                             other net held as a special net, and stops before the GDS if any other net's
+                             wiring differs from 1.3's. The router does not weigh corner spacing against
+                             held wires, so the kit's DRC deck then runs on the routing layers of a window
+                             round the changed nets in both GDS (``scripts/window_drc.py``), and a spacing
+                             marker that only the ECO has fails the stage.
+``make eco-finish-top``      Extracts the ECO's top into ``build/fdb_top_eco/final/``, laid out as the top's
+                             final folder, and times the changed paths.
+``make eco-compare-gds``     Compares the 1.3 and 1.4 top GDS layer by layer. Every base layer must be equal.
+============================ ==================================================================================
+
+The ECO's own sign-off configuration (``signoff/fdb_top_eco.toml``) includes the top's limits and settings,
+judges the patched RTL, and adds a frozen table: it starts at 1.3's final top and keeps the ports, pins,
+pin order, outline, clock tree, base layers and the metal and via layers above those the route touches.
+Its goals are no cell added, removed, resized or moved and no more nets rerouted than the eight whose
+pins change (two old data nets, two new nets, two reset nets and two clusters' low ties). The slices are
+unchanged, so 1.3's slice views and GDS serve, and ``make eco-scripts`` runs the project's flat timing,
+clock report, figures, hold classes, worst paths, budget and scan shift again on the ECO's top.
 
 Sizes
 -----

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Layout picture from instance boxes
+import re
 import struct
 import sys
 import zlib
@@ -20,6 +21,8 @@ MACRO = (90, 90, 90)
 CELL = (200, 200, 200)
 PIN = (220, 0, 0)
 EDGE = (0, 0, 0)
+SPARE = (0, 0, 0)
+SPARE_PIXELS = 5
 
 
 def colour(kind, name):
@@ -89,6 +92,19 @@ def main():
             for kind, (x0, y0, x1, y1), name in boxes:
                 if kind == rank:
                     fill(x0 + dx, y0 + dy, x1 + dx, y1 + dy, colour(kind, name))
+
+        # Mark each spare cluster with a square, since its cells are too small to see
+        clusters = {}
+        for kind, (x0, y0, x1, y1), name in boxes:
+            match = re.match(r"spare_(\d+)_", name)
+            if kind == "cell" and match:
+                old = clusters.get(match.group(1), (x0, y0, x1, y1))
+                clusters[match.group(1)] = (min(old[0], x0), min(old[1], y0), max(old[2], x1), max(old[3], y1))
+        half = SPARE_PIXELS / 2 / scale
+        for x0, y0, x1, y1 in clusters.values():
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            fill(x - half + dx, y - half + dy, x + half + dx, y + half + dy, SPARE)
+        print(f"layout_picture: {len(clusters)} spare clusters marked")
         offset += die[2] - die[0] + gap
     write_png(out, width, height, pixels)
     print(f"layout_picture: wrote {out} ({width} x {height})")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels
+# Full sign-off of both levels and the ECO
 set -uo pipefail
 cd "$(dirname "$0")/.."
 verdicts=build/signoff_verdicts.txt
@@ -38,8 +38,9 @@ signoff_inputs() {
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["inputs"]))' \
     "build/signoff/$level/report.json"
   echo "signoff/$level.toml"
-  echo "signoff/$level.limits.toml"
-  if [ "$level" = fdb_top ]; then
+  python3 -c 'import sys, tomllib; print("\n".join(tomllib.load(open(sys.argv[1], "rb")).get("include", [])))' \
+    "signoff/$level.toml"
+  if [ "$level" != fdb_slice ]; then
     ls build/fdb_slice/views/fdb_slice.lef build/fdb_slice/views/fdb_slice_*.lib build/signoff/fdb_slice/report.json
   fi
 }
@@ -117,6 +118,21 @@ step worst-paths make worst-paths
 # Write the hand-off views and the budget file
 step views make views
 step budget make budget
+
+# Build release 1.4's metal-only ECO on the routed top and sign it off
+# make metal-eco rewires the spares, proves the rewired database against the
+# patched RTL's synthesis before its route, routes the changed nets with
+# every other net held and extracts the result. The project's scripts then
+# run again on the ECO's top.
+if [ $top_built = 1 ] && step build-eco make metal-eco; then
+  signoff_level fdb_top_eco
+  step eco-compare-gds make eco-compare-gds
+  step eco-scripts make -k eco-scripts
+else
+  not_built fdb_top_eco
+fi
+step eco-reset-xsim make eco-reset-xsim
+step eco-lint make eco-lint
 
 echo "signoff_all: verdicts"
 cat "$verdicts"

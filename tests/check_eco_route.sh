@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source_dir=${ECO_SOURCE:-build/fdb_top/final}
-eco_dir=${ECO_DIR:-build/fdb_top/eco}
+eco_dir=${ECO_DIR:-build/tests/eco_route}
 work=build/tests/eco
 passed=0
 failed=0

@@ -130,19 +130,67 @@ foreach net [$block getNets] {
 }
 puts "Held [llength $held_nets] nets as special nets: $segments segments, $vias vias, $patches patches ([elapsed])"
 
-# Route the changed nets globally
+# Read the shapes of a net's wire, each as its layer and box
+proc wire_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+        set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  # Add the router's patches, which the path iterator skips
+  set length [$wire length]
+  for {set index 3} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) != 14} {
+      continue
+    }
+    if {([$wire getOpcode [expr {$index - 3}]] & 31) != 0 || ([$wire getOpcode [expr {$index - 2}]] & 31) != 4
+        || ([$wire getOpcode [expr {$index - 1}]] & 31) != 5} {
+      error "a patch of [$net getName] does not start its own path, so its layer is not known"
+    }
+    set layer [[dict get $::layers [$wire getData [expr {$index - 3}]]] getName]
+    set x [$wire getData [expr {$index - 2}]]
+    set y [$wire getData [expr {$index - 1}]]
+    lappend boxes [list $layer [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+      [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+  }
+  return $boxes
+}
+
+# Route the changed nets
 # An incremental global route in a new session sees no pin change on a
 # database that was edited before it, and keeps the old guides, so the
-# changed nets are routed afresh, alone.
+# changed nets are routed afresh, alone. The access points that the
+# database keeps crash the detailed router when it writes its own (SIGSEGV
+# in dbITerm::setAccessPoint), so they are cleared and the router finds
+# them again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion -verbose
 puts "Global route of the changed nets done ([elapsed])"
-
-# Route them in detail
-# The access points that the database keeps crash the router when it writes
-# its own (SIGSEGV in dbITerm::setAccessPoint), so they are cleared and the
-# router finds them again.
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     foreach mterm [$master getMTerms] {
@@ -208,37 +256,6 @@ if {$antennas > 0} {
 # Held nets keep no non-default rule while they are special, so the router
 # spaces new wires from a clock net by the layer's own rule. Every new shape
 # closer to a clock net's shape than that net's rule allows is counted.
-proc wire_boxes {net} {
-  set boxes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $boxes
-  }
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
-        set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
-        foreach box [$via getBoxes] {
-          lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      } else {
-        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $boxes
-}
 set new_boxes {}
 foreach net $changed {
   lappend new_boxes {*}[wire_boxes $net]
@@ -319,3 +336,17 @@ exec $::env(KLAYOUT_CMD) -zz -rd design_name=$design -rd in_def=$eco_dir/$design
   -rd in_files=[join $layouts " "] -rd seal_file= -rd out_file=$eco_dir/$design.gds \
   -rd tech_file=$layer_tech -rd layer_map= -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
 puts "GDS written: $eco_dir/$design.gds ([elapsed])"
+
+# Run the kit's DRC deck on the window round the changed nets
+# The router does not weigh corner spacing against the held nets' special
+# wires: the first ECO route on release 1.3's top left three M3
+# corner-spacing markers between new wires and held nets, which it did not
+# report and the sign-off found. The deck's spacing rules are run on the
+# routing layers of the window in 1.3's GDS and in this one, and a marker
+# that only this one has keeps the GDS from the final name.
+if {[catch {exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/../scripts/window_drc.py $::env(ECO_REFERENCE_GDS) \
+              $eco_dir/$design.gds --def $eco_dir/$design.def --nets $::env(ECO_NETS) \
+              --deck $::env(PLATFORM_DIR)/drc/asap7.lydrc --out $eco_dir/window_drc >@ stdout 2>@ stderr}]} {
+  file rename -force $eco_dir/$design.gds $eco_dir/$design-drc.gds
+  error "the ECO adds DRC markers in the window round its nets, see $eco_dir/window_drc"
+}
