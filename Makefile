@@ -26,7 +26,7 @@ SCRIPTS_ORFS_WORK   ?=
 SCRIPTS_ORFS         = $(if $(SCRIPTS_ORFS_WORK),WORK_HOME=$(abspath $(SCRIPTS_ORFS_WORK)))
 
 .PHONY: all bench model lint picture hold-classes worst-paths integration-notes scan-shift reset-xsim sram-count sram-activity flat-timing clock-report figures check-figures-fail spare-figures check-spare-figures-fail signoff views ci ci-function ci-physical ci-bench ci-mutants \
-        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth eco-equiv eco-compare-gds
+        ci-coverage ci-reset ci-eco ci-flow ci-early ci-grid eco-patch eco-reset-xsim eco-lint eco-synth eco-equiv eco-compare-gds check-window-drc-fail
 
 # Build both levels through placement
 all: place-slice place-top
@@ -122,6 +122,10 @@ $(ECO_EQUIV_OUT)/report.json: $(ECO_REWIRE_FILES) $(ECO_COPY)/synth/fdb_top.v $(
 	python3 scripts/restamp.py record $@ $^
 
 $(ECO_ROUTED): $(ECO_EQUIV_OUT)/report.json
+
+# Run the window DRC on an ECO GDS with two M3 squares too close, which must fail
+check-window-drc-fail: $(ECO_DIR)/fdb_top.gds $(TOP_FINAL)/fdb_top.gds
+	ECO_DIR=$(ECO_DIR) ECO_REFERENCE_GDS=$(TOP_FINAL)/fdb_top.gds tests/check_window_drc_fails.sh
 
 # Compare the 1.3 and 1.4 top GDS layer by layer: every base layer must be equal
 eco-compare-gds: $(ECO_DIR)/fdb_top.gds $(TOP_FINAL)/fdb_top.gds

@@ -127,6 +127,7 @@ step budget make budget
 if [ $top_built = 1 ] && step build-eco make metal-eco; then
   signoff_level fdb_top_eco
   step eco-compare-gds make eco-compare-gds
+  step window-drc-fail make check-window-drc-fail
   step eco-scripts make -k eco-scripts
 else
   not_built fdb_top_eco

@@ -134,8 +134,8 @@ def main():
     # Run the deck on each window
     found = {}
     for name, source in (("reference", args.reference), ("changed", args.changed)):
-        gds = os.path.join(args.out, f"{name}.gds")
-        report = os.path.join(args.out, f"{name}.lyrdb")
+        gds = os.path.abspath(os.path.join(args.out, f"{name}.gds"))
+        report = os.path.abspath(os.path.join(args.out, f"{name}.lyrdb"))
         if os.path.exists(report):
             os.remove(report)
         clip(source, box, gds)

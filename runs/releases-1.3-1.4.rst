@@ -1,0 +1,163 @@
+Releases 1.3 and 1.4 (runs 52 to 58)
+====================================
+
+The first 1.3 build (runs 47 and 48) passed sign-off at both levels but missed setup in flat timing. These
+runs found the cause, built release 1.3 again from a clean checkout, and made release 1.4, the first
+metal-only ECO, on that build's routed top.
+
+Run 52: the flat setup miss
+---------------------------
+
+Run 48's flat timing read -16.1 ps at SS in mode ``func`` on 13 input-port endpoints. The worst ran from
+``scan_in[1]`` into slice 0, the rest from client inputs into the top's boundary registers:
+
+======================================================================= ============= ===========
+Path                                                                    Top sign-off  Flat
+======================================================================= ============= ===========
+``scan_in[1]`` to ``u_slice0/u_reqring_station.out_reserve[2]/SI``      +27.4 ps      -16.1 ps
+``client6_req_data[62]`` to ``gen_client[6].u_request.skid_data[62]``   +12.0 ps      -4.5 ps
+``client1_resp_ready`` to ``gen_client[1].u_response.out_data[19]``     +13.1 ps      -3.3 ps
+======================================================================= ============= ===========
+
+Two things differ between the top's sign-off and flat timing:
+
+- The input budgets count from the mean clock arrival of the registers. Flat timing takes the slices'
+  registers into the mean, and its reference register (in slice 7) is clocked 16.5 ps later than the
+  top's own (``Port budgets count from u_slice7/...``). Run 30 had measured 16.9 ps, and the configuration
+  inputs already had a 20 ps setup guard in the top's repairs for it. In 1.3 the scan chains were
+  stitched again with the spare flops, and the head of chain 1 in every slice is now
+  ``out_reserve[2]``, behind two HB4xp67 hold cells (157 ps at SS), so the client and scan inputs came
+  to the edge.
+- At a slice pin the top reads the slice's timing view. For ``scan_in[1]`` the view gives a setup of
+  30.3 ps, while the slice's own timing of the same path gives 48.7 ps (data 200.0 ps, capture clock
+  169.8 ps, library setup 18.5 ps), and flat timing about 57 ps. At ``client_req_valid`` and
+  ``reqring_in_valid`` the view reads 15 to 18 ps under the slice's own timing too. The top's registers
+  that feed slice pins kept at least 33 ps flat, so only the scan inputs, with their 470 ps budget and
+  long wires from the die edge, come near.
+
+The fix gives the top's input ports a longer budget for setup in its repairs and in its timing trim on
+the extracted route, so that both work against flat timing's figure (``constraints/fdb_top_setup_guard.sdc``
+through ``fdb_top_flow.sdc`` and ``fdb_top_trim.sdc``): 20 ps on every input, and 45 ps on the slices'
+scan inputs. Sign-off and the hand-off read the functional constraints alone.
+
+Run 52 ran the trim with the guards on run 48's routed top as a probe. Against the guards the route read
+-39.0 ps (TNS -208.7 ps), and the trim's 16 SLVT swaps brought it to -1.5 ps on ``u_slice0/scan_in[1]``
+alone, which is about +0 ps flat. The clean build also has the guards in its repairs after the tree and
+at global route.
+
+Runs 53 and 54: release 1.3
+---------------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit 140d986 with an empty build folder took
+3 h 42 min, and every one of its 18 steps passed. The slice (run 53) repeated run 47 exactly: its
+timing summary and final DEF are the same files.
+
+=================================== ======================= =======================
+Figure                              1.3 first build (47/48) Release 1.3 (53/54)
+=================================== ======================= =======================
+Slice sign-off                      PASS, 28                PASS, 28
+Slice setup (SS) and hold (FF)      +8.9 ps, +7.8 ps        +8.9 ps, +7.8 ps
+Top sign-off                        PASS, 29                PASS, 29
+Top setup (SS) and hold (FF)        +6.4 ps, +6.6 ps        +4.1 ps, +7.0 ps
+Flat setup at SS                    -16.1 ps                +4.1 ps
+Flat setup across the slice edge    -16.1 ps                +50.1 ps
+Flat hold at SS and FF              +29.3 ps, +6.6 ps       +29.3 ps, +7.0 ps
+Skew and insertion, flat, SS        88.6 ps, 556.1 ps       87.7 ps, 555.2 ps
+Hold cells, share of cell area      2.7%                    2.7% (top 4.06%)
+Slice latency in each placement     207.4 to 209.1 ps       207.4 to 208.9 ps (208.0)
+Block and slice power               275.18 mW, 32.12 mW     275.17 mW, 32.12 mW
+Static drop, top and flat           1.10%, 0.94%            1.10%, 0.94% (VSS)
+=================================== ======================= =======================
+
+Scan shift, the reset simulation, the SRAM count, the figures (placed slice 53.42%, SLVT 6.48%, 6.97% and
+6.53%, channels 9.89 um) and the spare figures (farthest register 14.71 um from a cluster in the slice
+and 29.73 um at the top, spares 0.104% of the block's power) all passed. Both release runs (run 57)
+are recorded below.
+
+Five worst setup endpoints at SS, release 1.3:
+
+========== ======= ========= ========== ====== =================================================================================
+Level      Slack   Launch    Capture    Levels Path
+========== ======= ========= ========== ====== =================================================================================
+Slice      +8.9    port      115.5      5      ``respring_in_valid`` to ``u_respring_station.g_place[4].u_gate.u_icg/ENA``
+Slice      +9.2    port      116.4      5      ``respring_in_valid`` to ``u_respring_station.g_place[3].u_gate.u_icg/ENA``
+Slice      +9.3    port      199.0      4      ``client_resp_ready`` to ``u_client_port.u_response_queue.out_valid/D``
+Slice      +9.6    port      203.3      5      ``reqring_in_valid`` to ``u_reqring_station.write_select[0]/D``
+Slice      +11.1   port      116.4      5      ``respring_in_valid`` to ``u_respring_station.g_place[6].u_gate.u_icg/ENA``
+Top, flat  +4.1    518.4     448.9      15     ``u_reset.top_rst_n`` to ``gen_link[4].u_station.reqring_out_reserve[1]/D``
+Top, flat  +6.3    518.4     435.7      15     ``u_reset.top_rst_n`` to ``gen_client[7].u_response.skid_valid/D``
+Top, flat  +8.5    518.4     435.7      15     ``u_reset.top_rst_n`` to ``gen_client[7].u_response.out_valid/D``
+Top, flat  +11.1   518.4     438.2      15     ``u_reset.top_rst_n`` to ``gen_client[6].u_response.out_valid/D``
+Top, flat  +11.9   518.4     438.0      15     ``u_reset.top_rst_n`` to ``gen_client[6].u_response.skid_valid/D``
+========== ======= ========= ========== ====== =================================================================================
+
+The top's and flat timing's five worst are the same paths. The reset's fanout from ``u_reset.top_rst_n``
+limits the top, as in 1.2 (+5.1 ps there). The register is launched at 518 ps, in the middle of the spine,
+and its fanout crosses half the die to boundary registers clocked about 80 ps earlier, through 15 levels
+that the repairs and the trim have already made SLVT. What would raise it is a copy of the last reset stage in each
+half of the spine, so that each fanout starts nearer its registers, or an earlier clock at the launching
+register. Both change the RTL or the clock tree, and neither is in 1.3 or 1.4.
+
+Runs 55 and 56: the ECO on run 48's top
+---------------------------------------
+
+The ECO was first built on run 48's routed top, a stand-in with the same spare plan. ``make eco-equiv``
+failed on 1.3's unedited top, on the next states of ``u_cfg_unit.cfg_out_first`` and ``cfg_out_last``
+alone, and passed on the rewired database in 26 s.
+
+Run 55's rewiring took the nearest reset nets (``net2047`` with two loads and ``net64`` with four),
+whose whole routes the ECO route then replaced over up to 75 um. The wiring check passed with exactly
+the eight changed nets differing, but a full sign-off of the ECO failed routing and DRC on the same three
+markers:
+
+::
+
+  fail rules/Corner_Spacing/M3: 3 ... _00108_ and net64 at 138.051 762.271 um,
+       net2047 and net6764 at 113.967 765.355 um, net2047 and net6783 at 140.355 764.670 um
+  fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+The router had reported no marker: it does not weigh corner spacing against the held nets, which are
+special nets during the route. The frozen check also failed, because its ``layers`` list names the
+layers that must stay as they were, not those that may change; the configuration now freezes the layers
+above the route.
+
+Run 56 tried three remedies. A non-default rule with twice the spacing on every layer, and then on M3
+alone (also 0.024 um), left the router with markers at the cell pins that it did not clear in 60
+iterations. Small blockages at the held corners left the same corners in the next round. What served
+was to choose, for each register, the reset net that stays smallest once the gate joins it, since that
+net is routed again whole: ``net2048`` (one load, 18.0 um span) and ``net1989`` (one load, 8.3 um).
+The route then added no marker. The ECO route now runs the kit's DRC deck on the routing layers of a
+window round the changed nets in 1.3's GDS and in the ECO's, and fails on a spacing marker that only the
+ECO has (``scripts/window_drc.py``). On run 55's GDS it found the three M3.S.6 markers that sign-off had
+found (and 14 ``V5.M6.AUX.2`` markers of the clipped window, which the whole layout does not have and
+which it lists without judging). On the compact nets it found none, in 57 s.
+
+Run 57: the release runs of 1.3
+-------------------------------
+
+See the release table in the README.
+
+Run 58: release 1.4 on release 1.3's top
+----------------------------------------
+
+``make metal-eco`` ran on copies of run 54's final top, slice views and slice sign-off, at commit aca5cea.
+It took 6 minutes. Each register took the ``OR2x2`` of its nearest cluster. The slack before is read on
+1.3's extraction, the slack after on the ECO's own extraction (``make eco-finish-top``), at SS for setup and
+at FF for hold:
+
+================= ============= ===================== ========================= ========================= =========================
+Register          Spare gate    Reset net             Data input before         Old data net, after       Reset, after
+================= ============= ===================== ========================= ========================= =========================
+``cfg_out_first`` spare_03_or   net2048, 1 load,      +133.3 ps, +43.5 ps       pin A: +110.0 ps,         pin B: +58.4 ps,
+                                18.0 um span                                    +55.9 ps                  +460.8 ps
+``cfg_out_last``  spare_02_or   net1989, 1 load,      +158.1 ps, +15.8 ps       pin B: +127.0 ps,         pin A: +551.1 ps,
+                                8.3 um span                                     +30.3 ps                  +152.1 ps
+================= ============= ===================== ========================= ========================= =========================
+
+The old data net carries ``cfg_out_ready``, which arrives 470 ps into the cycle, and the rewiring kept the
+input order with the larger worst setup slack of the two inputs. Both paths keep over 50 ps at SS, far
+from the top's worst (+4.1 ps), and the hold of ``cfg_out_last`` rose from +15.8 to +30.3 ps with the gate.
+
+The eight nets whose pins changed (``_06809_``, ``eco_cfg_out_first_next``, ``net2048``, ``spare_03_lo``,
+``_06808_``, ``eco_cfg_out_last_next``, ``net1989``, ``spare_02_lo``) were routed with every other net
+held. The wiring check found those eight and no other net changed, and the window DRC added no marker.
