@@ -42,7 +42,13 @@ on its extracted route, before its trim, and run 46 the flow's figures of the to
 48 give the sign-off command's figures of the 1.3 build's ``make signoff`` (its flat timing failed setup,
 so 1.3 is not released), and run 49 its slice's release run (its row gives the build's figures). Runs 50 and 51 give the router's markers of a simulated metal-only ECO on release 1.2's routed
 top, routed with every other net held (50) and by the plain incremental route (51); their cells are
-release 1.2's, since the change moves two pins and adds no cell.
+release 1.2's, since the change moves two pins and adds no cell. Run 52 gives the flow's figures of the
+top's timing trim on run 48's route with the setup guard bands for flat timing (its slack is against the
+guards). Runs 53 and 54 give the sign-off command's figures of release 1.3's build, and run 57 those of its
+release runs. Run 55 gives the sign-off command's figures of the ECO on run 48's top, whose DRC and routing
+checks found three M3 corner-spacing markers that the router had not reported, and run 56 the router's
+markers of the remedies tried. Run 58 gives the sign-off command's figures of release 1.4, the ECO on
+release 1.3's top; its cells are 1.3's, since the ECO adds none.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -92,13 +98,20 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 43, 1.2 release             fdb_top   make signoff     +5.1    0      +7.1   0         0     21,842   3,686
 44, 1.2 release runs        fdb_slice release run      +8.0    0      +9.9   0         0     26,563   4,460
 44, 1.2 release runs        fdb_top   release run      +5.1    0      +7.1   0         0     21,842   3,686
-45, spares, dev            fdb_slice GDS and views    -0.9    -1.7   +5.7   0         0     26,804   4,486
+45, spares, dev             fdb_slice GDS and views    -0.9    -1.7   +5.7   0         0     26,804   4,486
 46, spares on 1.2 views     fdb_top   detailed route   -15.8   -57.9  +10.0  0         0     22,093   3,719
 47, 1.3 build               fdb_slice make signoff     +8.9    0      +7.8   0         0     26,804   4,486
 48, 1.3 build, flat FAIL    fdb_top   make signoff     +6.4    0      +6.6   0         0     22,137   3,725
 49, 1.3 release run         fdb_slice release run      +8.9    0      +7.8   0         0     26,804   4,486
-50, ECO route, nets held   fdb_top   ECO route        --      --     --     --        0     21,842   3,686
-51, plain ECO route        fdb_top   ECO route        --      --     --     --        0     21,842   3,686
+50, ECO route, nets held    fdb_top   ECO route        --      --     --     --        0     21,842   3,686
+51, plain ECO route         fdb_top   ECO route        --      --     --     --        0     21,842   3,686
+52, flat guard trim probe   fdb_top   timing trim      -1.5    -1.5   +6.6   --        --    22,137   3,725
+53, release 1.3 build       fdb_slice make signoff     +8.9    0      +7.8   0         0     26,804   4,486
+54, release 1.3 build       fdb_top   make signoff     +4.1    0      +7.0   0         0     22,109   3,723
+55, ECO on run 48, dev      fdb_top   ECO sign-off     +6.4    0      +6.6   --        3     22,137   3,725
+56, ECO route remedies      fdb_top   ECO route        --      --     --     --        0     22,137   3,725
+57, release 1.3 runs        both      release run      +4.1    0      +7.0   0         0     22,109   3,723
+58, release 1.4 ECO         fdb_top   ECO sign-off     +4.1    0      +7.0   0         0     22,109   3,723
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -125,6 +138,9 @@ Records
   trunk rule that mends the DRC failure, and the release build of 1.2 with its release runs.
 - ``spare-cells.rst``: runs 45 to 49, the spare cell stage and its first faults, the slice's setup and
   hold trim, the top with spares on 1.2's slice views, and the 1.3 build with its flat setup miss.
+- ``releases-1.3-1.4.rst``: runs 52 to 58, the flat setup miss and its guard bands, release 1.3's build
+  with its five worst paths, the ECO on run 48's top with its corner-spacing markers and their remedy,
+  and release 1.4.
 - ``eco-route.rst``: runs 50 and 51, the metal-only ECO route on release 1.2's routed top, with every
   other net held as a special net, against the plain incremental route, and the wiring and GDS layer
   comparisons with their failing cases.

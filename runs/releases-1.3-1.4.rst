@@ -135,12 +135,20 @@ which it lists without judging). On the compact nets it found none, in 57 s.
 Run 57: the release runs of 1.3
 -------------------------------
 
-See the release table in the README.
+``signoff run signoff/NAME.toml --release`` on run 53 and 54's build, each with its own output folder:
+
+::
+
+  SIGNOFF PASS fdb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.3 is released at commit 140d986, and ``runs/signoff.csv`` holds its figures.
 
 Run 58: release 1.4 on release 1.3's top
 ----------------------------------------
 
-``make metal-eco`` ran on copies of run 54's final top, slice views and slice sign-off, at commit aca5cea.
+``make metal-eco`` ran on copies of run 54's final top, slice views and slice sign-off, at commit aca5cea,
+not in a ``make signoff`` from an empty build folder.
 It took 6 minutes. Each register took the ``OR2x2`` of its nearest cluster. The slack before is read on
 1.3's extraction, the slack after on the ECO's own extraction (``make eco-finish-top``), at SS for setup and
 at FF for hold:
@@ -161,3 +169,26 @@ from the top's worst (+4.1 ps), and the hold of ``cfg_out_last`` rose from +15.8
 The eight nets whose pins changed (``_06809_``, ``eco_cfg_out_first_next``, ``net2048``, ``spare_03_lo``,
 ``_06808_``, ``eco_cfg_out_last_next``, ``net1989``, ``spare_02_lo``) were routed with every other net
 held. The wiring check found those eight and no other net changed, and the window DRC added no marker.
+
+The ECO's own sign-off (``signoff run signoff/fdb_top_eco.toml --record``) took 57 minutes:
+
+::
+
+  PASS  frozen       16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  goals        9 of 9 items passed
+        cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 8 (at most 8)
+  SIGNOFF PASS fdb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +4.1 ps at SS and hold +7.0 ps at FF, 275.17 mW and 1.10% of drop are 1.3's figures, and coverage
+of the patched RTL is 100% of 647 lines and 291 branches. ``make eco-compare-gds`` found 19/0, 20/0, 21/0,
+25/0, 30/0, 35/0 and 40/0 (M1, M2, V1, V2, M3, V3 and M4) changed and every base layer equal, and the
+frozen table holds V4 to M9 unchanged. On the ECO's top, flat timing (setup +4.1 ps at SS, +50.1 ps
+across the slice edge, hold +29.3 and +7.0 ps), the clock report (skew 87.7 ps, insertion 555.2 ps, hold
+cells 2.7%), the budget and the figures pass with 1.3's figures.
+
+``make eco-compare-gds`` depends on the ECO's GDS, and ``scripts/window_drc.py`` had changed after
+commit aca5cea (absolute report paths), so that step routed the ECO again. The database came out byte for
+byte as the signed-off one (its hash in the sign-off's inputs), and the GDS streamed from it was not
+compared with the signed-off GDS, which it replaced. The release run of the ECO reads that GDS; it, and
+the hold classes, worst paths and scan shift on the ECO's top, had not ended when this was written.

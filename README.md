@@ -6,16 +6,29 @@ and are joined by a request ring and a response ring. Each of the eight switch c
 learns to its own slice, which serves the key at home or passes it round the ring. A configuration unit
 in the spine writes, deletes and reads entries, flushes by port or VLAN and paces the age sweep.
 
-![Routed slice and routed top](runs/layout.png)
+![Routed slice and routed top, spare clusters marked](runs/layout.png)
 
-Release 1.2 is the block that is signed off and the current release. Its successor, 1.3, adds 24 spare
-cell clusters to the slice and 20 to the top for metal-only changes. Its first build (commit 954da52, runs
-47 and 48) gives SIGNOFF PASS at both levels with every spare in place, but flat timing misses setup by
-16.1 ps on input ports, so 1.3 is not released (`runs/spare-cells.rst`). Release 1.4, the first metal-only
-ECO on 1.3, has its patches (`eco/`) and its route (`make eco-route-top`, proven on 1.2's routed top) but
-has not been built.
+Release 1.3 adds 24 spare cell clusters to the slice and 20 to the top, so that a change of function can
+be made in the metal and via layers alone. On a clean checkout of commit 140d986 with an empty build
+folder, `make signoff` (runs 53 and 54, 3 h 42 min) gives SIGNOFF PASS for the slice (28 passed) and the
+top (29 passed), and every project script passes, flat timing included (setup +4.1 ps at SS). The first
+1.3 build (954da52, runs 47 and 48) missed flat setup by 16.1 ps on input ports; the top's repairs and
+timing trim now give the inputs guard bands against flat timing's port budgets (`runs/releases-1.3-1.4.rst`).
+Both release runs pass (slice 29 checks, top 30; run 57). Release 1.3 is the current signed-off
+release.
 
-Release 1.2 is the block that is signed off. It gates each SRAM's clock, so that a macro is clocked only
+Release 1.4 is the first metal-only ECO, made on release 1.3's routed top. It resets `cfg_out_first` and
+`cfg_out_last` with the configuration unit's state, so that both are known from the third edge of reset,
+by two spare `OR2x2` gates rewired in M1 to M4 and V1 to V3, with every other net's wiring and every base
+layer as in 1.3. Its own sign-off configuration (`signoff/fdb_top_eco.toml`, with the top's limits, a frozen table
+and goals of no cell added, removed, resized or moved and no more than the 8 nets whose pins changed
+rerouted) gives SIGNOFF PASS with 30 checks passed (run 58). Flat timing, the clock report, the budget
+and the figures pass again on the ECO's top. Release 1.4 is not released yet: it was built with `make
+metal-eco` on copies of release 1.3's final files at commit aca5cea, not by `make signoff` from an empty
+build folder, and its release run and the rest of its project scripts had not ended when this was
+written (see Open items).
+
+Release 1.2 gates each SRAM's clock, so that a macro is clocked only
 in the cycles that access it: the whole block takes 274.7 mW on the workload (1.1: 461.4 mW, target 320)
 and a slice 32.1 mW (1.1: 55.4 mW, target 38), and every target of 1.1 is still met. On a clean checkout
 of commit 19cff5c with an empty build folder, `make signoff` (runs 42 and 43) gives SIGNOFF PASS for the
@@ -43,6 +56,8 @@ not released; run 31 found and mended the cause in the top's flow constraints. T
 | 1.2 candidate, not released | 82fa385 | 2026-12-24 | 37, 38 | SIGNOFF PASS | SIGNOFF FAIL, 2 DRC markers (M7.W.3) | PASS |
 | 1.2 | 19cff5c | 2026-12-24 | 42, 43, 44 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.3 candidate (spare cells), not released | 954da52 | 2026-12-24 | 47, 48, 49 | SIGNOFF PASS, release run PASS | SIGNOFF PASS | FAIL, setup -16.1 ps (SS, func) |
+| 1.3 (spare cells), current | 140d986 | 2026-12-24 | 53, 54, 57 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
+| 1.4 candidate (metal-only ECO), not released | aca5cea, on 1.3's build | 2026-12-24 | 58 | 1.3's | ECO: SIGNOFF PASS; release run not ended | PASS |
 
 Release 1.2's figures come from its build commit, 19cff5c; the commits after it change only documents and
 records. Its build repeated: the slice's final DEF is the same file as that of the 1.2 candidate (run 37),
@@ -63,39 +78,41 @@ first differing stage on that machine is not known (`runs/hold-closure.rst`, sec
 ## Targets and measured results
 
 The figures come from `make signoff` on a clean checkout: release 1.0 from 7ceb6db (runs 22 and 24),
-release 1.1 from 27d9bb4 (runs 32 and 33) and release 1.2 from 19cff5c (runs 42 and 43). The 1.2 candidate's
+release 1.1 from 27d9bb4 (runs 32 and 33), release 1.2 from 19cff5c (runs 42 and 43) and release 1.3 from
+140d986 (runs 53 and 54). The 1.4 column comes from the ECO's sign-off and its project scripts on release
+1.3's final files (run 58). The 1.2 candidate's
 figures (82fa385, runs 37 and 38, not released) are in `runs/gated-sram-clocks.rst`. The first 1.1 build's figures (runs 29 and 30) are in
 `runs/hold-closure.rst`. "Estimate" marks figures that rest on the SRAM's typical-only
 timing view.
 
-| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | 1.2 (runs 42, 43) | Source |
-|---|---|---|---|---|---|
-| Clock period, slice | 941 ps at SS, 0.63 V, 100 C | setup +8.8 ps (SS), estimate | setup +2.5 ps (SS), estimate | setup +8.0 ps (SS), estimate | sign-off of the slice |
-| Hold, slice | 0 ps or more at every corner; 1.1 target 3 ps at FF | +1.4 ps (FF) | +7.8 ps (FF), both modes | +9.9 ps (FF), both modes | sign-off of the slice |
-| Clock period, top | 941 ps; 1.1 hold target 3 ps at FF | setup +3.7 ps (SS), hold +3.2 ps (FF) | setup +8.5 ps (SS), hold +7.6 ps (FF), both modes | setup +5.1 ps (SS), hold +7.1 ps (FF), both modes | sign-off of the top |
-| Flat timing, both corners and modes | no negative slack; 1.1 hold target 3 ps | setup +3.3 ps (SS); hold +22.7 ps (SS), +3.2 ps (FF) | setup +8.1 ps (SS); hold +25.3 ps (SS), +6.7 ps (FF); across the slice boundary setup +41.5 ps, hold +25.3 ps (SS) and +6.7 ps (FF); mode shift passes | setup +5.1 ps (SS); hold +24.8 ps (SS), +5.2 ps (FF); across the slice boundary setup +37.2 ps, hold +24.8 ps (SS) and +5.2 ps (FF); mode shift passes | `make flat-timing` |
-| Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 | 2,197 | 2,197 | bench `workload` |
-| Slowest client | at least 200 per 1,000 cycles | 251 | 251 | 251 | bench `workload` |
-| Latency, remote home | at most 36 cycles | 33 | 33 | 33 | bench `latency` |
-| Latency, local home | at most 13 cycles | 8 | 8 | 8 | bench `latency` |
-| Slice cells | estimate 24,000, ceiling 48,000 | 23,522 at synthesis, 30,786 routed | 23,522 at synthesis, 26,263 routed | 23,874 at synthesis, 26,563 routed | sign-off of the slice |
-| Top cells | estimate 12,000, ceiling 24,000 | 14,531 at synthesis, 25,206 routed | 14,531 at synthesis, 21,895 routed | 14,531 at synthesis, 21,842 routed | sign-off of the top |
-| Slice utilisation | 53% at placement, held within one point | 53.04% placed | 53.04% placed (55.2% routed, for information) | 53.25% placed | `make figures` |
-| SLVT share | at most 25% of cells | slice 3.9%, top 6.2%, all 4.1% | slice 4.6%, top 7.3%, all 4.9% | slice 6.4%, top 7.3%, all 6.5% | `make figures` |
-| Skew, flat | at most 100 ps | 67.2 ps (SS), 35.9 ps (FF) | 72.4 ps (SS), 34.7 ps (FF) | 72.8 ps (SS), 36.7 ps (FF) | `make clock-report` |
-| Insertion, flat | at most 595 ps | 547.5 ps (SS) | 551.6 ps (SS), 371.9 ps (FF) | 554.8 ps (SS), 378.9 ps (FF) | `make clock-report` |
-| Slice clock latency in each placement | the budget's figure, within 5 ps | 202.7 to 203.8 ps against 204.0 | 205.3 to 206.2 ps against 206.8 | 205.9 to 207.0 ps against 206.1 | `make clock-report` |
-| Hold cells | at most 10% of the total cell area; 1.1 target 5% | 8.9% (slices 8.9%, top 9.5%) | 2.9% (slices 2.7%, top 4.1%) | 2.9% | `make clock-report` |
-| Static IR drop | at most 3% flat (1% slice, 2% top) | slice 0.27% at 55.5 mW, top 1.20% (VSS) at 462.5 mW, flat 1.47% | slice 0.27% at 55.4 mW, top 1.20% (VSS; VDD 1.04%) at 461.4 mW, flat 1.47% (VSS; VDD 1.11%) | slice 0.27% at 32.1 mW, top 1.02% (VDD; VSS 0.92%) at 274.7 mW, flat 0.96% (VSS; VDD 0.76%) | sign-off of each level, `make figures` |
-| Slew | at most 0.32 ns | no pin over | no pin over | no pin over | sign-off of each level |
-| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean, LVS passes | clean, LVS passes | clean, LVS passes | sign-off of each level |
-| Channel width | at most 10 um | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | `make figures` |
-| Scan shift | every chain flushes on the final netlists | both levels pass | both levels pass, chains walked by clock leaf | both levels pass | `make scan-shift` |
-| Coverage | 90% of lines and of branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off of each level |
-| Power, slice | 1.2 target at most 38 mW on the workload | 55.5 mW | 55.4 mW | 32.1 mW | sign-off of the slice |
-| Power, whole block | 1.2 target at most 320 mW on the workload | 462.5 mW | 461.4 mW | 274.7 mW | sign-off of the top |
-| SRAM clock | 1.2: clocked only in the cycles that access the macro | every cycle | every cycle | 1.955 pulses a cycle over the ten macros of slice 0, equal to the accesses | `make sram-count`, `make sram-activity` |
-| Mutants | 26 of 30, 14 of 20 in control | slice and top 29/30 and 19/20 | slice and top 29/30 and 19/20 by the design's own bench | slice 30/30 and 20/20, top 29/30 and 19/20 | sign-off of each level |
+| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | 1.2 (runs 42, 43) | 1.3 (runs 53, 54) | 1.4 ECO (run 58) | Source |
+|---|---|---|---|---|---|---|---|
+| Clock period, slice | 941 ps at SS, 0.63 V, 100 C | setup +8.8 ps (SS), estimate | setup +2.5 ps (SS), estimate | setup +8.0 ps (SS), estimate | setup +8.9 ps (SS), estimate | as 1.3 (slice unchanged) | sign-off of the slice |
+| Hold, slice | 0 ps or more at every corner; 1.1 target 3 ps at FF | +1.4 ps (FF) | +7.8 ps (FF), both modes | +9.9 ps (FF), both modes | +7.8 ps (FF), both modes | as 1.3 | sign-off of the slice |
+| Clock period, top | 941 ps; 1.1 hold target 3 ps at FF | setup +3.7 ps (SS), hold +3.2 ps (FF) | setup +8.5 ps (SS), hold +7.6 ps (FF), both modes | setup +5.1 ps (SS), hold +7.1 ps (FF), both modes | setup +4.1 ps (SS), hold +7.0 ps (FF), both modes | setup +4.1 ps (SS), hold +7.0 ps (FF), both modes | sign-off of the top |
+| Flat timing, both corners and modes | no negative slack; 1.1 hold target 3 ps | setup +3.3 ps (SS); hold +22.7 ps (SS), +3.2 ps (FF) | setup +8.1 ps (SS); hold +25.3 ps (SS), +6.7 ps (FF); across the slice boundary setup +41.5 ps, hold +25.3 ps (SS) and +6.7 ps (FF); mode shift passes | setup +5.1 ps (SS); hold +24.8 ps (SS), +5.2 ps (FF); across the slice boundary setup +37.2 ps, hold +24.8 ps (SS) and +5.2 ps (FF); mode shift passes | setup +4.1 ps (SS); hold +29.3 ps (SS), +7.0 ps (FF); across the slice boundary setup +50.1 ps, hold +34.2 ps (SS) and +18.3 ps (FF); mode shift passes | setup +4.1 ps (SS); hold +29.3 ps (SS), +7.0 ps (FF); across the slice boundary setup +50.1 ps, hold +34.2 ps (SS) and +18.3 ps (FF); mode shift passes | `make flat-timing` |
+| Throughput, eight clients, uniform keys | at least 1,800 requests per 1,000 cycles | 2,197 | 2,197 | 2,197 | 2,197 | 2,197 | bench `workload` |
+| Slowest client | at least 200 per 1,000 cycles | 251 | 251 | 251 | 251 | 251 | bench `workload` |
+| Latency, remote home | at most 36 cycles | 33 | 33 | 33 | 33 | 33 | bench `latency` |
+| Latency, local home | at most 13 cycles | 8 | 8 | 8 | 8 | 8 | bench `latency` |
+| Slice cells | estimate 24,000, ceiling 48,000 | 23,522 at synthesis, 30,786 routed | 23,522 at synthesis, 26,263 routed | 23,874 at synthesis, 26,563 routed | 23,874 at synthesis, 26,804 routed (360 spares) | as 1.3 | sign-off of the slice |
+| Top cells | estimate 12,000, ceiling 24,000 | 14,531 at synthesis, 25,206 routed | 14,531 at synthesis, 21,895 routed | 14,531 at synthesis, 21,842 routed | 14,531 at synthesis, 22,109 routed (300 spares) | 14,594 at synthesis of the patched RTL, 22,109 routed (no cell added, removed, resized or moved) | sign-off of the top |
+| Slice utilisation | 53% at placement, held within one point | 53.04% placed | 53.04% placed (55.2% routed, for information) | 53.25% placed | 53.42% placed (spares 0.17 points) | as 1.3 | `make figures` |
+| SLVT share | at most 25% of cells | slice 3.9%, top 6.2%, all 4.1% | slice 4.6%, top 7.3%, all 4.9% | slice 6.4%, top 7.3%, all 6.5% | slice 6.5%, top 7.0%, all 6.5% | slice 6.5%, top 7.0%, all 6.5% | `make figures` |
+| Skew, flat | at most 100 ps | 67.2 ps (SS), 35.9 ps (FF) | 72.4 ps (SS), 34.7 ps (FF) | 72.8 ps (SS), 36.7 ps (FF) | 87.7 ps (SS), 56.0 ps (FF) | 87.7 ps (SS), 56.0 ps (FF) | `make clock-report` |
+| Insertion, flat | at most 595 ps | 547.5 ps (SS) | 551.6 ps (SS), 371.9 ps (FF) | 554.8 ps (SS), 378.9 ps (FF) | 555.2 ps (SS), 386.5 ps (FF) | 555.2 ps (SS), 386.5 ps (FF) | `make clock-report` |
+| Slice clock latency in each placement | the budget's figure, within 5 ps | 202.7 to 203.8 ps against 204.0 | 205.3 to 206.2 ps against 206.8 | 205.9 to 207.0 ps against 206.1 | 207.4 to 208.9 ps against 208.0 | 207.4 to 208.9 ps against 208.0 | `make clock-report` |
+| Hold cells | at most 10% of the total cell area; 1.1 target 5% | 8.9% (slices 8.9%, top 9.5%) | 2.9% (slices 2.7%, top 4.1%) | 2.9% | 2.7% (top 4.1%) | 2.7% | `make clock-report` |
+| Static IR drop | at most 3% flat (1% slice, 2% top) | slice 0.27% at 55.5 mW, top 1.20% (VSS) at 462.5 mW, flat 1.47% | slice 0.27% at 55.4 mW, top 1.20% (VSS; VDD 1.04%) at 461.4 mW, flat 1.47% (VSS; VDD 1.11%) | slice 0.27% at 32.1 mW, top 1.02% (VDD; VSS 0.92%) at 274.7 mW, flat 0.96% (VSS; VDD 0.76%) | slice 0.25% at 32.1 mW, top 1.10% at 275.2 mW, flat 0.94% (VSS; VDD 0.75%) | top 1.10% at 275.2 mW, flat 0.94% (VSS; VDD 0.75%) | sign-off of each level, `make figures` |
+| Slew | at most 0.32 ns | no pin over | no pin over | no pin over | no pin over | no pin over | sign-off of each level |
+| DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean, LVS passes | clean, LVS passes | clean, LVS passes | clean, LVS passes | clean, LVS passes; every base layer equal to 1.3 | sign-off of each level |
+| Channel width | at most 10 um | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | as 1.3 | `make figures` |
+| Scan shift | every chain flushes on the final netlists | both levels pass | both levels pass, chains walked by clock leaf | both levels pass | both levels pass, spare flops in the chains | not ended at the time of writing (run 58) | `make scan-shift` |
+| Coverage | 90% of lines and of branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (patched RTL) | sign-off of each level |
+| Power, slice | 1.2 target at most 38 mW on the workload | 55.5 mW | 55.4 mW | 32.1 mW | 32.1 mW | as 1.3 | sign-off of the slice |
+| Power, whole block | 1.2 target at most 320 mW on the workload | 462.5 mW | 461.4 mW | 274.7 mW | 275.2 mW | 275.2 mW | sign-off of the top |
+| SRAM clock | 1.2: clocked only in the cycles that access the macro | every cycle | every cycle | 1.955 pulses a cycle over the ten macros of slice 0, equal to the accesses | as 1.2 (`make sram-count` passes) | as 1.3 | `make sram-count`, `make sram-activity` |
+| Mutants | 26 of 30, 14 of 20 in control | slice and top 29/30 and 19/20 | slice and top 29/30 and 19/20 by the design's own bench | slice 30/30 and 20/20, top 29/30 and 19/20 | slice 30/30 and 20/20, top 29/30 and 19/20 | top 29/30 and 19/20 | sign-off of each level |
 
 Power by group from the sign-off, releases 1.1 and 1.2. The sign-off counts each SRAM at what its
 Liberty states (1.345 pJ on each rising and falling clock edge at its clock pin, 0.013 pJ on each input
@@ -158,6 +175,8 @@ Other targets:
 | `make slew-eco-top` | Buffers the nets of the trimmed top whose wire sets their slew and routes them again (run 21, which left 87 markers); not in the finish chain |
 | `make eco-top` | Timing ECO on the routed top's extracted parasitics, which adds cells and routes again (run 16, whose route did not finish); not in the finish chain |
 | `make eco-route-top ECO_DATABASE=... ECO_NETS=...` | Metal-only ECO route of an edited routed top: routes only the listed nets, with every other net held as a special net, checks that no other net's wiring differs from the routed top's DEF (`ECO_SOURCE`, by default `build/fdb_top/final`), and writes the database, DEF, netlist and GDS into `build/fdb_top/eco/` (run 50: three nets in 102 s) |
+| `make metal-eco` | Release 1.4's metal-only ECO on the routed top: rewires a spare `OR2x2` of the configuration unit's clusters into each of `cfg_out_first` and `cfg_out_last` (`make eco-rewire-top`), proves the rewired database against the patched RTL's synthesis (`make eco-synth`, `make eco-equiv`), routes the eight changed nets with every other net held, checks the wiring and runs the kit's DRC deck on a window round the changed nets (`scripts/window_drc.py`), and extracts the ECO's top into `build/fdb_top_eco/final` (`make eco-finish-top`); about 6 minutes |
+| `make eco-compare-gds`, `make check-window-drc-fail` | Compares the 1.3 and 1.4 top GDS layer by layer, failing if a base layer differs; runs the window DRC on the ECO's GDS with two M3 squares 10 nm apart, which must fail |
 | `make eco-route-check` | Makes a simulated two-pin change on the routed top, routes it with `make eco-route-top`, compares wiring and GDS layers with the routed top, and checks that both comparisons fail on faulty inputs, the plain incremental route of the same change among them (about an hour and 22 GB; `ECO_PLAIN_DEF` names an earlier plain route to compare instead, and `ECO_PLAIN=0` leaves the case out) |
 | `scripts/compare_wiring.py A.def B.def --allow NET` | Compares every net's wiring in two DEF files and fails if a net outside the allowed ones differs or a file cannot be read |
 | `scripts/compare_gds_layers.py A.gds B.gds` | Compares two GDS files layer by layer over the top cell's hierarchy and fails if a base layer (below M1, implants) differs; run it with `$PYTHON_EXE` |
@@ -173,7 +192,7 @@ Other targets:
 | `make hold-classes` | Counts every chain of hold cells of both final levels by the pins it ends on, and splits the hold path of sample chains into skew, derates, library hold time and uncertainty (`build/reports/hold_classes_*.txt`) |
 | `make integration-notes RUN=... RELEASE=...` | Writes `doc/integration.rst` from `doc/integration.rst.in` and the figures of a finished `make signoff` |
 | `scripts/compare_builds.sh A B` | Compares two build folders stage by stage by DEF, and names the first stage that differs |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, and ends with their verdicts (release 1.2: 3 h 20 min from an empty build folder, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, builds release 1.4's ECO on the routed top, signs it off (`signoff/fdb_top_eco.toml`) and runs the scripts again on it, and ends with their verdicts (release 1.3's levels: 3 h 42 min from an empty build folder, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
 | `make views` | Writes the hand-off views of both levels into `build/views/`, with a manifest |
 | `make budget` | Writes the budget file `build/views/fdb_budget.txt`: the slice clock latency, the arrival at each slice clock pin and each slice port's budget |
 | `make picture` | Draws `runs/layout.png` |
@@ -206,24 +225,33 @@ three quarters of its logic before mapping.
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
 response ring's red and the client port's purple, and the routed top on the right, whose eight slices are
 the dark blocks (the configuration unit pink, the ring stations orange, the client boundary registers
-purple). Both are from release 1.2 (runs 42 and 43).
+purple). Black squares mark the spare clusters. The slice is release 1.3's (run 53) and the top release
+1.4's ECO (run 58), drawn with the same scripts from `build/fdb_top_eco/final` in place of the top's final
+folder.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2 passes the sign-off command at both levels, and its release runs
+`signoff/pending` is empty. Release 1.3 passes the sign-off command at both levels, and its release runs
 pass. These items remain:
 
-- Release 1.3 (spare cells) is not released. Its build (runs 47 and 48) passes the sign-off command at both
-  levels and every project script but flat timing, which reads setup -16.1 ps at SS in mode `func` on 13
-  input-port endpoints: flat timing counts input budgets from the whole block's mean clock arrival, about
-  16 ps later than the top's own, and `scan_in[1]` reaches slice 0 through two delay cells of the slice's
-  hold repair (190 ps at SS). The top's release run of that build had not ended when this was written.
-- Release 1.4 (the first metal-only ECO, on 1.3's routed top) is not built. Its RTL and test patches are in
-  `eco/` and pass in CI (the stricter reset simulation fails on the frozen RTL and passes on the patched
-  copy). Its route of only the changed nets is proven on 1.2's routed top with a simulated change (runs 50
-  and 51). The ECO's own sign-off configuration, its rewiring script and its place in `make signoff` are
-  not written yet.
-
+- Release 1.4 is signed off by its own configuration (run 58) but not released. It was built by `make
+  metal-eco` at commit aca5cea on copies of release 1.3's final top, slice views and slice sign-off, not by
+  `make signoff` from an empty build folder; its release run and its hold classes, worst paths and scan
+  shift on the ECO's top had not ended when this was written, and the integration notes are not yet
+  regenerated from it (the template already gives the new reset behaviour of `cfg_out_first` and
+  `cfg_out_last`). A later change of `scripts/window_drc.py` made that build route the ECO a second time;
+  its database repeated byte for byte. The GDS streamed again from it was not compared with the signed-off
+  one, which it replaced; the layer comparison with 1.3 passes on it, and the release run reads it.
+- The slice's timing view reads less setup at its input pins than the slice's own timing: 30.3 ps against
+  48.7 ps at `scan_in[1]`, and 15 to 18 ps less at `client_req_valid` and `reqring_in_valid`. The top's
+  repairs and trim now carry guard bands for it and for flat timing's later mean clock arrival, and flat
+  timing passes, but a user of the slice's Liberty view alone sees optimistic setup at its inputs. The
+  cause inside the view writer is not found.
+- The router does not weigh corner spacing against the held nets of the ECO route, and a first route on
+  run 48's top left three M3 corner-spacing markers (run 55). The ECO's choice of compact reset nets
+  avoided them, and the window DRC in the ECO route catches them, but the route itself cannot mend them.
+- The top's setup margin is +4.1 ps at SS in release 1.3, on the reset's fanout from `u_reset.top_rst_n`
+  (15 levels, launched at 518 ps against captures near 440 ps), as in 1.2 (+5.1 ps).
 - The DRC of the sign-off command ran on 437 of the top's 2,184 windows. The first 1.2 build's top (run 38)
   failed there on two M7.W.3 markers, at the ends of a 0.576 um piece of the clock trunk at double width,
   and the trunk rule now gives M7 three times the minimum width (`flow/fdb_top/trunk_rule.tcl`). The deck's
@@ -237,8 +265,6 @@ pass. These items remain:
   not known. In 1.2 it repeated: a second route from run 38's global route gave the same markers in all
   seven iterations and the same DEF (run 39), and the release build from an empty folder (run 43) gave
   the same router log and final DEF as run 41, which reused the candidate's stages up to the top's repair.
-- The top's setup margin is +5.1 ps at SS in release 1.2 (1.1: +8.5 ps), on the reset's fanout to client
-  7's request register (21 levels); the slice's rose to +8.0 ps (1.1: +2.5 ps).
 - The input ports still hold most of the top's hold cells (1,421 of 1,498 sit on chains fed by an input in
   release 1.1, and 1,422 of 1,499 in release 1.2), mostly one delay cell each, and release 1.2 leaves that
   open. The cause is that the top's port registers are clocked 26 to 32 ps after the mean arrival that the port budgets
@@ -253,15 +279,14 @@ pass. These items remain:
 - The SRAM read, compare and select path, which the plan named the slice's worst, kept +131.1 ps in 1.1's
   rebuilt slice and +84.4 ps in 1.2's. The slice's worst paths are clock gate enables in both.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
-  simulation, while `cfg_out_valid` is 0. The interface requires 0 in reset only of valids and readies,
-  so the check passes and the RTL is unchanged.
+  simulation of release 1.3, while `cfg_out_valid` is 0. Release 1.4 resets both; its stricter reset
+  simulation fails on the frozen RTL and passes on the patched copy.
 - The Murphi models were written alongside the ring station and bank RTL, not before it. Both agree with
   the RTL as it stands, and their cuts are listed in `model/README.rst`.
 - `duplicates` still lists shape-only repeats (the failing-case scripts' set-up lines, the views scripts'
   library loading, the tie split's and the timing ECO's route checks, the odb loops of the integration
   layout dump and the pin clearance, and the SRAM count's failing case beside the reset simulation's).
-- The metal-only ECO route of release 1.4 is proven only on release 1.2's routed top, with a simulated
-  two-pin change (run 50): it routed the three changed nets with no router marker and left every other
-  net's wiring and every base layer as it was, while the plain incremental route of the same change moved
-  99 other nets, 72 of them clock nets (run 51). Its global route of the changed nets does not see the held
-  wiring, so its guides ignore congestion (`runs/eco-route.rst`).
+- The ECO route's global route of the changed nets does not see the held wiring, so its guides ignore
+  congestion (`runs/eco-route.rst`), and the plain incremental route that its check compares needs 22 GB.
+- `duplicates` also lists the ECO's extraction beside the finish stage's, its patched synthesis rule beside
+  the top's, and the via box expansion repeated inside the ECO route.
