@@ -207,13 +207,26 @@ ECO_SCRIPT_SETTINGS = SCRIPTS_TOP_FINAL=$(ECO_TOP_FINAL) SCRIPTS_TOP_SIGNOFF=$(E
                       SCRIPTS_ORFS_WORK=build/fdb_top_eco/orfs BUDGET_FILE=$(ECO_REPORTS)/fdb_budget.txt \
                       BUDGET_WORK=build/budget/eco FIGURES_CHECK_WORK=build/flat/faulty_eco
 
-.PHONY: eco-scripts $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift
+.PHONY: eco-scripts $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift eco-integration-notes
 
 eco-scripts: $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift
 
 # Run one of the scripts' targets on the ECO's top
 $(ECO_SCRIPT_STEPS:%=eco-%): eco-%: $(ECO_TOP_FINAL)/fdb_top.odb $(ECO_TOP_SIGNOFF)/report.json
 	$(MAKE) $* $(ECO_SCRIPT_SETTINGS)
+
+# Write the integration notes from release 1.4's figures: the ECO's top, its sign-off and the reports of make eco-scripts
+# The slice's figures are 1.3's, which the ECO keeps.
+eco-integration-notes: $(ECO_TOP_FINAL)/fdb_top.odb $(ECO_TOP_SIGNOFF)/report.json
+	test -n "$(RUN)" && test -n "$(RELEASE)"
+	mkdir -p $(ECO_REPORTS)
+	DB=$(ECO_TOP_FINAL)/fdb_top.odb OUT=$(ECO_REPORTS)/integration_layout.json \
+	  openroad -no_init -no_splash -exit scripts/integration_layout.tcl
+	python3 scripts/integration_notes.py --run '$(RUN)' --release '$(RELEASE)' \
+	  --layout $(ECO_REPORTS)/integration_layout.json --clock-slow $(ECO_REPORTS)/clock_report_slow.txt \
+	  --clock-fast $(ECO_REPORTS)/clock_report_fast.txt --budget $(ECO_REPORTS)/fdb_budget.txt \
+	  --trace build/scan_sim/eco/top/trace.json --top-report $(ECO_TOP_SIGNOFF)/report.json \
+	  --figures $(ECO_REPORTS)/physical_figures.txt
 
 # Shift through the chains of the ECO's top with 1.3's slice netlist
 eco-scan-shift: $(ECO_TOP_FINAL)/fdb_top.v
@@ -270,8 +283,10 @@ ci-early: ci-flow
 ci-grid:
 	tests/check_strap_width_fails.sh
 
-# Draw the routed slice and the placed top side by side into runs/layout.png
-picture: $(SLICE_FINAL)/fdb_slice.odb $(TOP_FINAL)/fdb_top.odb
+# Draw the routed slice and the routed top side by side into runs/layout.png
+# PICTURE_TOP is the top's final folder: 1.3's by default, release 1.4's with PICTURE_TOP=$(ECO_FINAL)
+PICTURE_TOP ?= $(TOP_FINAL)
+picture: $(SLICE_FINAL)/fdb_slice.odb $(PICTURE_TOP)/fdb_top.odb
 	DB=$(SLICE_FINAL)/fdb_slice.odb OUT=build/layout_slice.csv openroad -exit -no_splash scripts/layout_dump.tcl
-	DB=$(TOP_FINAL)/fdb_top.odb OUT=build/layout_top.csv openroad -exit -no_splash scripts/layout_dump.tcl
+	DB=$(PICTURE_TOP)/fdb_top.odb OUT=build/layout_top.csv openroad -exit -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py runs/layout.png 480 build/layout_slice.csv build/layout_top.csv

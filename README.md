@@ -191,11 +191,12 @@ Other targets:
 | `make flat-timing`, `make clock-report`, `make figures` | Flat timing of both levels at both corners and modes, the flat clock report, and utilisation, SLVT share, channel width and flat IR drop |
 | `make hold-classes` | Counts every chain of hold cells of both final levels by the pins it ends on, and splits the hold path of sample chains into skew, derates, library hold time and uncertainty (`build/reports/hold_classes_*.txt`) |
 | `make integration-notes RUN=... RELEASE=...` | Writes `doc/integration.rst` from `doc/integration.rst.in` and the figures of a finished `make signoff` |
+| `make eco-integration-notes RUN=... RELEASE=...` | The same from release 1.4's figures: the ECO's top, its sign-off and the reports of `make eco-scripts`, with 1.3's slice |
 | `scripts/compare_builds.sh A B` | Compares two build folders stage by stage by DEF, and names the first stage that differs |
 | `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, builds release 1.4's ECO on the routed top, signs it off (`signoff/fdb_top_eco.toml`) and runs the scripts again on it, and ends with their verdicts (release 1.3's levels: 3 h 42 min from an empty build folder, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
 | `make views` | Writes the hand-off views of both levels into `build/views/`, with a manifest |
 | `make budget` | Writes the budget file `build/views/fdb_budget.txt`: the slice clock latency, the arrival at each slice clock pin and each slice port's budget |
-| `make picture` | Draws `runs/layout.png` |
+| `make picture` | Draws `runs/layout.png`; `PICTURE_TOP=build/fdb_top_eco/final` draws release 1.4's top |
 | `make spare-figures` | Lists the spare clusters of both final levels, fails on a cluster that is not whole or a register too far from every cluster, and gives the spares' share of cells, area, placed utilisation, scan flops and the sign-off's power (`build/reports/spare_figures.txt`). Set `SPARE_SKIP_POWER=1` before sign-off. `make check-spare-figures-fail` runs it on broken clusters and stale power tables, which must fail |
 | `make eco-scripts` | Runs flat timing, the flat clock report, the budget, the physical figures with their failing case, hold classes, worst paths and the top's scan shift on release 1.4's routed top (`build/fdb_top_eco/final`, signed off into `build/signoff/fdb_top_eco`) with 1.3's slice, and writes the reports into `build/reports/eco/`, the budget file among them. Each script is a step of its own (`make eco-flat-timing` and so on), and `make -k eco-scripts` runs every step past a failing one |
 
