@@ -207,7 +207,7 @@ ECO_SCRIPT_SETTINGS = SCRIPTS_TOP_FINAL=$(ECO_TOP_FINAL) SCRIPTS_TOP_SIGNOFF=$(E
                       SCRIPTS_ORFS_WORK=build/fdb_top_eco/orfs BUDGET_FILE=$(ECO_REPORTS)/fdb_budget.txt \
                       BUDGET_WORK=build/budget/eco FIGURES_CHECK_WORK=build/flat/faulty_eco
 
-.PHONY: eco-scripts $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift eco-integration-notes
+.PHONY: eco-scripts $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift eco-integration-notes eco-views
 
 eco-scripts: $(ECO_SCRIPT_STEPS:%=eco-%) eco-scan-shift
 
@@ -227,6 +227,12 @@ eco-integration-notes: $(ECO_TOP_FINAL)/fdb_top.odb $(ECO_TOP_SIGNOFF)/report.js
 	  --clock-fast $(ECO_REPORTS)/clock_report_fast.txt --budget $(ECO_REPORTS)/fdb_budget.txt \
 	  --trace build/scan_sim/eco/top/trace.json --top-report $(ECO_TOP_SIGNOFF)/report.json \
 	  --figures $(ECO_REPORTS)/physical_figures.txt
+
+# Write the hand-off views of release 1.4 into build/views_eco: the slice's are 1.3's, and the whole
+# block's abstract, Liberty, SDC, netlist, parasitics and layout come from the ECO's top
+ECO_VIEWS = build/views_eco
+eco-views: $(ECO_TOP_FINAL)/fdb_top.odb
+	$(MAKE) views VIEWS_TOP_SOURCE=$(patsubst %/final,%,$(ECO_TOP_FINAL)) VIEWS_OUT=$(ECO_VIEWS)
 
 # Shift through the chains of the ECO's top with 1.3's slice netlist
 eco-scan-shift: $(ECO_TOP_FINAL)/fdb_top.v

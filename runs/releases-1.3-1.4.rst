@@ -190,5 +190,6 @@ cells 2.7%), the budget and the figures pass with 1.3's figures.
 ``make eco-compare-gds`` depends on the ECO's GDS, and ``scripts/window_drc.py`` had changed after
 commit aca5cea (absolute report paths), so that step routed the ECO again. The database came out byte for
 byte as the signed-off one (its hash in the sign-off's inputs), and the GDS streamed from it was not
-compared with the signed-off GDS, which it replaced. The release run of the ECO reads that GDS; it, and
-the hold classes, worst paths and scan shift on the ECO's top, had not ended when this was written.
+compared with the signed-off GDS, which it replaced. The release run of the ECO, and the hold classes,
+worst paths and scan shift on the ECO's top, did not end: the machine they ran on was replaced, and
+their results were lost. Run 59 made release 1.4 again from an empty build folder.
