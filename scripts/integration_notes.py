@@ -250,11 +250,18 @@ def scan_figures(trace_path, facts):
                 'West' if abs(pin['x'] - x0) < 1 else 'East'
             edges[int(match.group(1))] = edge
     rows = []
+    slice_flops = 0
     for chain in chains:
         index = chain['chain']
         if chain['through']:
-            slice_index = int(re.sub(r'\D', '', chain['through'][0]))
-            through = f'slice {slice_index}, chain {index - 4 * slice_index}'
+            # The trace names each slice chain that a block chain passes as 'u_slice<S> chain <C>'
+            match = re.fullmatch(r'u_slice(\d+) chain (\d+)', chain['through'][0])
+            if len(chain['through']) != 1 or not match:
+                raise Missing(f'{trace_path}: chain {index} passes {chain["through"]}, not one slice chain')
+            slice_index, slice_chain = int(match.group(1)), int(match.group(2))
+            through = f'slice {slice_index}, chain {slice_chain}'
+            if slice_index == 0:
+                slice_flops += chain['length']
         else:
             through = 'top'
         rows.append((str(index), through, edges.get(index, '?'), number(chain['length'], 0),
@@ -263,7 +270,7 @@ def scan_figures(trace_path, facts):
     extra = sum(chain['inversions'] - chain['length'] for chain in chains)
     return {
         'chain_table': table(('Chain', 'Through', 'Pins on', 'Flops', 'At ``scan_out``'), rows),
-        'slice_flops': number(sum(c['length'] for c in chains if c['through'] and c['through'][0].endswith('slice0')), 0),
+        'slice_flops': number(slice_flops, 0),
         'top_flops': number(sum(c['length'] for c in chains if not c['through']), 0),
         'longest_chain': number(longest, 0),
         'full_load_us': f'{longest * 10 / 1000:.1f}',
