@@ -267,7 +267,7 @@ each fix.
        SDFHx1 in its fixed place, with its scan enable on ``scan_enable``, and the stitch and the reorder
        take it like any other flop.
      - ``make scan-shift`` and the floorplan check on the 1.3 builds (runs 47, 48, 53 and 54), and scan
-       shift on release 1.4's top (run 58)
+       shift on release 1.4's top (run 59)
    * - A spare flop with a tied clock stops the slice's clock tree script, which checks the test enable of
        each register clock driver, and the latency, budget and clock scripts, which need a clock arrival at
        every register. A dont_touch flop stops the tree builder, and a flop hung on a leaf later adds a
@@ -276,7 +276,7 @@ each fix.
      - The spare flop's clock pin joins the clock net at the floorplan, so the tree builder hangs it on the
        nearest leaf. The gates and tie cells are dont_touch, and the flop is not.
      - The 1.3 builds' clock tree stage, ``make clock-report`` and ``make budget`` (runs 53 and 54), and
-       the ECO configuration's frozen clock tree (run 58)
+       the ECO configuration's frozen clock tree (runs 58 and 59)
    * - A reset joined at the configuration unit's shared idle decode also loads ``answers``, ``out_data``
        and the flit fields, which have no reset. Reset in the middle of a reply then changes their next
        state, and equivalence with the patched RTL fails.
@@ -285,7 +285,7 @@ each fix.
        inputs, and the sign-off's equivalence runs on the rewired netlist before routing.
      - ``make eco-equiv``, the ECO configuration's equivalence against the resynthesised patched RTL on
        the rewired database before its route: it fails on release 1.3's unedited top on the next states of
-       the two registers alone, and passes on the rewired database (runs 55 and 58)
+       the two registers alone, and passes on the rewired database (runs 55, 58 and 59)
    * - With clusters only in the spine, a client 0 register at the die edge is about 117 um from any
        cluster, and an ECO there adds about 230 um of wire to a path of the class of flat timing's second
        worst.
@@ -305,7 +305,7 @@ each fix.
        another net (runs 50 and 51). On run 48's top the held route changed no other net but left three
        M3 corner-spacing markers against held wires, which the router did not report (run 55); the ECO
        route now runs the kit's DRC deck on a window round its nets, which fails on them, and release 1.4
-       routed with none (runs 56 and 58)
+       routed with none (runs 56, 58 and 59)
    * - Utilisation counts cells and macros over the 20,793 um² core, so 24 clusters of 1.50 um² cost 0.17
        points of the slice, not 0.54.
      - Minor

@@ -48,7 +48,9 @@ guards). Runs 53 and 54 give the sign-off command's figures of release 1.3's bui
 release runs. Run 55 gives the sign-off command's figures of the ECO on run 48's top, whose DRC and routing
 checks found three M3 corner-spacing markers that the router had not reported, and run 56 the router's
 markers of the remedies tried. Run 58 gives the sign-off command's figures of release 1.4, the ECO on
-release 1.3's top; its cells are 1.3's, since the ECO adds none.
+release 1.3's top; its cells are 1.3's, since the ECO adds none. Run 59 gives the sign-off command's
+figures of release 1.4's ``make signoff`` (1.3's slice and top built again, then the ECO), and run 60
+those of its three release runs.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -112,6 +114,10 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 56, ECO route remedies      fdb_top   ECO route        --      --     --     --        0     22,137   3,725
 57, release 1.3 runs        both      release run      +4.1    0      +7.0   0         0     22,109   3,723
 58, release 1.4 ECO         fdb_top   ECO sign-off     +4.1    0      +7.0   0         0     22,109   3,723
+59, release 1.4 build       fdb_slice make signoff     +8.9    0      +7.8   0         0     26,804   4,486
+59, release 1.4 build       fdb_top   make signoff     +4.1    0      +7.0   0         0     22,109   3,723
+59, release 1.4 build       fdb_top   ECO sign-off     +4.1    0      +7.0   0         0     22,109   3,723
+60, release 1.4 runs        all three release run      +4.1    0      +7.0   0         0     22,109   3,723
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -138,9 +144,9 @@ Records
   trunk rule that mends the DRC failure, and the release build of 1.2 with its release runs.
 - ``spare-cells.rst``: runs 45 to 49, the spare cell stage and its first faults, the slice's setup and
   hold trim, the top with spares on 1.2's slice views, and the 1.3 build with its flat setup miss.
-- ``releases-1.3-1.4.rst``: runs 52 to 58, the flat setup miss and its guard bands, release 1.3's build
+- ``releases-1.3-1.4.rst``: runs 52 to 60, the flat setup miss and its guard bands, release 1.3's build
   with its five worst paths, the ECO on run 48's top with its corner-spacing markers and their remedy,
-  and release 1.4.
+  the ECO on release 1.3's top, and release 1.4's build from an empty folder with its release runs.
 - ``eco-route.rst``: runs 50 and 51, the metal-only ECO route on release 1.2's routed top, with every
   other net held as a special net, against the plain incremental route, and the wiring and GDS layer
   comparisons with their failing cases.

@@ -193,3 +193,88 @@ byte as the signed-off one (its hash in the sign-off's inputs), and the GDS stre
 compared with the signed-off GDS, which it replaced. The release run of the ECO, and the hold classes,
 worst paths and scan shift on the ECO's top, did not end: the machine they ran on was replaced, and
 their results were lost. Run 59 made release 1.4 again from an empty build folder.
+
+Run 59: release 1.4
+-------------------
+
+``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of commit b9bce57 with an empty build folder took
+5 h 22 min on 15 cores, beside the release runs of run 60 from the time each level had passed, and all
+25 of its steps passed. It built release 1.3's slice and top again, then the ECO.
+
+The slice and the top repeated runs 53 and 54. Their sign-off figures are equal in every digit (slice
+setup +8.9 ps at SS and hold +7.8 ps at FF, 26,804 cells, 32.12 mW; top setup +4.1 ps and hold +7.0 ps,
+22,109 cells, 275.17 mW), and their recording runs left ``runs/signoff.csv`` as it was. Flat timing, the
+clock report, the figures, the spare figures, scan shift, the reset simulation and the SRAM count gave the
+figures of run 54's table above.
+
+``make metal-eco`` rewired the same spares into the same pins as run 58 (``spare_03_or``: data on A,
+``net2048`` on B; ``spare_02_or``: ``net1989`` on A, data on B), and the slacks after equal run 58's
+table. The equivalence of the rewired database against the patched RTL's synthesis passed (6 of 6 items)
+before the route. The wiring check compared 23,722 nets: 8 differ, none outside the eight whose pins
+changed. The window DRC read 3,951 markers of the clipped window in each GDS, none only after the ECO
+(70 s).
+
+The ECO's sign-off (``signoff run signoff/fdb_top_eco.toml --record``) took 54 minutes:
+
+::
+
+  PASS  frozen       16 of 16 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  goals        9 of 9 items passed
+  PASS  drc          3 of 3 items passed, 3241 s
+  SIGNOFF PASS fdb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``make eco-compare-gds`` compared 47 layers of 1.3's and the ECO's top GDS in 225 s: 19/0, 20/0, 21/0,
+25/0, 30/0, 35/0 and 40/0 (M1, M2, V1, V2, M3, V3 and M4) differ, and every base layer is equal. The
+window DRC's failing case failed as it must. ``make -k eco-scripts`` passed every step on the ECO's top:
+
+================================== ==========================================================================
+Script                             Release 1.4 (the ECO's top, 1.3's slice)
+================================== ==========================================================================
+Flat timing                        setup +4.1 ps (SS), hold +29.3 ps (SS) and +7.0 ps (FF); across the slice
+                                   edge setup +50.1 ps, hold +34.2 ps (SS) and +18.3 ps (FF); mode shift passes
+Clock report                       skew 87.7 ps (SS) and 56.0 ps (FF), insertion 555.2 ps (SS), hold cells 2.7%,
+                                   slice latency 207.4 to 208.9 ps against 208.0
+Budget                             written to ``build/reports/eco/fdb_budget.txt``
+Figures and their failing case     placed slice 53.42%, SLVT 6.48%, 6.97% and 6.53%, channels 9.89 um, flat
+                                   drop 0.75% (VDD) and 0.94% (VSS); the failing case fails 6 of 6
+Hold classes                       top: 1,483 hold cells, 4.06% of the top's cell area, 735 at input port
+                                   buffers
+Worst paths                        as below
+Scan shift                         36 chains of 1,119 to 1,572 flops on the ECO's netlist, 85 s
+================================== ==========================================================================
+
+The patched reset simulation then failed on the frozen RTL, on the unknown ``cfg_out_first`` and
+``cfg_out_last``, as it must, and passed on the patched copy (0 unknown values in 742 cycles), and the
+lint of the patched copy was clean.
+
+The five worst setup endpoints at SS of release 1.4 are release 1.3's, at each level and flat: the ECO's
+top and flat timing name the same five reset paths from ``u_reset.top_rst_n`` (+4.1, +6.3, +8.5, +11.1
+and +11.9 ps), and the slice is 1.3's. The ECO's paths keep over 50 ps at SS (run 58's table). What limits
+the reset path and what would raise it is given under runs 53 and 54.
+
+After ``make signoff``, ``make eco-views`` wrote release 1.4's hand-off views into ``build/views_eco`` and
+``make eco-integration-notes`` wrote ``doc/integration.rst`` from this run, on the same build.
+``make picture PICTURE_TOP=build/fdb_top_eco/final`` drew ``runs/layout.png`` from it, and the file came
+out byte for byte as the picture drawn from run 58's ECO. The block's Liberty of 1.4 differs from 1.3's
+in sub-picosecond arcs (the two rewired inputs load their nets), and its LEF abstract and SDC are equal.
+
+Writing the notes showed that their scan table had been wrong since the notes were first generated (the
+1.1 and 1.2 notes): the script read a chain's slice from every digit of ``u_slice1 chain 0``, and gave
+chains such as "slice 10, chain -36" and 0 flops in a slice. The script now parses that name exactly and
+stops on any other; on a copy of this run's trace with the slice names cut to ``u_slice0`` it stopped with
+exit 1 (``chain 0 passes ['u_slice0'], not one slice chain``).
+
+Run 60: the release runs of 1.4
+-------------------------------
+
+``signoff run signoff/NAME.toml --release`` on run 59's build, each with its own output folder
+(``build/release/NAME``), the slice's and the top's beside the rest of run 59:
+
+::
+
+  SIGNOFF PASS fdb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+
+The ECO's release run had not ended when this was written.

@@ -14,19 +14,20 @@ folder, `make signoff` (runs 53 and 54, 3 h 42 min) gives SIGNOFF PASS for the s
 top (29 passed), and every project script passes, flat timing included (setup +4.1 ps at SS). The first
 1.3 build (954da52, runs 47 and 48) missed flat setup by 16.1 ps on input ports; the top's repairs and
 timing trim now give the inputs guard bands against flat timing's port budgets (`runs/releases-1.3-1.4.rst`).
-Both release runs pass (slice 29 checks, top 30; run 57). Release 1.3 is the current signed-off
-release.
+Both release runs pass (slice 29 checks, top 30; run 57).
 
 Release 1.4 is the first metal-only ECO, made on release 1.3's routed top. It resets `cfg_out_first` and
 `cfg_out_last` with the configuration unit's state, so that both are known from the third edge of reset,
 by two spare `OR2x2` gates rewired in M1 to M4 and V1 to V3, with every other net's wiring and every base
 layer as in 1.3. Its own sign-off configuration (`signoff/fdb_top_eco.toml`, with the top's limits, a frozen table
 and goals of no cell added, removed, resized or moved and no more than the 8 nets whose pins changed
-rerouted) gives SIGNOFF PASS with 30 checks passed (run 58). Flat timing, the clock report, the budget
-and the figures pass again on the ECO's top. Release 1.4 is not released yet: it was built with `make
-metal-eco` on copies of release 1.3's final files at commit aca5cea, not by `make signoff` from an empty
-build folder, and its release run and the rest of its project scripts had not ended when this was
-written (see Open items).
+rerouted) gives SIGNOFF PASS with 30 checks passed. On a clean checkout of commit b9bce57 with an empty
+build folder, `make signoff` (run 59, 5 h 22 min) builds release 1.3 again, which repeats runs 53 and 54
+in every sign-off figure, then the ECO, and gives SIGNOFF PASS for the slice (28 passed), the top (29) and
+the ECO (30); all 25 of its steps pass, and every project script passes again on the ECO's top, flat
+timing, scan shift and the patched reset simulation included. The release runs of the slice and the
+top pass (slice 29 checks, top 30; run 60); the ECO's release run had not ended when this was written,
+and release 1.3 stays the current release until it passes; its hand-off views are written by `make eco-views`.
 
 Release 1.2 gates each SRAM's clock, so that a macro is clocked only
 in the cycles that access it: the whole block takes 274.7 mW on the workload (1.1: 461.4 mW, target 320)
@@ -57,7 +58,8 @@ not released; run 31 found and mended the cause in the top's flow constraints. T
 | 1.2 | 19cff5c | 2026-12-24 | 42, 43, 44 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.3 candidate (spare cells), not released | 954da52 | 2026-12-24 | 47, 48, 49 | SIGNOFF PASS, release run PASS | SIGNOFF PASS | FAIL, setup -16.1 ps (SS, func) |
 | 1.3 (spare cells), current | 140d986 | 2026-12-24 | 53, 54, 57 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
-| 1.4 candidate (metal-only ECO), not released | aca5cea, on 1.3's build | 2026-12-24 | 58 | 1.3's | ECO: SIGNOFF PASS; release run not ended | PASS |
+| 1.4 candidate (metal-only ECO), not released | aca5cea, on 1.3's build | 2026-12-24 | 58 | 1.3's | ECO: SIGNOFF PASS; its release run was lost when the machine was replaced | PASS |
+| 1.4 (metal-only ECO), release run of the ECO not ended | b9bce57 (the build's commit; the later commits add make targets for 1.4's views, notes and picture, mend the notes' scan table and change documents, none of them a stage input) | 2026-12-25 | 59, 60 | SIGNOFF PASS, release run PASS (as 1.3) | SIGNOFF PASS, release run PASS (1.3's top); ECO: SIGNOFF PASS, release run not ended | PASS |
 
 Release 1.2's figures come from its build commit, 19cff5c; the commits after it change only documents and
 records. Its build repeated: the slice's final DEF is the same file as that of the 1.2 candidate (run 37),
@@ -79,13 +81,13 @@ first differing stage on that machine is not known (`runs/hold-closure.rst`, sec
 
 The figures come from `make signoff` on a clean checkout: release 1.0 from 7ceb6db (runs 22 and 24),
 release 1.1 from 27d9bb4 (runs 32 and 33), release 1.2 from 19cff5c (runs 42 and 43) and release 1.3 from
-140d986 (runs 53 and 54). The 1.4 column comes from the ECO's sign-off and its project scripts on release
-1.3's final files (run 58). The 1.2 candidate's
+140d986 (runs 53 and 54), and release 1.4 from b9bce57 (run 59), in which the ECO's sign-off and the
+project scripts on the ECO's top give the 1.4 column. The 1.2 candidate's
 figures (82fa385, runs 37 and 38, not released) are in `runs/gated-sram-clocks.rst`. The first 1.1 build's figures (runs 29 and 30) are in
 `runs/hold-closure.rst`. "Estimate" marks figures that rest on the SRAM's typical-only
 timing view.
 
-| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | 1.2 (runs 42, 43) | 1.3 (runs 53, 54) | 1.4 ECO (run 58) | Source |
+| Target | Specification | 1.0 (runs 22, 24) | 1.1 (runs 32, 33) | 1.2 (runs 42, 43) | 1.3 (runs 53, 54) | 1.4 ECO (run 59) | Source |
 |---|---|---|---|---|---|---|---|
 | Clock period, slice | 941 ps at SS, 0.63 V, 100 C | setup +8.8 ps (SS), estimate | setup +2.5 ps (SS), estimate | setup +8.0 ps (SS), estimate | setup +8.9 ps (SS), estimate | as 1.3 (slice unchanged) | sign-off of the slice |
 | Hold, slice | 0 ps or more at every corner; 1.1 target 3 ps at FF | +1.4 ps (FF) | +7.8 ps (FF), both modes | +9.9 ps (FF), both modes | +7.8 ps (FF), both modes | as 1.3 | sign-off of the slice |
@@ -107,7 +109,7 @@ timing view.
 | Slew | at most 0.32 ns | no pin over | no pin over | no pin over | no pin over | no pin over | sign-off of each level |
 | DRC and LVS | clean (ASAP7: no class beyond a stock block's) | clean, LVS passes | clean, LVS passes | clean, LVS passes | clean, LVS passes | clean, LVS passes; every base layer equal to 1.3 | sign-off of each level |
 | Channel width | at most 10 um | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | 9.89 um, no cells in the channels | as 1.3 | `make figures` |
-| Scan shift | every chain flushes on the final netlists | both levels pass | both levels pass, chains walked by clock leaf | both levels pass | both levels pass, spare flops in the chains | not ended at the time of writing (run 58) | `make scan-shift` |
+| Scan shift | every chain flushes on the final netlists | both levels pass | both levels pass, chains walked by clock leaf | both levels pass | both levels pass, spare flops in the chains | the top passes on the ECO's netlist, slice as 1.3 | `make scan-shift` |
 | Coverage | 90% of lines and of branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (patched RTL) | sign-off of each level |
 | Power, slice | 1.2 target at most 38 mW on the workload | 55.5 mW | 55.4 mW | 32.1 mW | 32.1 mW | as 1.3 | sign-off of the slice |
 | Power, whole block | 1.2 target at most 320 mW on the workload | 462.5 mW | 461.4 mW | 274.7 mW | 275.2 mW | 275.2 mW | sign-off of the top |
@@ -193,7 +195,7 @@ Other targets:
 | `make integration-notes RUN=... RELEASE=...` | Writes `doc/integration.rst` from `doc/integration.rst.in` and the figures of a finished `make signoff` |
 | `make eco-integration-notes RUN=... RELEASE=...` | The same from release 1.4's figures: the ECO's top, its sign-off and the reports of `make eco-scripts`, with 1.3's slice |
 | `scripts/compare_builds.sh A B` | Compares two build folders stage by stage by DEF, and names the first stage that differs |
-| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, builds release 1.4's ECO on the routed top, signs it off (`signoff/fdb_top_eco.toml`) and runs the scripts again on it, and ends with their verdicts (release 1.3's levels: 3 h 42 min from an empty build folder, on 15 cores beside other runs). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds both levels to GDS, runs the sign-off command on each and the scripts above, builds release 1.4's ECO on the routed top, signs it off (`signoff/fdb_top_eco.toml`) and runs the scripts again on it, and ends with their verdicts (release 1.4: 5 h 22 min from an empty build folder, on 15 cores beside the release runs, run 59). A level whose last full run passed on inputs of the same content is not run again. `SIGNOFF_RECORD=1` writes a level's figures to `runs/signoff.csv` |
 | `make views` | Writes the hand-off views of both levels into `build/views/`, with a manifest |
 | `make budget` | Writes the budget file `build/views/fdb_budget.txt`: the slice clock latency, the arrival at each slice clock pin and each slice port's budget |
 | `make picture` | Draws `runs/layout.png`; `PICTURE_TOP=build/fdb_top_eco/final` draws release 1.4's top |
@@ -226,23 +228,17 @@ three quarters of its logic before mapping.
 routed slice on the left, with bank 0's registers blue, bank 1's green, the request ring's orange, the
 response ring's red and the client port's purple, and the routed top on the right, whose eight slices are
 the dark blocks (the configuration unit pink, the ring stations orange, the client boundary registers
-purple). Black squares mark the spare clusters. The slice is release 1.3's (run 53) and the top release
-1.4's ECO (run 58), drawn with the same scripts from `build/fdb_top_eco/final` in place of the top's final
-folder.
+purple). Black squares mark the spare clusters. Both are release 1.4's (run 59): the slice is 1.3's, and
+the top is the ECO's, drawn by `make picture PICTURE_TOP=build/fdb_top_eco/final`.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.3 passes the sign-off command at both levels, and its release runs
-pass. These items remain:
+`signoff/pending` is empty. Release 1.4 passes the sign-off command at the slice, the top and the ECO's
+configuration; the slice's and the top's release runs pass, and the ECO's had not ended. These items remain:
 
-- Release 1.4 is signed off by its own configuration (run 58) but not released. It was built by `make
-  metal-eco` at commit aca5cea on copies of release 1.3's final top, slice views and slice sign-off, not by
-  `make signoff` from an empty build folder; its release run and its hold classes, worst paths and scan
-  shift on the ECO's top had not ended when this was written, and the integration notes are not yet
-  regenerated from it (the template already gives the new reset behaviour of `cfg_out_first` and
-  `cfg_out_last`). A later change of `scripts/window_drc.py` made that build route the ECO a second time;
-  its database repeated byte for byte. The GDS streamed again from it was not compared with the signed-off
-  one, which it replaced; the layer comparison with 1.3 passes on it, and the release run reads it.
+- Release 1.4's hand-off views (`make eco-views`) and its integration notes were written after its
+  `make signoff`, from that run's build, by targets added at later commits; the steps of `make signoff`
+  do not include them.
 - The slice's timing view reads less setup at its input pins than the slice's own timing: 30.3 ps against
   48.7 ps at `scan_in[1]`, and 15 to 18 ps less at `client_req_valid` and `reqring_in_valid`. The top's
   repairs and trim now carry guard bands for it and for flat timing's later mean clock arrival, and flat
@@ -251,7 +247,7 @@ pass. These items remain:
 - The router does not weigh corner spacing against the held nets of the ECO route, and a first route on
   run 48's top left three M3 corner-spacing markers (run 55). The ECO's choice of compact reset nets
   avoided them, and the window DRC in the ECO route catches them, but the route itself cannot mend them.
-- The top's setup margin is +4.1 ps at SS in release 1.3, on the reset's fanout from `u_reset.top_rst_n`
+- The top's setup margin is +4.1 ps at SS in releases 1.3 and 1.4, on the reset's fanout from `u_reset.top_rst_n`
   (15 levels, launched at 518 ps against captures near 440 ps), as in 1.2 (+5.1 ps).
 - The DRC of the sign-off command ran on 437 of the top's 2,184 windows. The first 1.2 build's top (run 38)
   failed there on two M7.W.3 markers, at the ends of a 0.576 um piece of the clock trunk at double width,
@@ -281,7 +277,8 @@ pass. These items remain:
   rebuilt slice and +84.4 ps in 1.2's. The slice's worst paths are clock gate enables in both.
 - `cfg_out_first` and `cfg_out_last` are unknown for one cycle at the start of reset in the four-state
   simulation of release 1.3, while `cfg_out_valid` is 0. Release 1.4 resets both; its stricter reset
-  simulation fails on the frozen RTL and passes on the patched copy.
+  simulation fails on the frozen RTL and passes on the patched copy. The RTL in `rtl/` stays frozen as
+  1.3's, so release 1.4's RTL is the patched copy that `make eco-patch` writes.
 - The Murphi models were written alongside the ring station and bank RTL, not before it. Both agree with
   the RTL as it stands, and their cuts are listed in `model/README.rst`.
 - `duplicates` still lists shape-only repeats (the failing-case scripts' set-up lines, the views scripts'
