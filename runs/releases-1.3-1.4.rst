@@ -275,6 +275,8 @@ Run 60: the release runs of 1.4
 
   SIGNOFF PASS fdb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS fdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS fdb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-
-The ECO's release run had not ended when this was written.
+The ECO's release run took 1 h 28 min at four cores, 5,251 s of it in the DRC, and adds the record
+check to the build's 30. Release 1.4 is released at commit b9bce57, and ``runs/signoff.csv`` holds its
+figures (the recording runs of run 59 left it as run 58 and runs 53 and 54 had written it).

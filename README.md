@@ -25,9 +25,9 @@ rerouted) gives SIGNOFF PASS with 30 checks passed. On a clean checkout of commi
 build folder, `make signoff` (run 59, 5 h 22 min) builds release 1.3 again, which repeats runs 53 and 54
 in every sign-off figure, then the ECO, and gives SIGNOFF PASS for the slice (28 passed), the top (29) and
 the ECO (30); all 25 of its steps pass, and every project script passes again on the ECO's top, flat
-timing, scan shift and the patched reset simulation included. The release runs of the slice and the
-top pass (slice 29 checks, top 30; run 60); the ECO's release run had not ended when this was written,
-and release 1.3 stays the current release until it passes; its hand-off views are written by `make eco-views`.
+timing, scan shift and the patched reset simulation included. The release runs of all three
+configurations pass (slice 29 checks, top 30, ECO 31; run 60). Release 1.4 is the current signed-off
+release; its hand-off views are written by `make eco-views`.
 
 Release 1.2 gates each SRAM's clock, so that a macro is clocked only
 in the cycles that access it: the whole block takes 274.7 mW on the workload (1.1: 461.4 mW, target 320)
@@ -57,9 +57,9 @@ not released; run 31 found and mended the cause in the top's flow constraints. T
 | 1.2 candidate, not released | 82fa385 | 2026-12-24 | 37, 38 | SIGNOFF PASS | SIGNOFF FAIL, 2 DRC markers (M7.W.3) | PASS |
 | 1.2 | 19cff5c | 2026-12-24 | 42, 43, 44 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.3 candidate (spare cells), not released | 954da52 | 2026-12-24 | 47, 48, 49 | SIGNOFF PASS, release run PASS | SIGNOFF PASS | FAIL, setup -16.1 ps (SS, func) |
-| 1.3 (spare cells), current | 140d986 | 2026-12-24 | 53, 54, 57 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
+| 1.3 (spare cells) | 140d986 | 2026-12-24 | 53, 54, 57 | SIGNOFF PASS, release run PASS | SIGNOFF PASS, release run PASS | PASS |
 | 1.4 candidate (metal-only ECO), not released | aca5cea, on 1.3's build | 2026-12-24 | 58 | 1.3's | ECO: SIGNOFF PASS; its release run was lost when the machine was replaced | PASS |
-| 1.4 (metal-only ECO), release run of the ECO not ended | b9bce57 (the build's commit; the later commits add make targets for 1.4's views, notes and picture, mend the notes' scan table and change documents, none of them a stage input) | 2026-12-25 | 59, 60 | SIGNOFF PASS, release run PASS (as 1.3) | SIGNOFF PASS, release run PASS (1.3's top); ECO: SIGNOFF PASS, release run not ended | PASS |
+| 1.4 (metal-only ECO), current | b9bce57 (the build's commit; the later commits add make targets for 1.4's views, notes and picture, mend the notes' scan table and change documents, none of them a stage input) | 2026-12-25 | 59, 60 | SIGNOFF PASS, release run PASS (as 1.3) | SIGNOFF PASS, release run PASS (1.3's top); ECO: SIGNOFF PASS, release run PASS | PASS |
 
 Release 1.2's figures come from its build commit, 19cff5c; the commits after it change only documents and
 records. Its build repeated: the slice's final DEF is the same file as that of the 1.2 candidate (run 37),
@@ -234,7 +234,7 @@ the top is the ECO's, drawn by `make picture PICTURE_TOP=build/fdb_top_eco/final
 ## Open items
 
 `signoff/pending` is empty. Release 1.4 passes the sign-off command at the slice, the top and the ECO's
-configuration; the slice's and the top's release runs pass, and the ECO's had not ended. These items remain:
+configuration, and their release runs pass. These items remain:
 
 - Release 1.4's hand-off views (`make eco-views`) and its integration notes were written after its
   `make signoff`, from that run's build, by targets added at later commits; the steps of `make signoff`
