@@ -19,16 +19,17 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable
-# Hold scan_enable at its mode's value, so that func times only functional
-# paths and shift only the chains. The placement flow sets scan_enable_free
-# and leaves it open, so that repair also fixes hold on the shift paths.
+# In func, scan_enable is held at 0, so that func times only functional
+# paths. In shift it is timed as every other input, with the mode's port
+# budget, to the scan-enable pins of the scan flops and the test enables of
+# the clock gates, which bounds its change between shift and capture. The
+# placement flow sets scan_enable_free and leaves it open in func, so that
+# repair also fixes hold on the shift paths.
 if {[info exists scan_enable_free] && $scan_enable_free} {
   # Skip setup from scan_enable while the flow leaves it open, because it
   # changes only around a shift at 10 ns and func holds it at 0
   set_false_path -setup -from [get_ports scan_enable]
-} elseif {$top_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_enable]
-} else {
+} elseif {$top_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_enable]
 }
 
