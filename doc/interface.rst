@@ -78,7 +78,7 @@ Bits      Field   Meaning
 [16:15]   status  See the table below
 [14:13]   op      The request's op
 [12]      --      0
-[11:0]    dest    The destination port of the entry after the request, 0 on a miss
+[11:0]    dest    The destination of the key's entry after the request, 0 when there is none and for ``ERROR``
 ========= ======= ===================================================================
 
 ========== ============ =================================================================================
@@ -86,7 +86,7 @@ Status     Name         Meaning
 ========== ============ =================================================================================
 0          ``OK``       Lookup served, or learn stored or refreshed (or left alone when nothing changed)
 1          ``STATIC``   Learn found the key as a static entry and changed nothing
-2          ``FULL``     Learn missed and every way of the set is static, so nothing was stored
+2          ``FULL``     Learn missed and every way of the set is valid and static, so nothing was stored
 3          ``ERROR``    Reserved op. Nothing was changed, and hit and dest are 0
 ========== ============ =================================================================================
 
@@ -117,7 +117,7 @@ Flush by port             Every valid dynamic entry whose destination equals the
 Flush by VLAN             Every valid dynamic entry whose key's VLAN equals the VLAN is invalidated.
 Configuration write       The way that holds the key, or else a way chosen as for a learn miss, takes the key with
                           the given destination and static bit, age 0. ``FULL`` when the key is absent and all four
-                          ways are static.
+                          ways are valid and static.
 Configuration delete      The way that holds the key is invalidated, static or not. A delete that finds no key
                           changes nothing and answers ``NOT_FOUND``.
 Configuration read        None. Returns the entry at the given slice, bank, set and way.
@@ -154,8 +154,9 @@ of a packet until its response header has been taken.
 A packet is malformed when its command is not in the table, or when its last beat does not come at the
 beat count the table gives (early or late). A malformed packet changes nothing and is answered with
 ``ERROR`` after its last beat. A beat marked first while a packet is open ends the open packet, which is
-answered with ``ERROR``, and starts a new one. After reset the unit discards beats until one is marked
-first, because the sender may not have been reset.
+answered with ``ERROR``, and starts a new one. A beat not marked first while no packet is open is
+discarded. After reset the unit discards beats until one is marked first, because the sender may not have
+been reset. A command takes effect after its last beat is taken and before its answer header is offered.
 
 The response header carries the command in bits [63:60], the status in [59:56] and, for ``WRITE`` and
 ``DELETE``, whether the key was found in bit [0]. Other bits are 0. A ``READ`` answer has two data beats after
@@ -166,7 +167,7 @@ both 1.
 Status       Name           Meaning
 ============ ============== ===============================================================================
 0            ``OK``         Done
-2            ``FULL``       ``WRITE`` of an absent key to a set whose four ways are static
+2            ``FULL``       ``WRITE`` of an absent key to a set whose four ways are valid and static
 3            ``NOT_FOUND``  ``DELETE`` of an absent key
 15           ``ERROR``      Malformed packet. The command field echoes the header as received
 ============ ============== ===============================================================================
@@ -181,7 +182,9 @@ Beat 3      [11:0] destination, the rest 0
 
 ``FLUSH_PORT`` and ``FLUSH_VLAN`` are answered when every bank of every slice has walked its 256 sets.
 ``SWEEP`` is answered when every slice has taken the new interval. Each slice then starts a sweep step on one
-set of each of its banks every ``interval`` cycles, in rising set order, wrapping from 255 to 0. A step waits
+set of each of its banks every ``interval`` cycles, in rising set order, wrapping from 255 to 0. The walk
+starts at set 0 after reset, and a new interval continues it from the set where it stopped. A step already
+started when a slice takes the new interval still completes, at most 6 cycles after the answer. A step waits
 while the bank's maintenance slot is busy, and the next step is counted from the end of that wait, so an
 interval shorter than the bank can serve (below 8 cycles under full load) gives the fastest sweep it allows.
 
@@ -295,6 +298,7 @@ Port                            Dir    Width   Meaning
 =============================== ====== ======= ==================================================================
 
 The slice's client ports behave as the top's, one cycle nearer, because the top adds one register each way.
+Every valid, ready and credit output of the slice is 0 from the second edge at which it samples ``rst_n`` low.
 
 Ring flits
 ----------
@@ -322,20 +326,21 @@ Bits        Field     Request flit (96 bits)
 =========== ========= ==================================================================================
 Bits        Field     Response flit (40 bits)
 =========== ========= ==================================================================================
-[39:37]     dest      Requesting slice
+[39:37]     dest      Requesting slice, 0 in an answer to the configuration unit
 [36]        to_cfg    1 for an answer to the configuration unit
 [35:30]     tag       Client tag. For configuration: [1:0] beat index, [2] last beat
 [29]        hit       As in the client response (for configuration: key found)
 [28:27]     status    As in the client response (for configuration delete, 3 means ``NOT_FOUND``)
-[26:25]     op        Client op
+[26:25]     op        Client op, no meaning in an answer to the configuration unit
 [24:0]      data      [11:0] destination port. For a configuration read, beat k carries bits
                       [25k + 24 : 25k] of {destination, age, static, valid, key} (76 bits, 4 beats)
 =========== ========= ==================================================================================
 
 The reservation field is 0 when empty and s + 1 when it holds slice s (9 for the configuration station).
 It moves one slot a cycle with the ring, whether the slot carries a flit or not. A station injects only in a
-cycle in which the field arriving at it is empty or holds its own number. A station that has waited 32 cycles
-to inject writes its number into every empty field that passes it until it has injected, then clears its
+cycle in which the field arriving at it is empty or holds its own number, and it injects in every cycle in
+which these rules allow it. A station that has had a flit to inject and injected none for 32 cycles in a row
+reserves: it writes its number into every empty field that passes it until it has injected, then clears its
 number from the fields that come round, and reserves again only when all of them are cleared. Transit flits
 are never held, and injection needs two credits where transit needs one. Each slice starts with 8 credits on
 each of its outgoing links, one for each place of the neighbour's receive buffer (the input register

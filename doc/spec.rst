@@ -210,13 +210,14 @@ These rules keep both rings live and fair.
 3. A slice accepts a client request only while the client has fewer than 16 requests outstanding. Each
    response then has a place in the 16-entry response queue, which takes up to three responses a cycle
    (two banks and the ring), and the response ring does not wait at its ejection.
-4. A station that has had a flit waiting to inject for 32 cycles is reserving. It writes its number
-   (slice s writes s + 1, the configuration station 9) into each empty reservation field that passes it
-   until it injects. A station, reserving or not, injects only in a cycle in which the passing field is
-   empty or holds its own number. After it has injected, a station clears its number from the fields that
-   come round, and it clears the field in which it injects if that field holds its number. It counts the
-   marks it made less the marks it cleared and reserves again only when that count is 0. The field moves
-   from the input register to the output register each cycle, whatever happens to the flits.
+4. A station that has had a flit to inject and injected none for 32 cycles in a row reserves. It writes
+   its number (slice s writes s + 1, the configuration station 9) into each empty reservation field that
+   passes it until it injects. A station, reserving or not, injects only in a cycle in which the passing
+   field is empty or holds its own number, and it injects in every cycle in which these rules allow it.
+   After it has injected, a station clears its number from the fields that come round, and it clears the
+   field in which it injects if that field holds its number. It counts the marks it made less the marks it
+   cleared and reserves again only when that count is 0. The field moves from the input register to the
+   output register each cycle, whatever happens to the flits.
 5. A request flit whose home transit queue is full waits at the head of the receive buffer. The bank always
    drains because of rules 2 to 4, and this wait ends.
 
@@ -420,9 +421,9 @@ information.
 Utilisation counts standard cells and macros over the core, without fill or decap.
 
 In the slice's own frame the spine edge is on the west. The five macros of bank 0 stand in a row
-along the north edge and those of bank 1 along the south edge, each macro in orientation R0 with its pins
-on its west side and a pin channel of 6 um there. A place in a row is therefore 22.72 um wide, and five
-take 113.6 um of the 116 um edge. The two rows take 84 um of the height, which leaves a middle band of
+along the north edge and those of bank 1 along the south edge, bank 0's macros in R0 and bank 1's in MX,
+each with its pins on its west side and a pin channel of 6 um there. A place in a row is therefore
+22.72 um wide, and five take 113.6 um of the 116 um edge. The two rows take 84 um of the height, which leaves a middle band of
 90 um. The compare and select logic of each bank sits at the mouths of its channels, and the middle band
 holds the queues, the stations, the hash and the client port, the last three near the spine edge.
 
