@@ -133,9 +133,11 @@ eco-compare-gds: $(ECO_DIR)/fdb_top.gds $(TOP_FINAL)/fdb_top.gds
 	set -o pipefail; $(PYTHON_EXE) scripts/compare_gds_layers.py --threads 4 $(TOP_FINAL)/fdb_top.gds $(ECO_DIR)/fdb_top.gds \
 	  | tee build/reports/eco/gds_layers.txt
 
-# Time both levels flat from the sign-off runs, both modes and corners
+# Time both levels flat from the sign-off runs, both modes and corners, then run its SRAM derate and
+# scan_enable checks on the former constraints, which must fail
 flat-timing:
 	FLAT_TOP_OUT=$(SCRIPTS_TOP_SIGNOFF) FLAT_REPORT_DIR=$(SCRIPTS_REPORTS)/flat_timing scripts/flat_timing.sh
+	FLAT_TOP_OUT=$(SCRIPTS_TOP_SIGNOFF) FLAT_REPORT_DIR=$(SCRIPTS_REPORTS)/flat_timing tests/check_flat_timing_fails.sh
 
 # Report skew, insertion and hold-buffer share per instance, flat
 clock-report:

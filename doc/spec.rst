@@ -26,7 +26,7 @@ Item                Name
 Top level           ``fdb_top``
 Slice               ``fdb_slice``, placed as ``u_slice0`` to ``u_slice7``
 Clock and reset     ``clk`` and ``rst_n``
-Modes               ``func`` holds ``scan_enable`` at 0, ``shift`` holds it at 1
+Modes               ``func`` holds ``scan_enable`` at 0, ``shift`` times it as every other port
 SRAM                Kit macro ``fakeram_256x64`` behind the wrapper ``fdb_sram_256x64``
 Queue sizing        ``QUEUE_DEPTH``, the entries of each bank queue
 =================== ===================================================================
@@ -710,15 +710,19 @@ FF       0.77 V, 0 C              Standard cells at the corner, SRAM typical
 
 The clock is 941 ps in mode ``func`` and 10 ns (100 MHz) in mode ``shift``, with 30 ps of setup and 10 ps
 of hold uncertainty. Cells and wires take 5% early and late derates, and the SRAMs 10%, because their
-library has a typical view only (0.7 V, 25 C). Any figure on an SRAM path is therefore an estimate.
+library has a typical view only (0.7 V, 25 C). Any figure on an SRAM path is therefore an estimate. Flat
+timing sets the SRAMs' derates after the top's constraints, which link no SRAM, and stops unless every
+SRAM's clock-to-output arc takes them. In mode ``shift``, ``scan_enable`` is timed to the scan-enable pin of
+every scan flop and the test enable of every clock gate, at both levels and flat, which bounds its change
+between shift and capture.
 
 ============================================ ======== ================================
 Top ports                                    Mode     Input and output delay
 ============================================ ======== ================================
 ``client<N>_*``                              func     420 ps
 ``cfg_in_*``, ``cfg_out_*``                  func     470 ps
-``rst_n``, ``scan_enable``, ``scan_in``,     func     470 ps
-``scan_out``
+``rst_n``, ``scan_in``, ``scan_out``         func     470 ps
+``scan_enable``                              func     Held at 0, not timed
 All ports                                    shift    2.5 ns
 ============================================ ======== ================================
 

@@ -46,9 +46,8 @@ proc elapsed {} {
 set flat_start [clock seconds]
 
 # Copy the sequential libraries without the condition on the clock gates'
-# CLK to GCLK arc. OpenSTA passes no edge through an ICG whose enable is held
-# by case analysis (scan_enable in shift), which would leave every gated
-# register untimed.
+# CLK to GCLK arc. OpenSTA passes no edge through an ICG whose enable or test
+# enable is held at 1, which would leave its gated registers untimed.
 proc ungated_library {path} {
   set copy build/flat/liberty/[file rootname [file tail [string map {.gz {}} $path]]].lib
   if {[file exists $copy] && [file mtime $copy] >= [file mtime $path]} {
@@ -209,6 +208,12 @@ proc read_flat_constraints {mode tag role} {
     set ::env($name) $value
   }
   uplevel #0 [list source $sdc]
+
+  # The SRAMs take 10% early and late derates, as in the slice's
+  # constraints, because their library has a typical view only. The top's
+  # constraints link no SRAM, so the derates are set here, after them.
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
   foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} {
       set_propagated_clock $clock
@@ -221,6 +226,111 @@ proc read_flat_constraints {mode tag role} {
     puts "Port budgets count from [lindex [split $key ,] 1]"
   }
   puts "Read [file tail $sdc] ([elapsed])"
+}
+
+# List the SRAM instances of the flat design
+# Each slice holds flat_slice_srams of them.
+set flat_slice_srams [expr {[info exists ::env(FLAT_SLICE_SRAMS)] ? $::env(FLAT_SLICE_SRAMS) : 10}]
+proc sram_cells {slices} {
+  set cells {}
+  foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [get_property $cell ref_name] eq "fakeram_256x64"} {
+      lappend cells $cell
+    }
+  }
+  set expected [expr {[llength $slices] * $::flat_slice_srams}]
+  if {[llength $cells] != $expected} {
+    error "found [llength $cells] SRAM instances, expected $expected"
+  }
+  return $cells
+}
+
+# Read the rising delay of one arc before any derate, early (min) or late
+# (max), as the timing graph holds it
+proc library_delay {from to side} {
+  sta::redirect_string_begin
+  report_edges -from $from -to $to
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\s*\^ -> \^ ([-0-9.e]+):([-0-9.e]+)\s*$} $text -> early late]} {
+    error "cannot read the arc delay from [get_full_name $from] to [get_full_name $to]:\n$text"
+  }
+  set delay [expr {$side eq "max" ? $late : $early}]
+  if {$delay <= 0} {
+    error "the arc from [get_full_name $from] to [get_full_name $to] has no delay:\n$text"
+  }
+  return $delay
+}
+
+# Stop unless every SRAM's clock-to-output arc takes the 10% derates
+# The late arrival at the first read-data pin, less the late arrival at
+# the clock pin, is the arc's Liberty delay times the late derate, and the
+# early one likewise.
+proc check_sram_derate {slices} {
+  set cells [sram_cells $slices]
+  set wrong {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set clock [get_pins $name/clk]
+    set data [get_pins "$name/rd_out\[0\]"]
+    foreach {side expected} {max 1.10 min 0.90} {
+      set delay [expr {[arrival $data $side] - [arrival $clock $side]}]
+      set derate [expr {$delay / [library_delay $clock $data $side]}]
+      if {abs($derate - $expected) > 0.001} {
+        lappend wrong [format "%s %s derate %.4f, expected %.2f" $name [expr {$side eq "max" ? "late" : "early"}] $derate $expected]
+      }
+    }
+  }
+  if {[llength $wrong]} {
+    error "[llength $wrong] SRAM arcs lack the 10% derate, the first: [join [lrange $wrong 0 4] {; }]"
+  }
+  puts "SRAM derates: [llength $cells] SRAMs, each clock-to-output arc late 1.10 and early 0.90"
+  return [llength $cells]
+}
+
+# Time scan_enable to every scan-enable pin of a scan flop and every test
+# enable of a clock gate
+# Returns the number of such pins, how many of them no timed path reaches,
+# and the worst setup (max) and hold (min) slack of the paths from
+# scan_enable, in ps.
+proc scan_enable_timing {} {
+  set pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_hierarchical] && [regexp {^(SDF|ICG)} [get_property $cell ref_name]]} {
+      lappend pins [get_pins [get_full_name $cell]/SE]
+    }
+  }
+  if {![llength $pins]} {
+    error "found no scan flop or clock gate"
+  }
+  set untimed 0
+  foreach pin $pins {
+    foreach side {max min} {
+      set slack [get_property $pin slack_$side]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        incr untimed
+        if {$untimed <= 5} {
+          puts "  no timed path ($side) to [get_full_name $pin]"
+        }
+        break
+      }
+    }
+  }
+  puts "Scan-enable and test-enable pins: [llength $pins], $untimed without a timed path"
+  set result [dict create pins [llength $pins] untimed $untimed]
+  foreach side {max min} {
+    set paths [find_timing_paths -from [get_ports scan_enable] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts [format "  worst %-5s from scan_enable %8.1f ps  to %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+        $slack [get_full_name [get_property $path endpoint]]]
+    } else {
+      set slack "no path"
+      puts "  no [expr {$side eq "max" ? "setup" : "hold"}] path from scan_enable"
+    }
+    dict set result $side $slack
+  }
+  return $result
 }
 
 # Load the whole flat design at one corner and mode
@@ -248,6 +358,7 @@ proc load_flat_design {corner mode} {
   read_flat_parasitics $tag $slices
   read_flat_constraints $mode $tag $corner
   read_flat_parasitics $tag $slices
+  check_sram_derate $slices
   return $slices
 }
 

@@ -90,6 +90,28 @@ if {[catch {
   }
   puts "Worst setup endpoints"
   report_worst_setup 5
+
+  # Give the worst paths that the SRAMs launch, with their 10% derates
+  set sram_clocks {}
+  foreach cell [sram_cells $slices] {
+    lappend sram_clocks [get_pins [get_full_name $cell]/clk]
+  }
+  foreach side {max min} {
+    puts "Worst SRAM-launched paths, [expr {$side eq "max" ? "setup" : "hold"}]"
+    set paths [find_timing_paths -from $sram_clocks -path_delay $side -group_path_count 3 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "no path starts at an SRAM ($side)"
+    }
+    foreach path $paths {
+      puts "  [path_line $path]"
+    }
+  }
+
+  # Time scan_enable to every scan-enable and test-enable pin in shift
+  # func holds scan_enable at 0, so that its pins carry no path there.
+  if {$flat_mode eq "shift"} {
+    set enable [scan_enable_timing]
+  }
   puts "Paths written to $report ([elapsed])"
 
   # Judge the figures
@@ -100,6 +122,11 @@ if {[catch {
   verdict "hold TNS $run" [ps $hold_total] >= 0 ps "$hold_failing failing endpoints"
   verdict "setup across slice boundary $run" [format %.1f [dict get $crossing_worst max]] >= 0 ps
   verdict "hold across slice boundary $run" [format %.1f [dict get $crossing_worst min]] >= $hold_margin ps
+  if {$flat_mode eq "shift"} {
+    verdict "scan-enable pins untimed $run" [dict get $enable untimed] <= 0 "" "of [dict get $enable pins]"
+    verdict "setup from scan_enable $run" [format %.1f [dict get $enable max]] >= 0 ps
+    verdict "hold from scan_enable $run" [format %.1f [dict get $enable min]] >= $hold_margin ps
+  }
 } message]} {
   puts "  FAIL  $message"
   puts "flat_timing $run: FAIL (the check could not run)"

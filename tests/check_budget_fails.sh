@@ -39,7 +39,7 @@ expect_failure "ports without budget" "$work/ports.log" $? "port ring_in has no 
 
 # Measure the clock pins of the case at the fast corner, whose parasitics it leaves out
 echo "check_budget_fails: clock pins without the fast corner's parasitics"
-part pins pins fast FLAT_SLICE_OUT=$work/case/fdb_slice FLAT_TOP_OUT=$work/case/fdb_top
+part pins pins fast FLAT_SLICE_OUT=$work/case/fdb_slice FLAT_TOP_OUT=$work/case/fdb_top FLAT_SLICE_SRAMS=1
 expect_failure "pins without SPEF" "$work/pins.log" $? "missing or empty input: .*/FF.spef"
 
 echo "check_budget_fails: $passed passed, $failed failed"

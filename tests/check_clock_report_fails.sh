@@ -16,7 +16,7 @@ if ! python3 tests/cases/flat_faulty.py "$work/case" > /dev/null; then
   echo "check_clock_report_fails: the faulty flat case was not written"
   exit 1
 fi
-export FLAT_TOP_OUT=$work/case/fdb_top FLAT_SLICE_OUT=$work/case/fdb_slice
+export FLAT_TOP_OUT=$work/case/fdb_top FLAT_SLICE_OUT=$work/case/fdb_slice FLAT_SLICE_SRAMS=1
 
 # Judge the placements against a latency that u_slice7 misses
 echo "check_clock_report_fails: u_slice7 behind a slow clock wire against the latency of the other slices"

@@ -14,7 +14,7 @@ source tests/expect_failure.sh
 # Write the hand-written faulty flat case
 flat_case=$work/flat_faulty
 python3 tests/cases/flat_faulty.py "$flat_case" > /dev/null || { echo "check_figures_fail: the faulty flat case was not written"; exit 1; }
-export FLAT_TOP_OUT=$flat_case/fdb_top FLAT_SLICE_OUT=$flat_case/fdb_slice
+export FLAT_TOP_OUT=$flat_case/fdb_top FLAT_SLICE_OUT=$flat_case/fdb_slice FLAT_SLICE_SRAMS=1
 
 # Time the ring with a slow hop and a late slice clock
 echo "check_figures_fail: flat timing with a slow hop from u_slice3 to u_slice4 and u_slice7 clocked late"
@@ -42,7 +42,7 @@ CLOCK_REPORT_FILE=$work/timeout/clock_report.txt FLAT_TIMEOUT=1 scripts/clock_re
 code=$?
 grep -q "timed out" $work/clock_timeout.log || echo "  FAIL  no time-out reported" >> $work/clock_timeout.log
 expect_failure "clock report time-out" $work/clock_timeout.log $code
-unset FLAT_TOP_OUT FLAT_SLICE_OUT
+unset FLAT_TOP_OUT FLAT_SLICE_OUT FLAT_SLICE_SRAMS
 
 # Write the faulty slice and top
 root=${BUILD_ROOT:-build}

@@ -11,11 +11,13 @@ module fdb_slice (clk, ring_in, ring_out);
   output ring_out;
   wire clk_leaf;
   wire held;
+  wire sram_bit;
 
   BUFx4_ASAP7_75t_L u_clock_buffer (.A(clk), .Y(clk_leaf));
   DFFHQNx1_ASAP7_75t_L u_ring_in_reg (.CLK(clk_leaf), .D(ring_in), .QN(held));
   DFFHQNx1_ASAP7_75t_L u_ring_out_reg (.CLK(clk_leaf), .D(held), .QN(ring_out));
-  fakeram_256x64 \u_bank0.u_result_sram.u_macro (.clk(clk_leaf), .ce_in(held));
+  fakeram_256x64 \u_bank0.u_result_sram.u_macro (.clk(clk_leaf), .ce_in(held), .rd_out({63'b0, sram_bit}));
+  DFFHQNx1_ASAP7_75t_L u_sram_reg (.CLK(clk_leaf), .D(sram_bit));
 endmodule
 ''',
     'fdb_slice/parasitics/SS.spef': r'''*SPEF "ieee 1481-1999"
@@ -49,23 +51,37 @@ ring_out O
 1 clk u_clock_buffer:A 0.02
 *END
 
-*D_NET clk_leaf 3.0
+*D_NET clk_leaf 3.5
 *CONN
 *I u_clock_buffer:Y O
 *I u_ring_in_reg:CLK I
 *I u_ring_out_reg:CLK I
 *I u_bank0.u_result_sram.u_macro:clk I
+*I u_sram_reg:CLK I
 *CAP
 1 u_clock_buffer:Y 0.5
 2 clk_leaf:1 1.0
 3 u_ring_in_reg:CLK 0.5
 4 u_ring_out_reg:CLK 0.5
 5 u_bank0.u_result_sram.u_macro:clk 0.5
+6 u_sram_reg:CLK 0.5
 *RES
 1 u_clock_buffer:Y clk_leaf:1 0.05
 2 clk_leaf:1 u_ring_in_reg:CLK 0.05
 3 clk_leaf:1 u_ring_out_reg:CLK 0.05
 4 clk_leaf:1 u_bank0.u_result_sram.u_macro:clk 0.05
+5 clk_leaf:1 u_sram_reg:CLK 0.05
+*END
+
+*D_NET sram_bit 1.0
+*CONN
+*I u_bank0.u_result_sram.u_macro:rd_out[0] O
+*I u_sram_reg:D I
+*CAP
+1 u_bank0.u_result_sram.u_macro:rd_out[0] 0.5
+2 u_sram_reg:D 0.5
+*RES
+1 u_bank0.u_result_sram.u_macro:rd_out[0] u_sram_reg:D 0.02
 *END
 
 *D_NET ring_in 1.0
