@@ -50,7 +50,8 @@ checks found three M3 corner-spacing markers that the router had not reported, a
 markers of the remedies tried. Run 58 gives the sign-off command's figures of release 1.4, the ECO on
 release 1.3's top; its cells are 1.3's, since the ECO adds none. Run 59 gives the sign-off command's
 figures of release 1.4's ``make signoff`` (1.3's slice and top built again, then the ECO), and run 60
-those of its three release runs.
+those of its three release runs. Run 61 gives the sign-off command's figures of release 1.5's build, with
+``scan_enable`` timed in mode ``shift``.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -118,6 +119,7 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 59, release 1.4 build       fdb_top   make signoff     +4.1    0      +7.0   0         0     22,109   3,723
 59, release 1.4 build       fdb_top   ECO sign-off     +4.1    0      +7.0   0         0     22,109   3,723
 60, release 1.4 runs        all three release run      +4.1    0      +7.0   0         0     22,109   3,723
+61, release 1.5 build       fdb_slice make signoff     +8.9    0      +7.7   0         0     26,804   4,486
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records
@@ -147,6 +149,9 @@ Records
 - ``releases-1.3-1.4.rst``: runs 52 to 60, the flat setup miss and its guard bands, release 1.3's build
   with its five worst paths, the ECO on run 48's top with its corner-spacing markers and their remedy,
   the ECO on release 1.3's top, and release 1.4's build from an empty folder with its release runs.
+- ``release-1.5.rst``: runs 61 and 62, the SRAM derates of flat timing and the timing of ``scan_enable``
+  in mode ``shift``, release 1.5's build with the worst SRAM-launched paths before and after, and its
+  release runs.
 - ``eco-route.rst``: runs 50 and 51, the metal-only ECO route on release 1.2's routed top, with every
   other net held as a special net, against the plain incremental route, and the wiring and GDS layer
   comparisons with their failing cases.

@@ -1,0 +1,97 @@
+Release 1.5 (runs 61 and 62)
+============================
+
+Release 1.4's flat timing derated the SRAMs by the cells' 5% instead of their 10%, and no mode timed
+``scan_enable``. These runs build the block again with both mended and sign it off at both levels and flat.
+
+The two misses
+--------------
+
+Flat timing (``scripts/flat_load.tcl``) read the top's constraints alone. They set 0.95 and 1.05 on every
+cell and net and link no SRAM, and the 10% of the SRAMs was only in the slice's constraints. In the only
+run that times the SRAM paths with each placement's own clock arrival, the clock-to-output arc of every
+SRAM (218 ps in the kit's typical view) was therefore 10.9 ps too short late and 10.9 ps too long early.
+The loader now sets the SRAMs' 0.90 and 1.10 after the top's constraints, and stops unless the
+clock-to-output arc of each of the 80 SRAMs reads 1.10 late and 0.90 early against its delay in the
+timing graph. Flat timing, the clock report and the budget load the design through it.
+
+Both levels held ``scan_enable`` by case analysis, at 0 in ``func`` and at 1 in ``shift``, so no path from
+it was timed at any level: not to the scan-enable pin of a scan flop, nor to the test enable of a clock
+gate. The case analysis in ``shift`` is removed, so that its 2.5 ns input budget bounds the tree there;
+``func`` still holds it at 0. The flow reads the constraints with ``scan_enable`` free and no setup from it,
+as before. Flat timing in mode ``shift`` now counts the scan-enable and test-enable pins that no timed
+path reaches and judges the setup and hold from ``scan_enable``.
+
+``make flat-timing`` then loads the whole design in mode ``shift`` at SS with the SRAMs set back to 5% and
+``scan_enable`` held at 1 (``tests/check_flat_timing_fails.sh``), and both checks must fail.
+
+Run 61: release 1.5's build
+---------------------------
+
+The build ran on a clean checkout of commit 37058f3 with an empty build folder, the slice first
+(``make finish-slice views-slice``, 2 h 11 min). Its later steps ran at commit c5b8985, whose changes
+after 37058f3 are documents, the flat scripts and their tests, none of them a stage input. The steps of
+``make signoff`` then ran from the slice's sign-off on, with the top's build first and, once it was built,
+three branches side by side (the top's sign-off and scripts; the ECO's build, sign-off and scripts; the
+simulations), because one after the other they would not have ended within the session. Each step is
+the target that ``make signoff`` runs.
+
+The rebuilt slice is not release 1.4's to the digit, although the flow reads the same functional
+constraints: its wire is 252,125 um against 252,130 um and its setup +8.88 ps against +8.93 ps, while its
+hold at FF (0.007746 ns against 0.00775 ns as recorded), cells (26,804) and power (32.12 mW) agree. The cause was not found: release 1.4's stages were not on this machine to compare with.
+
+The slice's sign-off (``signoff run signoff/fdb_slice.toml --record``) gives SIGNOFF PASS with 28 checks.
+It now times 33,384 endpoints (27,020 before): the 6,364 scan-enable pins, 79 of them clock gates' test
+enables, are timed from ``scan_enable`` in mode ``shift``, and the one exception fewer is the case
+analysis that ``shift`` no longer sets. Its slack from ``scan_enable`` (read from the sign-off's own
+``sta.tsv``):
+
+========= ======= ============================ =============================================
+Mode      Corner  Setup from ``scan_enable``   Hold from ``scan_enable``
+========= ======= ============================ =============================================
+shift     SS      +5,799.5 ps                  +39.7 ps (``local_rst_n`` flop)
+shift     FF      +6,461.8 ps                  +9.9 ps (``local_rst_n`` flop)
+func      both    held at 0, no path           held at 0, no path
+========= ======= ============================ =============================================
+
+The slice's release run (``signoff run signoff/fdb_slice.toml --release``, 47 min at 3 jobs) passes with
+29 checks.
+
+The top (``signoff run signoff/fdb_top.toml --record``) and the ECO's top
+(``signoff run signoff/fdb_top_eco.toml --record``) pass every timing check (slack, clocks, sdc,
+constrained, exceptions) in both modes with ``scan_enable`` timed in ``shift``.
+
+Flat timing before and after
+----------------------------
+
+Before is release 1.4's loader (commit 00571cb: the SRAMs at the cells' 5%, and ``scan_enable`` held at 1
+in ``shift``), run by a probe outside the repository on run 61's ECO top; after is ``make flat-timing``'s
+loader on the same top. The worst three paths launched by an SRAM, at each corner and mode:
+
+====== ====== ============================================================================ ========= =========
+Mode   Corner Worst path (each slice's copy of it: slices 7, 6 and 1 lead)                 Before    After
+====== ====== ============================================================================ ========= =========
+func   SS     setup, ``u_bank0.g_key_sram[3]`` ``rd_out[50]`` to ``u_bank0.result_dest[2]``  +131.1 ps +120.2 ps
+func   SS     hold, ``u_bank0.g_key_sram[2]`` ``rd_out[8]`` to ``u_bank0.key_write_word[2][8]`` +113.9 ps +103.0 ps
+func   FF     setup, ``u_bank0.g_key_sram[0]`` ``rd_out[59]`` to ``u_bank0.result_dest[10]`` +367.8 ps running
+func   FF     hold, ``u_bank0.g_key_sram[2]`` ``rd_out[8]`` to ``u_bank0.key_write_word[2][8]`` +141.6 ps running
+shift  SS     setup, as func at SS                                                         +9,190.1  +9,179.2
+shift  SS     hold, as func at SS                                                          +113.9 ps +103.0 ps
+shift  FF     setup, as func at FF                                                         +9,426.8  running
+shift  FF     hold, as func at FF                                                          +141.6 ps running
+====== ====== ============================================================================ ========= =========
+
+The 5 points of derate move each path by 10.9 ps, 5% of the macro's 218 ps, and no SRAM path comes near
+a miss. The design's worst paths are not SRAM paths, so the flat figures stay as they were; no repair is
+needed.
+
+In mode ``shift`` flat timing now reaches all 55,403 scan-enable and test-enable pins of the block from
+``scan_enable`` (none before). The worst setup from it is +3,426.5 ps at SS, to
+``u_slice7/u_bank1.u_transit_queue.g_entry[3].entry_data[36]`` (the slice alone reads +5,799.5 ps to the
+same register from its pin). The path reaches that register at 6,953.6 ps against the port's 3,033.1 ps:
+3.9 ns at SS through two hold cells and a chain of over a hundred slew-repair buffers in series, since the
+flow leaves setup from ``scan_enable`` untimed and repairs only its slew and hold. The worst hold from it
+is +80.6 ps at SS, at the configuration unit's ``cfg_out_data[19]``.
+
+Still running when this record was written: the DRC and the checks after it at the top and the ECO's
+top, flat timing at FF, and the project's scripts on both tops. Release 1.4 stays current until they end.

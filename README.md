@@ -236,6 +236,10 @@ the top is the ECO's, drawn by `make picture PICTURE_TOP=build/fdb_top_eco/final
 `signoff/pending` is empty. Release 1.4 passes the sign-off command at the slice, the top and the ECO's
 configuration, and their release runs pass. These items remain:
 
+- Release 1.4's flat timing derated the SRAMs by the cells' 5% instead of their 10%, and its constraints
+  held `scan_enable` by case analysis in both modes, so that no path from it was timed at any level.
+  Both are mended at commit c5b8985 (`runs/release-1.5.rst`), and release 1.5 is being built and signed
+  off with them (run 61). Until it is, 1.4 stays the current release with these two gaps.
 - Release 1.4's hand-off views (`make eco-views`) and its integration notes were written after its
   `make signoff`, from that run's build, by targets added at later commits; the steps of `make signoff`
   do not include them.
