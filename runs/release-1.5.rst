@@ -73,12 +73,12 @@ Mode   Corner Worst path (each slice's copy of it: slices 7, 6 and 1 lead)      
 ====== ====== ============================================================================ ========= =========
 func   SS     setup, ``u_bank0.g_key_sram[3]`` ``rd_out[50]`` to ``u_bank0.result_dest[2]``  +131.1 ps +120.2 ps
 func   SS     hold, ``u_bank0.g_key_sram[2]`` ``rd_out[8]`` to ``u_bank0.key_write_word[2][8]`` +113.9 ps +103.0 ps
-func   FF     setup, ``u_bank0.g_key_sram[0]`` ``rd_out[59]`` to ``u_bank0.result_dest[10]`` +367.8 ps running
-func   FF     hold, ``u_bank0.g_key_sram[2]`` ``rd_out[8]`` to ``u_bank0.key_write_word[2][8]`` +141.6 ps running
+func   FF     setup, ``u_bank0.g_key_sram[0]`` ``rd_out[59]`` to ``u_bank0.result_dest[10]`` +367.8 ps +356.9 ps
+func   FF     hold, ``u_bank0.g_key_sram[2]`` ``rd_out[8]`` to ``u_bank0.key_write_word[2][8]`` +141.6 ps +130.7 ps
 shift  SS     setup, as func at SS                                                         +9,190.1  +9,179.2
 shift  SS     hold, as func at SS                                                          +113.9 ps +103.0 ps
-shift  FF     setup, as func at FF                                                         +9,426.8  running
-shift  FF     hold, as func at FF                                                          +141.6 ps running
+shift  FF     setup, as func at FF                                                         +9,426.8  +9,415.9
+shift  FF     hold, as func at FF                                                          +141.6 ps +130.7 ps
 ====== ====== ============================================================================ ========= =========
 
 The 5 points of derate move each path by 10.9 ps, 5% of the macro's 218 ps, and no SRAM path comes near
@@ -91,7 +91,24 @@ In mode ``shift`` flat timing now reaches all 55,403 scan-enable and test-enable
 same register from its pin). The path reaches that register at 6,953.6 ps against the port's 3,033.1 ps:
 3.9 ns at SS through two hold cells and a chain of over a hundred slew-repair buffers in series, since the
 flow leaves setup from ``scan_enable`` untimed and repairs only its slew and hold. The worst hold from it
-is +80.6 ps at SS, at the configuration unit's ``cfg_out_data[19]``.
+is +80.6 ps at SS, at the configuration unit's ``cfg_out_data[19]``. At FF the worst setup from it is
++4,983.9 ps and the worst hold +40.6 ps, at the top's reset synchroniser (``u_reset.first_stage``).
+
+Flat timing on the ECO's top passes all four runs (``scripts/flat_timing.sh``, the first step of
+``make eco-flat-timing``):
+
+========= ====== ============ ============ ============================ ============================
+Mode      Corner Setup WNS    Hold worst   Across the slice boundary    From ``scan_enable``
+========= ====== ============ ============ ============================ ============================
+func      SS     +4.1 ps      +29.2 ps     setup +46.5 ps, hold +34.2   held at 0
+func      FF     +190.4 ps    +7.2 ps      setup +207.3 ps, hold +18.3  held at 0
+shift     SS     +3,426.5 ps  +29.2 ps     hold +34.2 ps                setup +3,426.5 ps, hold +80.6
+shift     FF     +4,983.9 ps  +7.2 ps      hold +18.3 ps                setup +4,983.9 ps, hold +40.6
+========= ====== ============ ============ ============================ ============================
+
+In ``shift`` the worst setup of the block is now the path from ``scan_enable``. Release 1.4's flat timing
+read +29.3 ps of hold at SS, +7.0 ps at FF and +50.1 ps of setup across the slice boundary at SS. None
+of these worst paths starts at an SRAM, and the slice differs from release 1.4's, as said above.
 
 Still running when this record was written: the DRC and the checks after it at the top and the ECO's
 top, flat timing at FF, and the project's scripts on both tops. Release 1.4 stays current until they end.
