@@ -51,7 +51,7 @@ markers of the remedies tried. Run 58 gives the sign-off command's figures of re
 release 1.3's top; its cells are 1.3's, since the ECO adds none. Run 59 gives the sign-off command's
 figures of release 1.4's ``make signoff`` (1.3's slice and top built again, then the ECO), and run 60
 those of its three release runs. Run 61 gives the sign-off command's figures of release 1.5's build, with
-``scan_enable`` timed in mode ``shift``.
+``scan_enable`` timed in mode ``shift``, and run 62 those of the slice's release run.
 
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 Run                         Level     Stage reached    WNS ps  TNS ps Hold   Overflow  DRC   Cells    Cell um2
@@ -120,6 +120,9 @@ Run                         Level     Stage reached    WNS ps  TNS ps Hold   Ove
 59, release 1.4 build       fdb_top   ECO sign-off     +4.1    0      +7.0   0         0     22,109   3,723
 60, release 1.4 runs        all three release run      +4.1    0      +7.0   0         0     22,109   3,723
 61, release 1.5 build       fdb_slice make signoff     +8.9    0      +7.7   0         0     26,804   4,486
+61, release 1.5 build       fdb_top   make signoff     +4.1    0      +7.2   0         0     22,109   3,723
+61, release 1.5 build       fdb_top   ECO sign-off     +4.1    0      +7.2   0         0     22,109   3,723
+62, release 1.5 slice run   fdb_slice release run      +8.9    0      +7.7   0         0     26,804   4,486
 =========================== ========= ================ ======= ====== ====== ========= ===== ======== ============
 
 Records

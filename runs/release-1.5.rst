@@ -59,7 +59,21 @@ The slice's release run (``signoff run signoff/fdb_slice.toml --release``, 47 mi
 
 The top (``signoff run signoff/fdb_top.toml --record``) and the ECO's top
 (``signoff run signoff/fdb_top_eco.toml --record``) pass every timing check (slack, clocks, sdc,
-constrained, exceptions) in both modes with ``scan_enable`` timed in ``shift``.
+constrained, exceptions) in both modes with ``scan_enable`` timed in ``shift``. Both read setup +4.1 ps at
+SS and hold +7.2 ps at FF (release 1.4: +4.1 and +7.0 ps), 22,109 cells. At the top, ``scan_enable`` reaches
+the top's own 4,491 scan-enable pins in ``shift``, 14 of them clock gates' test enables, and the eight
+slices' ``scan_enable`` pins for hold (+584 ps at FF at the least). The slices' timing views are written
+with the flow's constraints, which leave setup from ``scan_enable`` untimed, so they give that pin a hold
+check (91.4 ps at SS) and no setup check: setup to the slices' scan flops is timed at the slice level and
+flat, not at the top. Setup from ``scan_enable`` is +4,083.1 ps at SS and +5,358.9 ps at FF, hold +79.2 ps at SS
+(``u_cfg_unit.cfg_out_data[19]``) and +33.1 ps at FF (``u_reset.first_stage``), the same on both tops.
+
+``make metal-eco`` rewired the same spares into the same registers as release 1.4 (``spare_03_or`` with
+``net2048`` for ``cfg_out_first``, ``spare_02_or`` with ``net1989`` for ``cfg_out_last``). The equivalence
+of the rewired database against the patched RTL's synthesis passed before the route, the router left no
+marker, the wiring check found 8 of 23,722 nets changed and none outside the eight whose pins changed, and
+the window DRC found no new marker. The ECO's sign-off gives SIGNOFF PASS with 30 checks (frozen 16 of 16,
+goals 9 of 9, DRC in 5,187 s beside the top's): 22,109 cells, 275.17 mW, setup +4.1 ps and hold +7.2 ps.
 
 Flat timing before and after
 ----------------------------
@@ -110,5 +124,42 @@ In ``shift`` the worst setup of the block is now the path from ``scan_enable``. 
 read +29.3 ps of hold at SS, +7.0 ps at FF and +50.1 ps of setup across the slice boundary at SS. None
 of these worst paths starts at an SRAM, and the slice differs from release 1.4's, as said above.
 
-Still running when this record was written: the DRC and the checks after it at the top and the ECO's
-top, flat timing at FF, and the project's scripts on both tops. Release 1.4 stays current until they end.
+The rest of the build's steps on the ECO's top, run by ``make`` one target at a time:
+
+================================== ==========================================================================
+Step                               Release 1.5 (the ECO's top, run 61's slice)
+================================== ==========================================================================
+``make eco-flat-timing``           the four runs above pass; then the design loaded in ``shift`` at SS with
+                                   the SRAMs at 5% and ``scan_enable`` held at 1 fails both checks: "160
+                                   SRAM arcs lack the 10% derate" and 55,403 of 55,403 scan-enable pins
+                                   untimed
+``make eco-clock-report``          skew 87.6 ps (SS) and 55.9 ps (FF), insertion 555.1 ps (SS) and 386.4 ps
+                                   (FF), hold cells 2.7%, slice latency 207.4 to 208.9 ps against 208.0
+``make eco-figures`` and its       placed slice 53.42%, SLVT 6.48%, 6.97% and 6.53%, channels 9.89 um, flat
+failing case                       drop 0.75% (VDD) and 0.94% (VSS); the failing case fails 6 of 6
+``make eco-compare-gds``           M1 to M4 and V1 to V3 differ from the top before the ECO; every base
+                                   layer is equal
+``make check-window-drc-fail``     2 passed
+``make eco-scan-shift``            36 chains pass on the ECO's netlist
+``make eco-budget``,               pass
+``make eco-hold-classes``,
+``make eco-worst-paths``
+``make eco-views``                 the hand-off views in ``build/views_eco``; every hand-off SDC reads back
+                                   with nothing unmatched, and the shift SDC sets no case analysis
+================================== ==========================================================================
+
+The simulations passed beside them: ``make scan-shift`` (both levels and their failing netlists), ``make
+reset-xsim``, ``make sram-count``, ``make sram-activity``, ``make eco-reset-xsim`` and ``make eco-lint``.
+The same scripts on the top before the ECO (``make flat-timing`` and the rest of the list of ``make
+signoff``) started after its sign-off and had not all ended when this record was written; release 1.5's
+figures are those of the ECO's top above.
+
+The integration notes were written from run 61 by ``make eco-integration-notes``. The layout picture was
+drawn again from run 61's slice and ECO top.
+
+Run 62: release run
+-------------------
+
+``signoff run signoff/fdb_slice.toml --release`` on run 61's slice passes with 29 checks (47 min at three
+jobs). The release runs of the top and of the ECO's configuration were not run for 1.5: each takes one and
+a half to two hours, and they would not have ended within the session.

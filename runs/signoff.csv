@@ -10,14 +10,14 @@ fdb_slice,cell_area_um2,4486.46
 fdb_slice,core_area_um2,20793.2
 fdb_slice,die_area_um2,20793.2
 fdb_slice,excepted_endpoints,0
-fdb_slice,exceptions,2
-fdb_slice,hold_slack_ns,0.00775
+fdb_slice,exceptions,1
+fdb_slice,hold_slack_ns,0.007746
 fdb_slice,period_ns,0.941
-fdb_slice,power_mw,32.1183
-fdb_slice,setup_slack_ns,0.008934
+fdb_slice,power_mw,32.1182
+fdb_slice,setup_slack_ns,0.008884
 fdb_slice,synth_cells,23874
-fdb_slice,timed_endpoints,27020
-fdb_slice,wire_length_um,252130
+fdb_slice,timed_endpoints,33384
+fdb_slice,wire_length_um,252125
 fdb_top,bench_config_reads_answered,82
 fdb_top,bench_cycles,5425
 fdb_top,bench_hotspot_slowest_client_responses_per_500_cycles,17
@@ -29,14 +29,14 @@ fdb_top,cell_area_um2,3723.15
 fdb_top,core_area_um2,213689
 fdb_top,die_area_um2,213821
 fdb_top,excepted_endpoints,0
-fdb_top,exceptions,2
-fdb_top,hold_slack_ns,0.006962
+fdb_top,exceptions,1
+fdb_top,hold_slack_ns,0.007192
 fdb_top,period_ns,0.941
-fdb_top,power_mw,275.167
+fdb_top,power_mw,275.165
 fdb_top,setup_slack_ns,0.004103
 fdb_top,synth_cells,14531
-fdb_top,timed_endpoints,22278
-fdb_top,wire_length_um,590531
+fdb_top,timed_endpoints,26769
+fdb_top,wire_length_um,590512
 fdb_top_eco,bench_config_reads_answered,82
 fdb_top_eco,bench_cycles,5425
 fdb_top_eco,bench_hotspot_slowest_client_responses_per_500_cycles,17
@@ -48,11 +48,11 @@ fdb_top_eco,cell_area_um2,3723.15
 fdb_top_eco,core_area_um2,213689
 fdb_top_eco,die_area_um2,213821
 fdb_top_eco,excepted_endpoints,0
-fdb_top_eco,exceptions,2
-fdb_top_eco,hold_slack_ns,0.006962
+fdb_top_eco,exceptions,1
+fdb_top_eco,hold_slack_ns,0.007192
 fdb_top_eco,period_ns,0.941
-fdb_top_eco,power_mw,275.167
+fdb_top_eco,power_mw,275.165
 fdb_top_eco,setup_slack_ns,0.004103
 fdb_top_eco,synth_cells,14594
-fdb_top_eco,timed_endpoints,22278
-fdb_top_eco,wire_length_um,590567
+fdb_top_eco,timed_endpoints,26769
+fdb_top_eco,wire_length_um,590548
